@@ -111,15 +111,24 @@ from = ["core.spi.req_write", "core.spi.req_addr", "core.spi.req_wdata", "core.r
 reason = "held while the request or acknowledge toggle crosses, and read once its synchronized edge arrives"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core.spi.*"]
+modes = ["func", "mbist"]
+reason = "the SPI shifter and bit counter are reset directly, asserted and released asynchronously while spi_cs_n is high or rst_n is low, since spi_sclk runs only inside a frame and could not release a synchronizer (architecture, Level, clocks, modes and resets); the release by spi_cs_n is timed as recovery and removal against spi_clk, and the bench makes the first SPI access after each reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "chip reset, released through the reset synchronizers"
+gated_by = ["core.registers.soft_reset"]
+reason = "chip reset, released through the reset synchronizers; the pipeline's synchronizer also takes the soft reset pulse between its stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["mbist"]
+gated_by = ["core.registers.soft_reset"]
 reason = "chip reset during memory test, released through the reset synchronizers"
 
 [[crossing]]
