@@ -63,6 +63,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SATUNA_SDC = flow/flow_tree.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
+# Repair margins: the extracted layout of an earlier run read up to 2 ns more on long nets than
+# the flow's estimates, with pins over their capacitance limit that repair had passed
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing: fill cells without decaps, which break M1.b beside some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -196,6 +196,55 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Move the result bus registers' clock inverters up the register tree, so that their falling
+# edge reaches them at the mean arrival. The clock pad passes the falling edge 0.6 ns later than
+# the rising one at the slow corner, and on a leaf these registers were 1.3 ns behind the mean,
+# over the port registers' skew limit of 0.5 ns. The forwarded clock's gate follows them below.
+set inverters {}
+foreach clock_pin $result_clocks {
+  set net [$clock_pin getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      if {$inst ni $inverters} { lappend inverters $inst }
+      break
+    }
+    if {![is_buffer $inst]} break
+    set net [[$inst findITerm A] getNet]
+  }
+}
+if {[llength $inverters] == 0} { utl::error FLW 947 "no clock inverter ahead of the result bus registers" }
+set late [expr {[mean_arrival $result_clocks pix_clk] - $mean}]
+foreach inverter $inverters {
+  set input [$inverter findITerm A]
+  set target [expr {[arrival_ns $input pix_clk] - $late}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net time
+    if {[load_count $net] >= $max_fanout || $net eq [$input getNet]} continue
+    set cost [expr {abs($time - $target) + 0.0005 * [distance_um $input $net]}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time] }
+  }
+  if {$best eq ""} { utl::error FLW 948 "no net of the register tree for [$inverter getName]" }
+  lassign $best cost net time
+  set now [arrival_ns $input pix_clk]
+  $input disconnect
+  odb::dbITerm_connect $input $net
+  puts [format "Clock: %s/A moved from %.3f to a net at %.3f ns, for result bus registers %.3f ns behind the mean" \
+    [$inverter getName] $now $time $late]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts [format "Clock: result bus registers now at %.3f ns, mean %.3f ns (slow)" \
+  [mean_arrival $result_clocks pix_clk] $mean]
+
+# Lead of the forwarded clock's gate tap over the result bus registers, in this session's
+# arrivals, with one delay cell ahead of the gate. The window at the pins narrows with the pad's
+# fall delay, 0.6 ns over its rise at the slow corner and 0.25 ns at the fast one; this lead put
+# about 0.2 ns of slack on both sides of the window at both corners in single-corner timing of
+# the built tree, where the registers' own tap with two delay cells missed hold by 0.66 ns
+set ::forward_gate_lead 0.3
+
 # Move the clock gates, the forwarded clock's gate and the test clock input of the SPI clock
 # mux off the shallow tree that the tree builder gives them, up to 1.2 ns ahead of the registers,
 # onto the register tree net whose arrival puts their registers (for the forwarded clock, the
@@ -205,8 +254,8 @@ foreach iterm $special {
   set inst [$iterm getInst]
   set now [arrival_ns $iterm pix_clk]
   if {$inst eq $forward_gate} {
-    set target [mean_arrival $result_clocks pix_clk]
-    set what "result bus registers"
+    set target [expr {[mean_arrival $result_clocks pix_clk] - $::forward_gate_lead}]
+    set what "result bus registers, less the gate's lead"
   } elseif {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
     set below [registers_below [[$inst findITerm X] getNet]]
     set spi_mean [mean_arrival $below spi_clk]
@@ -252,13 +301,12 @@ while {$again} {
 puts "Clock: $removed tree buffers left without loads removed"
 estimate_parasitics -placement
 
-# Delay the forwarded clock's gate by two more delay cells: the result bus registers take the
-# falling edge, which the clock pad passes 0.7 ns later than the rising one at the slow corner,
-# and the data still changed up to 0.2 ns late at both corners with the gate on a leaf
+# Delay the forwarded clock's gate by one more delay cell, whose slow-to-fast ratio (2.5) is
+# closer than the tree buffers' (1.9) to that of the window's other side
 set gate_pin [$forward_gate findITerm CLK]
 set box [$forward_gate getBBox]
 set dbu [$block getDbUnitsPerMicron]
-foreach stage {0 1} {
+foreach stage {0} {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [[$gate_pin getNet] getName]] \
     -load_pins [get_pins "[$forward_gate getName]/CLK"] -buffer_name forward_gate_delay_$stage \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
@@ -266,7 +314,7 @@ foreach stage {0 1} {
 # Tie the new cells to the supplies before keeping them: global_connect skips kept cells
 global_connect
 set pin $gate_pin
-foreach stage {0 1} {
+foreach stage {0} {
   set inst [[[$pin getNet] getFirstOutput] getInst]
   if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
     utl::error FLW 946 "no delay cell ahead of the forwarded clock's gate"
@@ -274,7 +322,7 @@ foreach stage {0 1} {
   $inst setDoNotTouch 1
   set pin [$inst findITerm A]
 }
-puts "Clock: two delay cells ahead of the forwarded clock's gate"
+puts "Clock: one delay cell ahead of the forwarded clock's gate"
 estimate_parasitics -placement
 
 puts "Clock: latency and skew before repair"

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] scan_cells.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc is_buffer {inst} { return [string match sg13g2_buf_* [[$inst getMaster] getName]] }
+
 # Find the forwarded clock's gate and delay chain, walking back from the res_clk pad
 set pad_pin [lindex [pad_core_net res_clk] 1]
 set net [$pad_pin getNet]
@@ -54,6 +56,22 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^(res_data\[\d\]|res_valid|res_kind)$} [$bterm getName]]} continue
   lassign [pad_core_net [$bterm getName]] net pin
   set driver [$net getFirstOutput]
+
+  # Drop the buffers that repair put between register and pad while the register was far
+  # from it; over its pad the register drives the pad alone
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    puts "Clock: buffer [$buffer getName] taken out between [$bterm getName] and its register"
+    $pin disconnect
+    odb::dbITerm_connect $pin $input
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set net $input
+    set driver [$net getFirstOutput]
+  }
   if {$driver eq "NULL" || [[$driver getInst] findITerm Q] eq "NULL"} {
     utl::error FLW 945 "[$bterm getName] is not driven straight from a register"
   }

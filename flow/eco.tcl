@@ -33,13 +33,14 @@ foreach key {DONT_USE_CELLS FILL_CELLS} {
 set_dont_use $setting(DONT_USE_CELLS)
 
 # Parasitics of the routed layout, from sign-off's extraction where it exists
+set spef_names {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef}
 set extracted 1
 foreach corner {slow fast} {
-  set spef [file join $::env(ECO_SPEF_DIR) $corner.spef]
+  set spef [file join $::env(ECO_SPEF_DIR) [dict get $spef_names $corner]]
   if {![file exists $spef]} { set extracted 0 }
 }
 if {$extracted} {
-  foreach corner {slow fast} { read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $corner.spef] }
+  foreach corner {slow fast} { read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) [dict get $spef_names $corner]] }
   puts "eco: parasitics from $::env(ECO_SPEF_DIR)"
 } else {
   define_process_corner -ext_model_index 0 X
@@ -51,7 +52,9 @@ if {$extracted} {
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-if {$setup >= 0 && $hold >= 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance violations"
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco: no violation, nothing to do"
   exit 0
 }
@@ -75,7 +78,8 @@ proc snapshot {} {
 remove_fillers
 lassign [snapshot] pins_before cells_before
 global_route -start_incremental
-repair_timing -setup_margin 0.02 -hold_margin 0.05 -verbose
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
 
 # Mend the hold misses that repair leaves (RSZ-0064) with a delay cell at each pin
 set mended 0

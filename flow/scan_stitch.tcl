@@ -52,6 +52,25 @@ proc snake {entries band_height} {
 foreach chain {0 1} group $groups {
   set members [snake $group $band_height]
 
+  # End the chain on the flop nearest its scan_out pad: in the func and mbist modes the
+  # last flop drives the port, whose budget a wire across the core would take (an earlier
+  # layout missed it by 0.3 ns with the snake's last flop 2 mm from the pad)
+  set pad_box [[lindex [pad_core_net "scan_out\[$chain\]"] 1] getBBox]
+  set px [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
+  set py [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0 / $dbu}]
+  set last 0
+  set best -1
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    lassign [lrange [lindex $members $index] 1 2] mx my
+    set distance [expr {abs($mx - $px) + abs($my - $py)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set last $index
+    }
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  puts "Scan: chain $chain ends on [[lindex [lindex $members end] 0] getName], [format %.0f $best] um from its scan_out pad"
+
   # Put the falling-edge flops inside chain 0, after its rising-edge flop nearest them.
   # At either end of a chain they would take a scan port's budget in half a cycle, which
   # fails in the func and mbist modes; between two rising-edge flops each scan path has
