@@ -13,14 +13,16 @@ OWN_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno
 	-Wno-ASSIGNIN +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique -j 4
 
 # Inputs
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(CHIP_DIR)/satuna_chip.v
 SCAN_FLOW_LOG ?= $(OWN_LOGS)/3_3_place_gp.log
-XCHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
+XCHECK_NETLIST ?= $(CHIP_DIR)/satuna_chip.v
+POWER_NETLIST ?= $(CHIP_DIR)/satuna_chip.v
+POWER_ODB ?= $(CHIP_DIR)/satuna_chip.odb
 IR_FOLDER ?= build/signoff/satuna/ir
 FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
-ROUTED_ODB ?= $(FLOW_RESULTS)/6_final.odb
+ROUTED_ODB ?= $(CHIP_DIR)/satuna_chip.odb
+PLACED_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+SIGNOFF_SPEF ?= build/signoff/satuna/parasitics
 
 # Settings
 POWER_RUNS ?= workload virus
@@ -40,10 +42,10 @@ own_require = test -s "$(2)" || { echo "$(1): FAIL missing input $(2)"; exit 1; 
 own_limited = timeout $(1) $(2) > $(3) 2>&1; status=$$?; echo "exit $$status" >> $(3); \
 	if [ $$status -eq 124 ]; then echo "$(4): FAIL time-out after $(1) s"; exit 1; fi
 
-.PHONY: own-checks scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets OWN_FORCE
+.PHONY: own-checks scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing OWN_FORCE
 
 # Run every check, even after one fails, and list the verdicts
-OWN_CHECKS = scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets
+OWN_CHECKS = scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing
 
 own-checks:
 	@failed=""; \
@@ -168,4 +170,22 @@ clock-targets:
 		$(call own_limited,1800,openroad -exit -no_init -threads 4 scripts/clock_targets.tcl,$(OWN_DIR)/clock/$$corner.log,clock-targets); \
 		grep '^clock-targets\|^FIGURE' $(OWN_DIR)/clock/$$corner.log | grep -v 'reading /'; \
 		grep -q '^clock-targets: PASS' $(OWN_DIR)/clock/$$corner.log || failed=1; \
+	done; exit $$failed
+
+# Timing that the review's layout findings name: spi_miso and the result bus on the routed
+# database with sign-off's parasitics, and hold at the SRAM inputs on the placed tree as well
+review-timing:
+	@mkdir -p $(OWN_DIR)/review
+	@failed=0; for entry in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		corner=$${entry%%:*}; spef=$(SIGNOFF_SPEF)/$${entry#*:}.spef; \
+		for stage in placed routed; do \
+			if [ $$stage = placed ]; then odb=$(PLACED_ODB); unset CHECK_SPEF; \
+			else odb=$(ROUTED_ODB); export CHECK_SPEF=$$spef; $(call own_require,review-timing,$$spef); fi; \
+			$(call own_require,review-timing,$$odb); \
+			export CHECK_ODB=$$odb CHECK_CORNER=$$corner; \
+			$(call own_limited,1800,openroad -exit -no_init -threads 4 scripts/review_timing.tcl,$(OWN_DIR)/review/$$stage.$$corner.log,review-timing); \
+			echo "review-timing: $$stage database, $$corner corner"; \
+			grep '^review-timing\|^FIGURE' $(OWN_DIR)/review/$$stage.$$corner.log; \
+			grep -q '^review-timing: PASS' $(OWN_DIR)/review/$$stage.$$corner.log || failed=1; \
+		done; \
 	done; exit $$failed
