@@ -32,12 +32,13 @@ foreach key {DONT_USE_CELLS FILL_CELLS} {
 }
 set_dont_use $setting(DONT_USE_CELLS)
 
-# Parasitics of the routed layout, from sign-off's extraction where it exists
+# Parasitics of the routed layout, from sign-off's extraction where it exists and is newer than
+# the database
 set spef_names {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef}
 set extracted 1
 foreach corner {slow fast} {
   set spef [file join $::env(ECO_SPEF_DIR) [dict get $spef_names $corner]]
-  if {![file exists $spef]} { set extracted 0 }
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(ECO_IN)]} { set extracted 0 }
 }
 if {$extracted} {
   foreach corner {slow fast} { read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) [dict get $spef_names $corner]] }
@@ -48,13 +49,31 @@ if {$extracted} {
   puts "eco: parasitics extracted here, one set for both corners"
 }
 
+# Mend the hold misses that sign-off found in the other modes (shift mode times the SPI
+# flip-flops on the test clock, which the flow's constraints leave out), one delay cell at
+# each endpoint named in any mode and corner
+set other_mode_pins {}
+if {[info exists ::env(ECO_TIMING)] && [file isdirectory $::env(ECO_TIMING)] && $extracted} {
+  set tables [glob -nocomplain [file join $::env(ECO_TIMING) * * sta.tsv]]
+  if {[llength $tables] == 0} { utl::error FLW 951 "no sta.tsv under $::env(ECO_TIMING)" }
+  foreach table $tables {
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+      set fields [split $line "\t"]
+      if {[lrange $fields 0 2] ne {slack min hold} || [lindex $fields 4] >= 0} continue
+      dict set other_mode_pins [lindex $fields 5] 1
+    }
+    close $file
+  }
+}
 # Stop here unless a violation remains
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+puts "eco: [dict size $other_mode_pins] hold misses in sign-off's other modes"
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $other_mode_pins] == 0} {
   puts "eco: no violation, nothing to do"
   exit 0
 }
@@ -91,6 +110,63 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
   incr mended
 }
 puts "eco: $mended hold misses mended with a delay cell"
+
+# Mend the hold misses that sign-off found in the other modes
+set mended 0
+foreach name [dict keys $other_mode_pins] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { utl::error FLW 952 "no single pin $name" }
+  set net [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin
+  incr mended
+}
+puts "eco: $mended hold misses of sign-off's other modes mended with a delay cell"
+
+# Give a register that the tree hangs far from its clock buffer a buffer of its own beside it,
+# since the long wire slows its clock edge past the limit (one register 400 um from a trunk
+# buffer read 320 ps at the typical corner, against 150 ps)
+set far 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set origin [[$driver getInst] getLocation]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set place [[$iterm getInst] getLocation]
+    set distance [expr {(abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1])) / double([$block getDbUnitsPerMicron])}]
+    if {$distance < 200} continue
+    set name "[[$iterm getInst] getName]/CLK"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins [get_pins $name] \
+      -location [list [expr {[lindex $place 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $place 1] / double([$block getDbUnitsPerMicron])}]]
+    puts [format "eco: %s buffered, %.0f um from its clock buffer" $name $distance]
+    incr far
+  }
+}
+
+# Split clock nets over the fanout limit of 8 under buffers of their own, so that every load
+# keeps the same number of stages
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  if {[llength $loads] <= 8} continue
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins {}
+    foreach name [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      lappend pins [get_pins $name]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+      -buffer_name [$net getName]_split$group
+  }
+  puts "eco: clock net [$net getName] with [llength $loads] loads split under $groups buffers"
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -114,7 +114,7 @@ reason = "held while the request or acknowledge toggle crosses, and read once it
 scheme = "other"
 from = ["rst_n"]
 to = ["core.spi.*"]
-modes = ["func", "mbist"]
+modes = ["func"]
 reason = "the SPI shifter and bit counter are reset directly, asserted and released asynchronously while spi_cs_n is high or rst_n is low, since spi_sclk runs only inside a frame and could not release a synchronizer (architecture, Level, clocks, modes and resets); the release by spi_cs_n is timed as recovery and removal against spi_clk, and the bench makes the first SPI access after each reset"
 
 [[crossing]]
@@ -123,6 +123,13 @@ from = ["rst_n"]
 modes = ["func"]
 gated_by = ["core.registers.soft_reset"]
 reason = "chip reset, released through the reset synchronizers; the pipeline's synchronizer also takes the soft reset pulse between its stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core.spi.*"]
+modes = ["mbist"]
+reason = "as in func: the SPI shifter and bit counter are reset directly by rst_n or spi_cs_n high, and released by spi_cs_n, timed as recovery and removal against spi_clk"
 
 [[crossing]]
 scheme = "reset"
