@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts route finish gds chip signoff eco stale ci-flow check-floorplan \
+.PHONY: synth floorplan place cts route finish gds chip chip-views signoff eco stale ci-flow check-floorplan \
   timing-place early clean-flow
 
 # Flow stages
@@ -61,7 +61,8 @@ stale:
 	done
 
 # Final GDS: the flow's stream with the kit's seal ring and fill, added in the design's top cell.
-# The Activ and poly fill of the kit's script does not end on a die of this size, so it is left out.
+# The Activ and poly fill of the kit's script does not end on a die of this size, so the kit's
+# script fills metal only, and scripts/layer_fill.py adds the Activ and GatPoly fill.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
@@ -80,19 +81,34 @@ $(FLOW_RESULTS)/satuna_chip.gds: $(FLOW_RESULTS)/6_final.gds
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(FLOW_RESULTS)/6_filled.gds \
 	  -rd no_activ $(FLOW_RESULTS)/6_sealed.gds > $(FLOW_LOGS)/6_filler.log 2>&1 \
 	  || { tail $(FLOW_LOGS)/6_filler.log; exit 1; }
-	mv $(FLOW_RESULTS)/6_filled.gds $@
+	@echo "gds: Activ and GatPoly fill"
+	$(KLAYOUT_KIT) -r scripts/layer_fill.py -rd input=$(FLOW_RESULTS)/6_filled.gds \
+	  -rd output=$(FLOW_RESULTS)/6_layer_filled.gds > $(FLOW_LOGS)/6_layer_fill.log 2>&1 \
+	  || { tail $(FLOW_LOGS)/6_layer_fill.log; exit 1; }
+	mv $(FLOW_RESULTS)/6_layer_filled.gds $@
 
-# Views that sign-off reads, whichever variant built them
+# Views that sign-off reads, whichever variant built them. The routed views are timed by
+# sign-off first, and the ECO repairs what that run found, with its parasitics
 CHIP_DIR = build/chip
+ECO_SIGNOFF ?= build/signoff/pre-eco
 
-chip: gds eco
+chip: gds
+	$(MAKE) --no-print-directory chip-views VIEWS=$(FLOW_RESULTS)
+	signoff run signoff/satuna.toml --only timing --out $(ECO_SIGNOFF) -j $(FLOW_CORES) \
+	  > $(FLOW_LOGS)/pre_eco_timing.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(FLOW_LOGS)/pre_eco_timing.log
+	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory eco
+	if [ -e $(ECO_RESULTS)/satuna_chip.gds ]; then \
+	  $(MAKE) --no-print-directory chip-views VIEWS=$(ECO_RESULTS); \
+	fi
+
+chip-views:
 	mkdir -p $(CHIP_DIR)
-	source=$(FLOW_RESULTS); \
-	if [ $(ECO_RESULTS)/satuna_chip.gds -nt $(FLOW_RESULTS)/6_final.odb ]; then source=$(ECO_RESULTS); fi; \
-	echo "chip: views from $$source"; \
-	cp $$source/6_final.odb $(CHIP_DIR)/satuna_chip.odb && \
-	cp $$source/satuna_chip.gds $(CHIP_DIR)/satuna_chip.gds && \
-	cp $$source/6_final.v $(CHIP_DIR)/satuna_chip.v && \
+	@echo "chip: views from $(VIEWS)"
+	cp $(VIEWS)/6_final.odb $(CHIP_DIR)/satuna_chip.odb
+	cp $(VIEWS)/satuna_chip.gds $(CHIP_DIR)/satuna_chip.gds
+	cp $(VIEWS)/6_final.v $(CHIP_DIR)/satuna_chip.v
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(CHIP_DIR)/satuna_chip_synth.v
 
 # Timing ECO on the routed database, only where a violation remains: the patched database is
@@ -106,7 +122,7 @@ eco: finish
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/satuna_chip.gds
 	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
-	  ECO_SPEF_DIR=build/signoff/satuna/parasitics ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_TIMING=$(ECO_SIGNOFF)/timing ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }

@@ -96,6 +96,7 @@ proc snapshot {} {
 # Repair with the routed wires held, then legalize the new and resized cells
 remove_fillers
 lassign [snapshot] pins_before cells_before
+source flow/fastroute.tcl
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
@@ -106,7 +107,7 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
   set pin [get_property $path endpoint]
   if {[$pin is_top_level_port]} continue
   set net [get_nets -of_objects $pin]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin -buffer_name eco_hold_$mended
   incr mended
 }
 puts "eco: $mended hold misses mended with a delay cell"
@@ -117,7 +118,7 @@ foreach name [dict keys $other_mode_pins] {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} { utl::error FLW 952 "no single pin $name" }
   set net [get_nets -of_objects $pin]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin -buffer_name eco_mode_hold_$mended
   incr mended
 }
 puts "eco: $mended hold misses of sign-off's other modes mended with a delay cell"
@@ -137,7 +138,7 @@ foreach net [$block getNets] {
     set distance [expr {(abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1])) / double([$block getDbUnitsPerMicron])}]
     if {$distance < 200} continue
     set name "[[$iterm getInst] getName]/CLK"
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins [get_pins $name] -buffer_name eco_sink_$far \
       -location [list [expr {[lindex $place 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $place 1] / double([$block getDbUnitsPerMicron])}]]
     puts [format "eco: %s buffered, %.0f um from its clock buffer" $name $distance]
     incr far
@@ -201,11 +202,9 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets touched, wiring of $destroyed dropped"
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 repair_antennas
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 
 # Fill the rows again and tie every new cell to the supplies
 filler_placement $setting(FILL_CELLS)

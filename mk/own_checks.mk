@@ -42,10 +42,11 @@ own_require = test -s "$(2)" || { echo "$(1): FAIL missing input $(2)"; exit 1; 
 own_limited = timeout $(1) $(2) > $(3) 2>&1; status=$$?; echo "exit $$status" >> $(3); \
 	if [ $$status -eq 124 ]; then echo "$(4): FAIL time-out after $(1) s"; exit 1; fi
 
-.PHONY: own-checks scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing OWN_FORCE
+.PHONY: own-checks scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing signal-layers OWN_FORCE
 
 # Run every check, even after one fails, and list the verdicts
-OWN_CHECKS = scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing
+OWN_CHECKS = scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing \
+	signal-layers
 
 own-checks:
 	@failed=""; \
@@ -59,11 +60,15 @@ own-checks:
 
 OWN_FORCE:
 
-# Cell models from the kit's Liberty; scripts/gate_cells.sv adds the clock gates
+# Cell models from the kit's Liberty; scripts/gate_cells.sv adds the clock gates. Each flop's
+# output gets 10 ps of delay: with none, a flop whose clock comes through more buffers samples
+# its neighbour's new value in the same step (one bit lost in a chain behind the clock tree)
 $(OWN_DIR)/cells/sg13g2_cells.v:
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "read_liberty -ignore_miss_func \
-		$(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
+		$(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@.raw"
+	sed 's/^  assign Q = IQ;$$/  assign #0.01 Q = IQ;/' $@.raw > $@
+	@grep -c 'assign #0.01 Q = IQ;' $@ | sed 's/^/cells: flop outputs delayed in /'
 
 # Scan shift through both chains
 scan-shift: $(OWN_DIR)/cells/sg13g2_cells.v
@@ -189,3 +194,14 @@ review-timing:
 			grep -q '^review-timing: PASS' $(OWN_DIR)/review/$$stage.$$corner.log || failed=1; \
 		done; \
 	done; exit $$failed
+
+# Routed signal and clock wires on Metal5 or below; sign-off's routing check also counts the
+# ports, which lie on the pads' TopMetal2 bond pads
+SIGNAL_TOP_LAYER ?= Metal5
+signal-layers:
+	@$(call own_require,signal-layers,$(ROUTED_ODB))
+	@mkdir -p $(OWN_DIR)
+	@export LAYERS_ODB=$(ROUTED_ODB) LAYERS_TOP=$(SIGNAL_TOP_LAYER); \
+	$(call own_limited,900,openroad -exit -no_init scripts/signal_layers.tcl,$(OWN_DIR)/signal_layers.log,signal-layers); \
+	grep '^signal-layers\|^FIGURE' $(OWN_DIR)/signal_layers.log; \
+	grep -q '^signal-layers: PASS' $(OWN_DIR)/signal_layers.log

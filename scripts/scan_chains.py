@@ -281,6 +281,42 @@ def trace(netlist, chain):
             fail(f"scan flop {name} drives no net")
 
 
+def falling_edge(netlist, name):
+    """True where a flop's clock passes an odd number of inverters from the tree."""
+    cell, pins = netlist.instances[name]
+    net = single(pins, "CLK")
+    inverted = False
+    seen = set()
+    while net is not None and netlist.find(net) not in seen:
+        seen.add(netlist.find(net))
+        drivers = [(driver, pin) for driver, pin in netlist.loads(net) if pin in ("X", "Y")]
+        if len(drivers) != 1:
+            break
+        driver_cell, driver_pins = netlist.instances[drivers[0][0]]
+        if BUFFER.match(driver_cell):
+            net = single(driver_pins, "A")
+        elif INVERTER.match(driver_cell):
+            inverted = not inverted
+            net = single(driver_pins, "A")
+        else:
+            break
+    return inverted
+
+
+def shift_length(netlist, chain, members):
+    """Shifts that carry a bit from scan_in to scan_out, in half periods between captures.
+
+    A flop follows the one before it by a whole period on the same edge and by half a
+    period across edges, so each group of falling-edge flops between rising-edge flops
+    takes one shift less than its count.
+    """
+    edges = [falling_edge(netlist, member[0]) for member in members]
+    if edges[0] or edges[-1]:
+        fail(f"chain {chain} begins or ends on a falling-edge flop")
+    half_periods = sum(1 if first != second else 2 for first, second in zip(edges, edges[1:]))
+    return 1 + half_periods // 2, sum(edges)
+
+
 def flow_counts(log_path):
     counts = {}
     try:
@@ -344,7 +380,9 @@ def main():
         buffers = sum(len(member[3]) for member in members)
         print(f"scan_chains: chain {chain}: {in_pad} to {out_pad}, {len(members)} flops, "
               f"{buffers} buffers on the path, {'inverting' if inverted else 'not inverting'}")
-        plusargs += [f"+chain{chain}_length={len(members)}", f"+chain{chain}_inverted={int(inverted)}"]
+        length, falling = shift_length(netlist, chain, members)
+        print(f"scan_chains: chain {chain}: {falling} falling-edge flops, {length} shifts from scan_in to scan_out")
+        plusargs += [f"+chain{chain}_length={length}", f"+chain{chain}_inverted={int(inverted)}"]
     with open(arguments.plusargs, "w") as output:
         output.write(" ".join(plusargs) + "\n")
     print(f"scan_chains: wrote {arguments.order} and {arguments.plusargs}")

@@ -1,0 +1,69 @@
+Sign-off of run base
+====================
+
+Run ``base`` is the frozen RTL (commit 2e802c1) built from synthesis with the flow of
+commit 0fae458: scan swap and stitching, the clock tree with the result bus clocking of
+runs/result_clock.rst, global route with 0 overflow, detailed route with 0 violations after
+two rounds of antenna repair (62, then 3 violations), fill cells and the final report. The
+routed database was judged by ``signoff run`` in groups, each with its own ``--out``, while
+the GDS was being streamed: timing, logic, layout and gatesim on the routed database, then
+crossings again after its configuration was mended.
+
+Before the ECO
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - checks
+     - verdict
+   * - timing (``build/signoff/base-timing``)
+     - parasitics, corners, exceptions, constrained, sdc pass; slack, clocks, electrical fail
+     - FAIL
+   * - logic (``base-logic``)
+     - size, structure, equiv, rtl pass; crossings failed 12 of 13 (mbist mode)
+     - FAIL
+   * - crossings (``base-crossings``, configuration mended)
+     - 14 of 14
+     - pass
+   * - layout (``base-layout``)
+     - antenna, placement, power, grid, macros, ir pass; routing 4 of 5
+     - FAIL
+   * - gatesim (``base-gatesim``)
+     - 22 of 22, memory BIST included, on the synthesized and the final netlist
+     - pass
+
+The timing check read these misses::
+
+   fail setup/func/slow_1p08V_125C: -1.2453 ns (at least 0), core.registers.cfg_min_shadow[5]$_DFFE_PN0P_/Q to core.registers.status[4]$_DFF_PN0_/D; 384 of 12478 endpoints miss, by 154.6 ns in all
+   fail hold/shift/slow_1p08V_125C: -0.34163 ns (at least 0), core.spi.req_addr[4]$_DFFE_PN0P_/Q to core.matcher.projector.high[9]$_SDFFE_PP0P_/SCD; 3 of 18246 endpoints miss, by 0.6918 ns in all
+   fail hold/shift/fast_1p32V_m40C: -0.29403 ns (at least 0), core.spi.req_addr[4]$_DFFE_PN0P_/Q to core.matcher.projector.high[9]$_SDFFE_PP0P_/SCD; 9 of 18246 endpoints miss, by 0.8401 ns in all
+   fail slew/func/typ_1p20V_25C: 319.86 ps (at most 150), core.matcher.queue_y[1][2]$_DFFE_PP_/CLK; 1 of 5781 pins over
+   fail capacitance/func/slow_1p08V_125C: 21 pins over; worst fanout2868/X 381.3 fF (at most 300), core.matcher.proj_table.macro/A_DOUT[42] 126.1 fF (at most 64)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_core.spi.ack_sync.clk/X 16 (at most 8)
+
+Setup at the slow corner was -1.245 ns against +0.189 ns in the flow's view after global
+route. The worst path runs from a configuration register whose output drives 316 fF through
+a 1.47 ns edge, and through a ``sg13g2_buf_1`` that drives 381 fF. The flow's estimates from
+global route read these long nets lighter than sign-off's extraction, whose slow corner also
+adds 12% to every capacitance; the factor between the two was not measured net by net. The slew limit of 1.5 ns and the margins of 20% in the flow removed
+every slew miss of the earlier layout (85 pins), but not these capacitance misses. The shift
+mode hold misses run from SPI flip-flops, which shift mode clocks from ``pix_clk`` through the
+test clock mux, into pixel flip-flops; the flow times the SPI flip-flops on ``spi_clk`` only.
+The port skew of ``pix_clk`` passed at every corner (largest spread 0.748 ns, against
+0.5 ns either side of the mean), and so did the result bus window.
+
+Other figures: IR drop 5.80 mV (0.48%, limit 1.6%) at 79.96 mW of virus-run power (typical
+corner, pads 17.66 mW of it); utilization 56.9% with 61,861 placed cells; wire length
+3.65 m; clock insertion 2.68 ns (slow), 1.22 ns (fast).
+
+The routing check fails on ``top_layer`` alone::
+
+   fail top_layer: 54 nets above Metal5: mbist_done on TopMetal2 at 105.000 1417.000 um, ...
+
+Each of those shapes is a chip port, which the pad ring puts on the kit's bond pad
+(``bondpad_70x70``, TopMetal2). No signal or clock net has a routed wire above Metal5: the
+project's check ``make signal-layers`` counts every routed wire by layer (Metal1 409,298,
+Metal2 1,517,894, Metal3 716,962, Metal4 189,450, Metal5 85,398 shapes, none above) and
+fails when the limit is set to Metal4. The item stands in signoff/pending.
