@@ -87,21 +87,24 @@ $(FLOW_RESULTS)/satuna_chip.gds: $(FLOW_RESULTS)/6_final.gds
 	  || { tail $(FLOW_LOGS)/6_layer_fill.log; exit 1; }
 	mv $(FLOW_RESULTS)/6_layer_filled.gds $@
 
-# Views that sign-off reads, whichever variant built them. The routed views are timed by
-# sign-off first, and the ECO repairs what that run found, with its parasitics
+# Views that sign-off reads. Each ECO round times the routed views of the round before with
+# sign-off and repairs what that run found, with its parasitics, in a variant of its own; the
+# GDS is streamed from the last round that changed the database
 CHIP_DIR = build/chip
-ECO_SIGNOFF ?= build/signoff/pre-eco
+ECO_ROUNDS = 2
+RESULTS_OF = $(FLOW_WORK)/results/ihp-sg13g2/satuna/$(1)
 
-chip: gds
-	$(MAKE) --no-print-directory chip-views VIEWS=$(FLOW_RESULTS)
-	signoff run signoff/satuna.toml --only timing --out $(ECO_SIGNOFF) -j $(FLOW_CORES) \
-	  > $(FLOW_LOGS)/pre_eco_timing.log 2>&1 || true
-	grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(FLOW_LOGS)/pre_eco_timing.log
-	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory eco
-	if [ -e $(ECO_RESULTS)/satuna_chip.gds ]; then \
-	  $(MAKE) --no-print-directory chip-views VIEWS=$(ECO_RESULTS); \
-	fi
+chip: finish
+	from=$(FLOW_VARIANT); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory eco ECO_FROM_VARIANT=$$from ECO_VARIANT=$(FLOW_VARIANT)_eco$$round || exit 1; \
+	  if [ -e $(call RESULTS_OF,$(FLOW_VARIANT)_eco$$round)/6_final.odb ]; then from=$(FLOW_VARIANT)_eco$$round; else break; fi; \
+	done; \
+	echo "chip: final database from variant $$from"; \
+	if [ $$from = $(FLOW_VARIANT) ]; then $(MAKE) --no-print-directory gds || exit 1; \
+	else $(ORFS) FLOW_VARIANT=$$from do-gds && \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$$from $(call RESULTS_OF,$$from)/satuna_chip.gds || exit 1; fi; \
+	$(MAKE) --no-print-directory chip-views VIEWS=$(call RESULTS_OF,$$from)
 
 chip-views:
 	mkdir -p $(CHIP_DIR)
@@ -111,17 +114,29 @@ chip-views:
 	cp $(VIEWS)/6_final.v $(CHIP_DIR)/satuna_chip.v
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(CHIP_DIR)/satuna_chip_synth.v
 
-# Timing ECO on the routed database, only where a violation remains: the patched database is
-# written to a variant of its own and finished there, and make chip then takes it from there
-ECO_VARIANT = $(FLOW_VARIANT)_eco
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/satuna/$(ECO_VARIANT)
+# One timing ECO round on a routed database: sign-off times its views, and flow/eco.tcl
+# repairs what remains and writes the patched database to a variant of its own, only where a
+# violation remains
+ECO_FROM_VARIANT ?= $(FLOW_VARIANT)
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco1
+ECO_FROM = $(call RESULTS_OF,$(ECO_FROM_VARIANT))
+ECO_RESULTS = $(call RESULTS_OF,$(ECO_VARIANT))
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/satuna/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/satuna/$(ECO_VARIANT)
+ECO_SIGNOFF = build/signoff/$(ECO_VARIANT)-input
+ECO_VIEWS = build/chip-$(ECO_VARIANT)-input
 
-eco: finish
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/satuna_chip.gds
-	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
+eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_VIEWS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/satuna_chip.gds
+	cp $(ECO_FROM)/6_final.odb $(ECO_VIEWS)/satuna_chip.odb
+	cp $(ECO_FROM)/6_final.v $(ECO_VIEWS)/satuna_chip.v
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_VIEWS)/satuna_chip_synth.v
+	signoff run signoff/satuna.toml -D chip=$(ECO_VIEWS) --only timing --out $(ECO_SIGNOFF) \
+	  -j $(FLOW_CORES) > $(ECO_LOGS)/input_timing.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF' $(ECO_LOGS)/input_timing.log
+	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	ECO_IN=$(ECO_FROM)/6_final.odb ECO_SDC=$(ECO_FROM)/6_1_fill.sdc \
 	  ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_TIMING=$(ECO_SIGNOFF)/timing ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
@@ -129,8 +144,7 @@ eco: finish
 	grep '^eco:' $(ECO_LOGS)/eco.log
 	if [ -e $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/; \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; \
-	  $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/satuna_chip.gds; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report; \
 	fi
 
 # Full sign-off: every stage to the final GDS, the sign-off command, then the project's own checks

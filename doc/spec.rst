@@ -587,9 +587,14 @@ uncertainty, and the nominal window includes neither.
      - 0.39 / 2.18
 
 The derates move each pad delay by about 0.2 ns in opposite directions for data and clock,
-which is why three stages fail setup although the nominal window is met. The chain has six
-stages, about 3.5 ns at the slow corner and 1.5 ns at the fast corner, and the worst slack
-is then 0.39 ns (hold, slow). These margins also bound the duty cycle of ``pix_clk``. A
+which is why three stages fail setup although the nominal window is met. The table assumes
+that gate and registers take the clock at the same tree depth. The layout does not: the
+result registers' clock inverters are moved up the tree so that their falling edge reaches
+them at the mean arrival of the pixel clock (the port skew limit), and the gate then taps the
+tree about 0.3 ns ahead of them with one delay cell of its own, in front of the four cells
+in the wrapper. Single-corner timing of the built tree gave 1.228 / 0.397 ns of setup slack
+and 0.021 / 1.902 ns of hold slack (slow / fast); the routed figures are in the sign-off
+record. These margins also bound the duty cycle of ``pix_clk``. A
 high time shorter than 5.0 ns moves the data towards the hold limit, and a longer one
 towards the setup limit, so the high time must stay between 4.6 and 5.5 ns.
 

@@ -145,6 +145,26 @@ foreach net [$block getNets] {
   }
 }
 
+# Buffer each macro output over its capacitance limit beside its pin, since repair leaves
+# macro pins alone (SRAM outputs of 64 fF drove up to 87 fF of extracted wire)
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set text [sta::redirect_string_end]
+set buffered 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -buffer_name eco_macro_$buffered \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  puts "eco: $name buffered beside the macro"
+  incr buffered
+}
+
 # Split clock nets over the fanout limit of 8 under buffers of their own, so that every load
 # keeps the same number of stages
 foreach net [$block getNets] {

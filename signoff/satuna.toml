@@ -3,10 +3,13 @@ include = "signoff/satuna.limits.toml"
 design = "design.json"
 
 # Views copied by make chip from the flow variant that built them; the GDS has seal ring and fill
+[vars]
+chip = "build/chip"
+
 [files]
-synth = "build/chip/satuna_chip_synth.v"
-odb = "build/chip/satuna_chip.odb"
-gds = "build/chip/satuna_chip.gds"
+synth = "$chip/satuna_chip_synth.v"
+odb = "$chip/satuna_chip.odb"
+gds = "$chip/satuna_chip.gds"
 
 # Corners of the kit, with the pad cells' Liberty
 [[corner]]
