@@ -86,7 +86,8 @@ First review
      - In test mode the reset wrappers pass the ``rst_n`` pad straight through and block
        ``spi_cs_n`` and the soft reset. The reset crossing is limited to func, with its own
        entry for shift.
-     - scan shift simulation through every chain (to be run)
+     - scan shift simulation through every chain (``make scan-shift``): both chains pass on
+       the routed netlist of run base2 before the ECO (2,887 and 2,888 shifts)
    * - 8
      - A soft reset at cycle R leaves 900 labels and 300 projections in the SRAMs. The new
        frame pops stale free-list entries and matches stale projections, and a projection
@@ -106,14 +107,16 @@ First review
      - serious
      - ``spi_miso`` changes on the rising edge that samples the previous bit, which leaves
        about 55 ns.
-     - signoff timing func slow (to be run)
+     - signoff timing func and ``make review-timing``: setup / hold slack of 46.85 / 6.59 ns
+       (slow) and 51.38 / 2.52 ns (fast) after the first ECO round of run base2
    * - 10
      - The north row filled the core width with 49 um gaps reserved for straps, so the
        north test pads (``mbist_*``, ``scan_out[1:0]``) had no path to the logic.
      - serious
      - The test pads moved to the west and east edges, the north edge keeps only two supply
        pairs, and the north row keeps about 60 um from the west and east core edges.
-     - floorplan check in CI, global route (to be run)
+     - floorplan check in CI; global route of run base2 with 0 overflow (Metal2 22.3% and
+       Metal3 24.8% used)
    * - 11
      - With a same-edge launch of the result bus, the 1.0 ns hold at the fast corner needs
        about 1.8 ns of delay cells, which take about 3.9 ns at the slow corner, so the
@@ -123,14 +126,16 @@ First review
      - The data is launched on the falling edge of ``pix_clk`` and ``res_clk`` leaves
        through a placed delay chain, so that the data changes between the hold and setup
        limits at both corners. The section Result bus window sizes the chain.
-     - signoff timing func slow/fast (to be run)
+     - signoff timing func slow/fast: setup / hold slack of 1.277 / 0.173 ns (slow) and
+       0.416 / 2.077 ns (fast) after the first ECO round of run base2
    * - 12
      - The SRAM address, data and mask inputs need 0.68 to 0.99 ns of hold at the slow
        corner, but a flop beside the macro reaches them after about 0.35 ns. The deficit
        falls on the 1,339 macro inputs that logic drives.
      - minor
      - Delay cells counted in the cell budget, and the macros not clocked early.
-     - placed hold report (to be run)
+     - ``make review-timing``: SRAM input hold +0.176 ns (slow) on the built tree of run
+       base2; signoff timing after the first ECO round +0.172 ns (slow) and +0.051 ns (fast)
    * - 13
      - A throughput figure counted from the line start to the end of its closure work
        exceeds 6,144 whenever any work follows the last pixel.
@@ -212,4 +217,4 @@ The fixes above changed the architecture, so the plan was reviewed again in the 
      - Marker 0x80 is sent after each reset of the pixel domain, before any record byte,
        and the receiver discards a partly received word when it sees it.
      - resets and the result bus unit case reset, with the 0x80 marker after every
-       reset, and a soft reset in mid-record (to be run)
+       reset; a soft reset in mid-record is run in the unit bench only, not at chip level

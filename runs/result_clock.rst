@@ -16,7 +16,7 @@ Fix
 ---
 
 flow/cts_post.tcl now moves each of these inverters up the register tree to the net whose
-arrival puts the registers at the mean arrival of all ``pix_clk`` registers. In run ``base``
+arrival puts the registers at the mean arrival of all ``pix_clk`` registers. In run ``base2``
 the registers were 0.846 ns behind the mean in the flow's view and were moved onto nets
 0.8 ns earlier::
 
@@ -40,10 +40,10 @@ the registers in the flow's view, with one delay cell ahead of it.
    * - leaf, two delay cells (backend6, final)
      - 0.854 / 0.367
      - 0.141 / 2.163
-   * - registers' arrival, two delay cells (base, tree)
+   * - registers' arrival, two delay cells (base2, tree)
      - 1.847 / -0.664
      - 0.660 / 1.612
-   * - 0.3 ns ahead, one delay cell (base, tree)
+   * - 0.3 ns ahead, one delay cell (base2, tree)
      - 1.228 / 0.021
      - 0.397 / 1.902
 
@@ -52,6 +52,6 @@ scale by about 2.5 from the fast to the slow corner: the balance point that give
 0.2 ns on each side at both corners needs the delay difference between clock and data to
 be 2.6 times larger at the slow corner than at the fast one. The slow-corner hold of
 0.021 ns is the smallest margin of the built tree; the routed figures are in the sign-off
-record of run ``base``.
+record of run ``base2``.
 
 Not checked here: the port skew itself in single-corner timing, which sign-off measures.

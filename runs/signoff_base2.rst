@@ -1,8 +1,8 @@
-Sign-off of run base
-====================
+Sign-off of run base2
+=====================
 
-Run ``base`` is the frozen RTL (commit 2e802c1) built from synthesis with the flow of
-commit 0fae458: scan swap and stitching, the clock tree with the result bus clocking of
+Run ``base2`` (flow variant ``base`` under build/flow) is the frozen RTL (commit 2e802c1)
+built from synthesis with the flow of commit 0fae458: scan swap and stitching, the clock tree with the result bus clocking of
 runs/result_clock.rst, global route with 0 overflow, detailed route with 0 violations after
 two rounds of antenna repair (62, then 3 violations), fill cells and the final report. The
 routed database was judged by ``signoff run`` in groups, each with its own ``--out``, while
@@ -67,3 +67,56 @@ Each of those shapes is a chip port, which the pad ring puts on the kit's bond p
 project's check ``make signal-layers`` counts every routed wire by layer (Metal1 409,298,
 Metal2 1,517,894, Metal3 716,962, Metal4 189,450, Metal5 85,398 shapes, none above) and
 fails when the limit is set to Metal4. The item stands in signoff/pending.
+
+ECO round 1
+-----------
+
+flow/eco.tcl read sign-off's parasitics of the slow and fast corners and the hold misses of
+every mode from the timing run above (variant ``base_eco``)::
+
+   eco: worst setup slack -1.245 ns, worst hold slack 0.006 ns
+   eco: 243 slew and capacitance violations
+   eco: 9 hold misses in sign-off's other modes
+   eco: 9 hold misses of sign-off's other modes mended with a delay cell
+   eco: core.matcher.queue_y\[1\]\[2\]$_DFFE_PP_/CLK buffered, 423 um from its clock buffer
+   eco: clock net clknet_0_core.spi.ack_sync.clk with 16 loads split under 2 buffers
+   eco: 396 nets touched, wiring of 347 dropped
+
+repair_design and repair_timing resized 43 cells and added hold buffers; the detailed route
+of the touched nets ended with 0 violations, and so did the route after antenna repair.
+Sign-off of the patched database (``eco-timing``, ``eco-logic``, ``eco-layout``,
+``eco-gatesim``, with ``-D chip=build/chip-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before the ECO
+     - after round 1
+   * - setup, func slow
+     - -1.245 ns, 384 endpoints, TNS -154.6 ns
+     - -0.053 ns, 3 endpoints, TNS -0.093 ns
+   * - hold, shift fast
+     - -0.294 ns, 9 endpoints
+     - -0.049 ns, 2 endpoints
+   * - hold, func slow / typical / fast
+     - 0.172 / 0.099 / 0.006 ns
+     - 0.172 / 0.099 / 0.051 ns
+   * - clocks
+     - 18 of 21 (slew 320 ps)
+     - 21 of 21 (slew 80 ps)
+   * - electrical
+     - 10 of 28 (21 capacitance pins, 1 fanout)
+     - 19 of 28 (10 SRAM outputs at slow)
+   * - result bus setup / hold, slow
+     - 1.277 / 0.177 ns
+     - 1.277 / 0.173 ns
+   * - result bus setup / hold, fast
+     - 0.416 / 2.081 ns
+     - 0.416 / 2.077 ns
+   * - logic, gatesim
+     - crossings failed in mbist mode
+     - size, structure, equiv, rtl, crossings, gatesim (22 of 22) pass
+
+The SRAM outputs that remain (``proj_table`` A_DOUT[22] at 86.7 fF against 64 fF) are macro
+pins, which repair leaves alone; the second round buffers each beside its macro.

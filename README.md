@@ -12,72 +12,84 @@ flat as the level `satuna` (top module `satuna_chip`).
 
 ![Layout of the chip](doc/img/satuna_layout.png)
 
-The picture is the placed chip with its clock tree and power grid (run `base`, stage
-`4_cts`), drawn by scripts/layout_png.py from the stage's DEF: the SRAM row along the north
-edge, `proj_table` and `rec_fifo` in the second row, `bt_lut` in the south band, the pad
-ring and the TopMetal1 and TopMetal2 mesh.
+The picture is the routed chip of run `base2` (the flow's `6_final.gds`, before the ECO
+rounds, seal ring and fill), drawn by scripts/layout_png.py: the SRAM row along the north
+edge, `proj_table` and `rec_fifo` in the east of the second row, `bt_lut` in the middle of
+the south half, the logic around them, and the pad ring with the south row of the old part.
 
-**The design is not signed off.** No full `signoff run` of a routed layout has finished
-yet: the first layout of the frozen RTL was routed (0 overflow, 0 router violations after
-antenna repair), and its final report, GDS and sign-off had not run at this commit. The
-function checks and the early constraint checks of `signoff` pass (`make ci`), the
-project's own checks that need the final netlist stand in signoff/pending, and the table
-below says which targets are met and which are not yet measured.
+**The design is not signed off.** Run `base2` (the RTL of commit 2e802c1, the flow of
+commit 0fae458, two ECO rounds by the scripts of commit ec9e09e) was routed clean and judged
+by `signoff run` in groups on each round's database. After the first ECO round every
+timing, logic, layout and function check passes except three slow-corner setup endpoints
+(-0.053 ns), two shift-mode hold endpoints (-0.049 ns, fast) and ten SRAM outputs over
+their capacitance limit, which the second round repairs (see below for what was measured on
+it). DRC and LVS ran on the GDS before the ECO only. No single `signoff run` of the whole
+configuration on the final GDS has finished, and `make signoff` has not run from a clean
+checkout. Every item that fails stands in signoff/pending, and the own checks' verdicts in
+the table below.
 
 ## Targets and results
 
 Figures come from the run named in the last column: `ci` is `make ci` at the commit of this
-README, and `base` the flow run recorded in runs/ on the RTL of commit b2aaac2.
+README, and `base2` the flow run described above, with its records in runs/signoff_base.rst.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 100 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns setup uncertainty | placed: WNS -2.56 ns before repair, +0.12 ns on functional paths after one repair pass; after the clock tree WNS +0.02 ns, hold +0.07 ns in the flow's two-corner view; sign-off timing not run yet | base (runs/trial_netlist.rst, runs/route_base.rst) |
-| throughput | at most 6,144 table cycles a line for any mask | 5,512 at most (virus), 5,428 staircase, 4,853 maze, 4,865 dots | ci (bench_max_line_cycles) |
-| cells | about 32,000 (estimate), at most 64,000 | 48,508 logic cells with NUM_UNITS = 4, ABC buffers removed; 57,156 placed cells with repair buffers | base |
-| utilization | 53% at the start | 53.0% (cells 0.755 mm2 with scan, SRAMs 1.349 mm2, core 3.97 mm2) | base |
-| die | set by the south pad row | 4,240 x 1,894 um, 70 pads, nine SRAMs | base |
-| routing | no overflow, signals on Metal1 to Metal5 | global route 0 overflow; detailed route 0 violations, before and after the repair of 68 antenna violations; no signal wire above Metal5 | base (runs/route_base.rst) |
-| static IR drop | at most 1.6% at power-virus power (2% at 1.25 times) | not measured yet | |
-| power virus | draws more core power than imaging | virus 192.48 mW, workload 179.89 mW (estimate: synthesized netlist, typical corner, wires from placement) | power-compare on base |
-| memory BIST | passes in simulation of the final netlist | passes on the RTL (run mbist); final netlist not simulated yet | ci |
+| clock | 100 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns setup uncertainty | after ECO round 1: setup WNS -0.053 ns, TNS -0.093 ns (3 endpoints) at slow in func and mbist, +0.712 typical, +0.416 fast; hold +0.172 / +0.099 / +0.051 ns (slow / typical / fast); shift mode setup +2.364 ns, hold -0.049 ns fast (2 endpoints), +0.039 typical, +0.129 slow; before the ECO: -1.245 ns on 384 endpoints | base2 (signoff, eco-timing) |
+| clock tree | fanout 8, clock slew 150 ps at typical, port registers within 0.5 ns of the mean | clocks check passes at every corner and mode: insertion 2.683 ns slow, 1.219 ns fast; clock slew 80 ps | base2 (signoff, eco-timing) |
+| result bus | 1.0 ns hold, 5.0 ns setup against `res_clk` at the pins | setup / hold slack 1.277 / 0.173 ns slow, 0.416 / 2.077 ns fast | base2 (signoff, eco-timing) |
+| SPI | `spi_miso` 45 ns output delay against `spi_sclk` | setup / hold slack 46.85 / 6.59 ns slow, 51.38 / 2.52 ns fast | base2 (signoff, eco-timing) |
+| throughput | at most 6,144 table cycles a line for any mask | 5,512 at most (virus) | ci (bench_max_line_cycles) |
+| cells | about 32,000 (estimate), at most 64,000 | 48,652 logic cells with NUM_UNITS = 4 (102,909 with buffers and ties), 5,781 registers, 61,861 placed cells | base2 (signoff size, placement) |
+| utilization | 53% at the start | 53.0% at the floorplan, 56.9% routed | base2 (floorplan-targets, signoff placement) |
+| die | set by the south pad row | 4,240 x 1,897.56 um, 70 pads, nine SRAMs | base2 |
+| routing | no overflow, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; every routed signal wire on Metal1 to Metal5 (signal-layers); sign-off's routing check fails only on the ports, which lie on the kit's TopMetal2 bond pads | base2 |
+| static IR drop | at most 1.6% at power-virus power | 5.80 mV, 0.48% of 1.2 V, at 79.96 mW (virus run, typical corner, routed database before the ECO) | base2 (signoff ir) |
+| power virus | draws more core power than imaging | see signoff/pending (power-compare) | base2 |
+| memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized netlist and on the routed netlist of ECO round 1 | base2 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.0%; mutants 26 of 30 and 16 of 20 | ci |
-| constraints | every endpoint constrained, exceptions with reasons, port budgets per the limits | signoff --early: lock, sdc (33), constrained (26), exceptions (3) pass | ci |
-| DRC, LVS | no violation | not run yet | |
+| equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | equiv, rtl, structure, size and crossings (14 of 14) pass on ECO round 1 | base2 (signoff, eco-logic) |
+| DRC, LVS | no violation, density after fill | see signoff/pending; run on the GDS before the ECO | base2 (signoff, base-decks) |
 
 ## Status
 
-RTL freeze: commit b2aaac2. Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze: commit 2e802c1. It changed two wrappers after the first freeze (b2aaac2),
+because the sign-off of an earlier layout failed the reset crossing (synthesis merged the
+first stages of two reset synchronizers) and shift-mode removal (a test bypass merged into
+gates): the first stage now carries keep, and each test bypass is a library mux. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Open, and what is known about each:
 
-- Sign-off of a routed layout (timing in every mode and corner with extracted parasitics,
-  power and static IR drop of the virus run, DRC and LVS of the GDS with seal ring and fill,
-  equivalence, gate-level simulation including memory BIST on the final netlist) has not run.
-  `make signoff` builds and runs all of it.
-- A partial sign-off of an earlier layout (runs/signoff_backend6.rst, RTL older than the
-  freeze) found -2.4 ns of slow-corner setup on `proj_table` address paths after
-  extraction, -0.009 ns of fast hold, Activ density of 30.7% against 35%, a crossings
-  configuration whose names matched nothing and two unpowered delay cells; the last two
-  are fixed in the files, the others are open.
-- The scan enable drives 5,777 scan flops. The flow now leaves the test inputs free during
-  repair so that this net is buffered; the layout of run `base` predates that change
-  (runs/routing.rst).
-- Antenna repair after global routing did not end in 35 minutes and is skipped; repair after
-  detailed routing reroutes the whole chip (about 30 minutes on 7 threads).
+- Sign-off is not complete. The second ECO round and its GDS, a whole `signoff run` on the
+  final GDS (DRC and LVS included) and `make signoff` from a clean checkout remain. DRC and
+  LVS of a GDS take over two hours on this die.
+- Sign-off's routing check counts the chip's ports, and every port of a padded chip lies on
+  the kit's bond pad (`bondpad_70x70`, TopMetal2), so `top_layer` fails with 54 nets above
+  Metal5 although no net has a routed wire there. The row in signoff/pending starts with
+  'tool:', and the project's `make signal-layers` stands in: it counts every routed signal and
+  clock wire by layer and fails on one above Metal5.
+- Metal density: the kit's metal fill leaves 800 um windows over the dense logic under the
+  25% minimum on Metal1 to Metal5. scripts/metal_fill.py refills those layers finely and
+  raised the worst failing windows to 29% or more on run base2, but its full-chip DRC has not
+  run, so the GDS recipe does not use it yet.
+- Scan chain 1 ends on `feat_shadow`'s read register, which has no reset, so `scan_out[1]`
+  is unknown after reset until that SRAM is first read (xcheck fails on it). The stitcher
+  should end a chain on a flop with a reset; the layout of base2 predates that rule.
 - Labeler: the chain depth of 3 parent reads and the table cycles per line are measured on
   the model and the testbench, not proven; a line of 1,024 components always takes the
   overflow label; a line shorter than 2,048 pixels needs the pause that doc/interface.rst
   states, 31 cycles longer than the labeler's unit bench needs, for a cause not found.
 - Shadow match: a line keeps at most 8 clouds and 8 shadows for matching; further closures
   lose their search and are counted in QUEUE_DROPS.
+- A soft reset landing inside a record word is tested in the result bus unit bench, not at
+  chip level.
 - Mutants that survive: the record FIFO's write address bit 2 (equivalent in operation but
   not proved), the mask packer's valid flag without reset, and two wrapper mutants that act
   only in test mode, which the interface does not specify at the pins; four control-logic
   survivors in the labeler and SPI slave are within the bar.
 - The power-virus run toggles every sample bit except the two that carry the class, and
-  merges at every other pixel, the most that 8-connectivity allows. The power figures are
-  estimates from the kit's typical Liberty, the SRAMs included.
+  merges at every other pixel, the most that 8-connectivity allows.
 - The architecture's "cloud flags" in `cloud_stat` are not defined; the upper 16 bits of
   that table are written as zero and are read only by memory BIST.
 
@@ -94,7 +106,8 @@ of this repository.
 | `make bench` | the eleven runs of the testbench under Verilator, about 20 s |
 | `make unit-labeler`, `make unit-match-tx`, `make unit-front-control` | unit benches |
 | `make place`, `make cts`, `make route`, `make finish`, `make gds` | flow stages, each saving its database under `build/flow/` |
-| `make signoff` | every stage to the final GDS with seal ring and fill, the timing ECO where a violation remains, `signoff run signoff/satuna.toml`, and the project's own checks (`make own-checks`: scan shift through both chains, four-state reset check, imaging against virus power, IR maps, floorplan and clock targets) |
+| `make chip` | every stage to the routed database, two timing ECO rounds (each timed by `signoff run --only timing` first), and the GDS with seal ring, metal fill and Activ and GatPoly fill, copied to `build/chip/` |
+| `make signoff` | `make chip`, then `signoff run signoff/satuna.toml`, then the project's own checks (`make own-checks`: scan shift through both chains, four-state reset check, imaging against virus power, IR maps, floorplan and clock targets, review timing, signal layers) |
 
 `build/` holds every result and is not committed. A flow stage is redone when the content of
 one of its scripts has changed since its database was built, and synthesis when the RTL is
