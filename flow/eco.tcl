@@ -61,7 +61,11 @@ if {[info exists ::env(ECO_TIMING)] && [file isdirectory $::env(ECO_TIMING)] && 
     while {[gets $file line] >= 0} {
       set fields [split $line "\t"]
       if {[lrange $fields 0 2] ne {slack min hold} || [lindex $fields 4] >= 0} continue
-      dict set other_mode_pins [lindex $fields 5] 1
+      set name [lindex $fields 5]
+      set slack [lindex $fields 4]
+      if {![dict exists $other_mode_pins $name] || $slack < [dict get $other_mode_pins $name]} {
+        dict set other_mode_pins $name $slack
+      }
     }
     close $file
   }
@@ -71,9 +75,29 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $electrical slew and capacitance violations"
+puts "eco: $electrical slew and capacitance violations, the pads' board loads among them"
 puts "eco: [dict size $other_mode_pins] hold misses in sign-off's other modes"
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $other_mode_pins] == 0} {
+
+# Take sign-off's verdicts where its run is given: the pads' board loads, which sign-off
+# holds to their tables' range, always count here
+set judged 0
+if {$extracted && [info exists ::env(ECO_TIMING)]} {
+  set report_path [file join [file dirname $::env(ECO_TIMING)] report.json]
+  if {![file exists $report_path]} { utl::error FLW 953 "no $report_path" }
+  package require json
+  set file [open $report_path]
+  set report [json::json2dict [read $file]]
+  close $file
+  set failing {}
+  foreach check {slack electrical clocks} {
+    if {![dict exists $report checks $check status]} { utl::error FLW 954 "no $check verdict in $report_path" }
+    if {[dict get $report checks $check status] ne "pass"} { lappend failing $check }
+  }
+  puts "eco: sign-off's timing checks that fail: [expr {[llength $failing] ? $failing : "none"}]"
+  set judged 1
+}
+if {($judged && [llength $failing] == 0) ||
+    (!$judged && $setup >= 0 && $hold >= 0 && $electrical == 0)} {
   puts "eco: no violation, nothing to do"
   exit 0
 }
@@ -99,7 +123,7 @@ lassign [snapshot] pins_before cells_before
 source flow/fastroute.tcl
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
+repair_timing -setup_margin 0.15 -hold_margin 0.05 -verbose
 
 # Mend the hold misses that repair leaves (RSZ-0064) with a delay cell at each pin
 set mended 0
@@ -113,13 +137,18 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
 puts "eco: $mended hold misses mended with a delay cell"
 
 # Mend the hold misses that sign-off found in the other modes
+# Each delay cell gives about 0.25 ns at the fast corner; one left a miss of 0.294 ns at
+# -0.049 ns, so a chain of them covers the miss with 0.1 ns to spare
 set mended 0
-foreach name [dict keys $other_mode_pins] {
+dict for {name slack} $other_mode_pins {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} { utl::error FLW 952 "no single pin $name" }
-  set net [get_nets -of_objects $pin]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin -buffer_name eco_mode_hold_$mended
-  incr mended
+  set cells [expr {int(ceil((0.1 - $slack) / 0.25))}]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin -buffer_name eco_mode_hold_$mended
+    incr mended
+  }
 }
 puts "eco: $mended hold misses of sign-off's other modes mended with a delay cell"
 
@@ -231,11 +260,13 @@ filler_placement $setting(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the database before extraction, which drops the router's patches (a database written
+# after it read 15,086 Metal2 minimum-area violations in sign-off's routing check)
+write_db $::env(ECO_OUT)
+write_sdc $::env(ECO_OUT_SDC)
+puts "eco: wrote $::env(ECO_OUT)"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $::env(ECO_OUT)
-write_sdc $::env(ECO_OUT_SDC)
-puts "eco: wrote $::env(ECO_OUT)"

@@ -16,3 +16,8 @@ base_cts,cts,,,0.02,0.00,0.07,,,,route_base.rst
 base_grt,global_route,,,,,,0,,,route_base.rst
 base_route,detailed_route,,,,,,0,0,,route_base.rst
 backend6_final,final,,,-2.424,-103.70,-0.009,0,0,,routing.rst
+base2_cts,cts,,,0.17,0.00,0.07,,,,result_clock.rst
+base2_grt,global_route,,,0.189,0.00,0.100,0,,,signoff_base2.rst
+base2_route,detailed_route,61861,56.9,,,,0,0,,signoff_base2.rst
+base2_signoff,final,48652,56.9,-1.245,-154.6,-0.342,0,0,916602,signoff_base2.rst
+base2_eco_a,eco,48652,,-0.053,-0.093,-0.049,,,,signoff_base2.rst

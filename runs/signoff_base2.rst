@@ -68,8 +68,8 @@ project's check ``make signal-layers`` counts every routed wire by layer (Metal1
 Metal2 1,517,894, Metal3 716,962, Metal4 189,450, Metal5 85,398 shapes, none above) and
 fails when the limit is set to Metal4. The item stands in signoff/pending.
 
-ECO round 1
------------
+First ECO (variant base_eco)
+----------------------------
 
 flow/eco.tcl read sign-off's parasitics of the slow and fast corners and the hold misses of
 every mode from the timing run above (variant ``base_eco``)::
@@ -119,4 +119,36 @@ Sign-off of the patched database (``eco-timing``, ``eco-logic``, ``eco-layout``,
      - size, structure, equiv, rtl, crossings, gatesim (22 of 22) pass
 
 The SRAM outputs that remain (``proj_table`` A_DOUT[22] at 86.7 fF against 64 fF) are macro
-pins, which repair leaves alone; the second round buffers each beside its macro.
+pins, which repair leaves alone.
+
+The routing check of this database failed as well, with 15,086 Metal2, 3,182 Metal3 and
+1,222 Metal4 minimum-area markers and 15 Metal2 spacing markers: flow/eco.tcl wrote the
+database after extract_parasitics, which drops the router's patches, and a second round on it
+stopped at non-orthogonal wires (DRT-1010). Its timing figures above stand for its cells and
+wires, but the database is not used further.
+
+Second ECO (variant base_eco1)
+------------------------------
+
+The ECO was run again from the routed database of run base2 and the same sign-off timing run,
+with four changes: the database is written before extraction; each macro output over its
+capacitance limit gets a buffer beside its pin; each other-mode hold miss gets as many delay
+cells as it needs (about 0.25 ns each at the fast corner) with 0.1 ns to spare; and setup is
+repaired to a margin of 0.15 ns instead of 0.05 ns.
+
+
+IR maps
+-------
+
+``make ir-maps`` drew each rail's drop from sign-off's IR run of the routed database before
+the ECO (virus run, typical corner, fed at the supply pads)::
+
+   ir_map: VDD (power), 513788 pins, worst 5.80 mV (0.48%) at 2194.6, 487.6 um on FILLER_28_3789/VDD, mean 3.12 mV, limit 19.2 mV
+   ir_map: VSS (ground), 513779 pins, worst 5.71 mV (0.48%) at 2158.3, 574.6 um on FILLER_52_3714/VSS, mean 3.09 mV, limit 19.2 mV
+
+.. image:: ../doc/img/ir_vdd_base2.png
+
+.. image:: ../doc/img/ir_vss_base2.png
+
+The worst drop lies in the middle of the south half of the core, farthest from the west,
+east and north supply pads; the south edge has no core supply pad.

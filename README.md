@@ -44,7 +44,7 @@ README, and `base2` the flow run described above, with its records in runs/signo
 | utilization | 53% at the start | 53.0% at the floorplan, 56.9% routed | base2 (floorplan-targets, signoff placement) |
 | die | set by the south pad row | 4,240 x 1,897.56 um, 70 pads, nine SRAMs | base2 |
 | routing | no overflow, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; every routed signal wire on Metal1 to Metal5 (signal-layers); sign-off's routing check fails only on the ports, which lie on the kit's TopMetal2 bond pads | base2 |
-| static IR drop | at most 1.6% at power-virus power | 5.80 mV, 0.48% of 1.2 V, at 79.96 mW (virus run, typical corner, routed database before the ECO) | base2 (signoff ir) |
+| static IR drop | at most 1.6% at power-virus power | VDD 5.80 mV, VSS 5.71 mV, 0.48% of 1.2 V, at 79.96 mW (virus run, typical corner, routed database before the ECO); maps in doc/img/ir_vdd_base2.png and ir_vss_base2.png | base2 (signoff ir, ir-maps) |
 | power virus | draws more core power than imaging | see signoff/pending (power-compare) | base2 |
 | memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized netlist and on the routed netlist of ECO round 1 | base2 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.0%; mutants 26 of 30 and 16 of 20 | ci |
