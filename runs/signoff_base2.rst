@@ -134,7 +134,49 @@ The ECO was run again from the routed database of run base2 and the same sign-of
 with four changes: the database is written before extraction; each macro output over its
 capacitance limit gets a buffer beside its pin; each other-mode hold miss gets as many delay
 cells as it needs (about 0.25 ns each at the fast corner) with 0.1 ns to spare; and setup is
-repaired to a margin of 0.15 ns instead of 0.05 ns.
+repaired to a margin of 0.15 ns instead of 0.05 ns::
+
+   eco: worst setup slack -1.245 ns, worst hold slack 0.006 ns
+   eco: sign-off's timing checks that fail: slack electrical clocks
+   eco: 12 hold misses of sign-off's other modes mended with a delay cell
+   eco: core.matcher.queue_y\[1\]\[2\]$_DFFE_PP_/CLK buffered, 423 um from its clock buffer
+   eco: core.matcher.proj_table.macro/A_DOUT[42] buffered beside the macro
+   eco: clock net clknet_0_core.spi.ack_sync.clk with 16 loads split under 2 buffers
+   eco: 437 nets touched, wiring of 370 dropped
+
+Eighteen SRAM outputs were buffered. Detailed route and antenna repair ended with 0
+violations. Sign-off of this database (``eco1-timing``, ``eco1-logic``, ``eco1-layout``,
+``eco1-gatesim``, ``-D chip=build/chip-eco1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast (ns)
+     - hold slow / typical / fast (ns)
+   * - func, mbist
+     - +0.092 / +0.712 / +0.416
+     - +0.171 / +0.099 / +0.020
+   * - shift
+     - +2.380 / +5.513 / +7.216
+     - +0.127 / +0.052 / +0.008
+
+slack passed 60 of 60 items with no negative slack anywhere; clocks (21 of 21), sdc,
+constrained, exceptions, corners and parasitics pass. electrical fails on two SRAM outputs at
+the slow corner only::
+
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst core.labels.parent_shadow.macro/A_DOUT[8] 65.42 fF (at most 64), core.matcher.proj_table.macro/A_DOUT[45] 65.38 fF (at most 64)
+
+These two were within their limit before the ECO and went over with its rerouting; a second
+round would buffer them. size, structure, equiv, rtl and crossings pass. The own checks on
+this database: scan-shift passes (chain 0 2,887 shifts, chain 1 2,888), signal-layers
+passes (62,082 routed nets, none above Metal5), review-timing passes at both corners
+(spi_miso 46.869 / 6.576 ns slow, 51.390 / 2.513 ns fast; result bus 1.277 / 0.173 ns slow,
+0.416 / 2.077 ns fast; SRAM input hold 0.171 ns slow, 0.042 ns fast), and xcheck fails on
+``scan_out[1]`` (signoff/pending).
+
+Not run on this database at this commit: its GDS, drc, lvs, and the layout and gatesim
+groups' remaining checks, which were still running.
 
 
 IR maps

@@ -17,39 +17,43 @@ rounds, seal ring and fill), drawn by scripts/layout_png.py: the SRAM row along 
 edge, `proj_table` and `rec_fifo` in the east of the second row, `bt_lut` in the middle of
 the south half, the logic around them, and the pad ring with the south row of the old part.
 
-**The design is not signed off.** Run `base2` (the RTL of commit 2e802c1, the flow of
-commit 0fae458, two ECO rounds by the scripts of commit ec9e09e) was routed clean and judged
-by `signoff run` in groups on each round's database. After the first ECO round every
-timing, logic, layout and function check passes except three slow-corner setup endpoints
-(-0.053 ns), two shift-mode hold endpoints (-0.049 ns, fast) and ten SRAM outputs over
-their capacitance limit, which the second round repairs (see below for what was measured on
-it). DRC and LVS ran on the GDS before the ECO only. No single `signoff run` of the whole
-configuration on the final GDS has finished, and `make signoff` has not run from a clean
-checkout. Every item that fails stands in signoff/pending, and the own checks' verdicts in
-the table below.
+**The design is not signed off.** Run `base2` is the RTL of commit 2e802c1 built from
+synthesis with the flow of commit 0fae458, routed clean, and repaired by one timing ECO
+(variant `base_eco1`, flow/eco.tcl of commit 7118a8a) from sign-off's own parasitics and hold
+misses. `signoff run` judged the result in groups, each with its own `--out`: every timing
+check passes in every mode and corner but two SRAM outputs that are 1.4 fF over their
+capacitance limit, and logic, layout and gatesim pass except the routing check's count of
+the bond-pad ports, which is a 'tool:' row. DRC ran on the GDS before the ECO, where only the
+metal density windows fail; the kit's main deck and LVS had not finished at this commit. No
+single `signoff run` of the whole configuration on the final GDS has finished, and
+`make signoff` has not run from a clean checkout. Every item that fails stands in
+signoff/pending.
 
 ## Targets and results
 
 Figures come from the run named in the last column: `ci` is `make ci` at the commit of this
-README, and `base2` the flow run described above, with its records in runs/signoff_base.rst.
+README, `base2` the routed database before the ECO and `base2/eco1` after it; the records
+are in runs/signoff_base2.rst.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 100 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns setup uncertainty | after ECO round 1: setup WNS -0.053 ns, TNS -0.093 ns (3 endpoints) at slow in func and mbist, +0.712 typical, +0.416 fast; hold +0.172 / +0.099 / +0.051 ns (slow / typical / fast); shift mode setup +2.364 ns, hold -0.049 ns fast (2 endpoints), +0.039 typical, +0.129 slow; before the ECO: -1.245 ns on 384 endpoints | base2 (signoff, eco-timing) |
-| clock tree | fanout 8, clock slew 150 ps at typical, port registers within 0.5 ns of the mean | clocks check passes at every corner and mode: insertion 2.683 ns slow, 1.219 ns fast; clock slew 80 ps | base2 (signoff, eco-timing) |
-| result bus | 1.0 ns hold, 5.0 ns setup against `res_clk` at the pins | setup / hold slack 1.277 / 0.173 ns slow, 0.416 / 2.077 ns fast | base2 (signoff, eco-timing) |
-| SPI | `spi_miso` 45 ns output delay against `spi_sclk` | setup / hold slack 46.85 / 6.59 ns slow, 51.38 / 2.52 ns fast | base2 (signoff, eco-timing) |
+| clock | 100 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns setup uncertainty | func and mbist: setup WNS +0.092 / +0.712 / +0.416 ns (slow / typical / fast), hold +0.171 / +0.099 / +0.020 ns; shift (25 MHz): setup +2.380 / +5.513 / +7.216 ns, hold +0.127 / +0.052 / +0.008 ns; TNS 0 everywhere (slack 60 of 60). Before the ECO: setup -1.245 ns on 384 endpoints | base2/eco1 (signoff timing) |
+| clock tree | fanout 8, clock slew 150 ps at typical, port registers within 0.5 ns of the mean | clocks 21 of 21: insertion 2.684 ns slow, 1.756 ns typical, 1.219 ns fast; clock slew 80 ps | base2/eco1 (signoff timing) |
+| result bus | 1.0 ns hold, 5.0 ns setup against `res_clk` at the pins | setup / hold slack 1.277 / 0.173 ns slow, 0.416 / 2.077 ns fast | base2/eco1 (review-timing, signoff timing) |
+| SPI | `spi_miso` 45 ns output delay against `spi_sclk` | setup / hold slack 46.87 / 6.58 ns slow, 51.39 / 2.51 ns fast | base2/eco1 (review-timing) |
+| SRAM input hold | met with the macros on the register tree | +0.171 ns slow, +0.042 ns fast on the routed database; +0.176 ns slow on the built tree | base2/eco1, base2 (review-timing) |
 | throughput | at most 6,144 table cycles a line for any mask | 5,512 at most (virus) | ci (bench_max_line_cycles) |
-| cells | about 32,000 (estimate), at most 64,000 | 48,652 logic cells with NUM_UNITS = 4 (102,909 with buffers and ties), 5,781 registers, 61,861 placed cells | base2 (signoff size, placement) |
+| cells | about 32,000 (estimate), at most 64,000 | 48,652 logic cells with NUM_UNITS = 4 (102,909 with buffers and ties), 5,781 registers, 61,861 placed cells before the ECO | base2 (signoff size, placement) |
 | utilization | 53% at the start | 53.0% at the floorplan, 56.9% routed | base2 (floorplan-targets, signoff placement) |
-| die | set by the south pad row | 4,240 x 1,897.56 um, 70 pads, nine SRAMs | base2 |
-| routing | no overflow, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; every routed signal wire on Metal1 to Metal5 (signal-layers); sign-off's routing check fails only on the ports, which lie on the kit's TopMetal2 bond pads | base2 |
-| static IR drop | at most 1.6% at power-virus power | VDD 5.80 mV, VSS 5.71 mV, 0.48% of 1.2 V, at 79.96 mW (virus run, typical corner, routed database before the ECO); maps in doc/img/ir_vdd_base2.png and ir_vss_base2.png | base2 (signoff ir, ir-maps) |
-| power virus | draws more core power than imaging | see signoff/pending (power-compare) | base2 |
-| memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized netlist and on the routed netlist of ECO round 1 | base2 (signoff gatesim) |
+| die | set by the south pad row | 4,240 x 1,897.56 um, 70 pads in the specification's order, nine SRAMs | base2 (floorplan-targets) |
+| routing | no overflow, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; every routed signal and clock wire on Metal1 to Metal5 (signal-layers); sign-off's routing check fails only on the ports, which lie on the kit's TopMetal2 bond pads | base2, base2/eco1 |
+| static IR drop | at most 1.6% at power-virus power | VDD 5.80 mV, VSS 5.71 mV, 0.48% of 1.2 V, at 79.96 mW (virus run, typical corner); maps in doc/img/ir_vdd_base2.png and ir_vss_base2.png | base2 (signoff ir, ir-maps) |
+| power virus | draws more core power than imaging | sign-off's virus run 79.96 mW with pads (17.66 mW); imaging (workload) 56.81 mW core, 14.74 mW pads in power-compare; the virus run of power-compare had not finished at this commit | base2 |
+| scan | two chains, shift through every chain | chains of 2,888 flops (chain 0 shifts in 2,887, for its ten falling-edge flops); scan-shift passes on the final netlist | base2/eco1 (scan-shift) |
+| memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized and the routed netlist | base2 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.0%; mutants 26 of 30 and 16 of 20 | ci |
-| equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | equiv, rtl, structure, size and crossings (14 of 14) pass on ECO round 1 | base2 (signoff, eco-logic) |
-| DRC, LVS | no violation, density after fill | see signoff/pending; run on the GDS before the ECO | base2 (signoff, base-decks) |
+| equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | size, structure, equiv, rtl and crossings (14 of 14) pass on base2/eco1 | base2/eco1 (signoff logic) |
+| DRC, LVS | no violation, density after fill | density: Activ 37.6%, GatPoly 16.0% and every Activ window pass; 16 metal windows below 25% (Metal2 14.0% worst); the extra deck's maximum rule set 0 markers; main deck and LVS not finished | base2 (signoff drc, GDS before the ECO) |
 
 ## Status
 
@@ -61,9 +65,10 @@ changes need a reason from a report, a review or a failing test.
 
 Open, and what is known about each:
 
-- Sign-off is not complete. The second ECO round and its GDS, a whole `signoff run` on the
-  final GDS (DRC and LVS included) and `make signoff` from a clean checkout remain. DRC and
-  LVS of a GDS take over two hours on this die.
+- Sign-off is not complete: the GDS of base2/eco1, a whole `signoff run` on it (DRC and LVS
+  included), the second ECO round that `make chip` runs, and `make signoff` from a clean
+  checkout remain. On this machine the DRC and LVS of this die take over two hours, most of
+  it in sign-off's comparison of the GDS with the database (85 minutes) and the kit's decks.
 - Sign-off's routing check counts the chip's ports, and every port of a padded chip lies on
   the kit's bond pad (`bondpad_70x70`, TopMetal2), so `top_layer` fails with 54 nets above
   Metal5 although no net has a routed wire there. The row in signoff/pending starts with
@@ -71,11 +76,15 @@ Open, and what is known about each:
   clock wire by layer and fails on one above Metal5.
 - Metal density: the kit's metal fill leaves 800 um windows over the dense logic under the
   25% minimum on Metal1 to Metal5. scripts/metal_fill.py refills those layers finely and
-  raised the worst failing windows to 29% or more on run base2, but its full-chip DRC has not
+  raised the worst failing windows to 29% or more on base2, but its full-chip DRC has not
   run, so the GDS recipe does not use it yet.
+- Two SRAM outputs are 1.4 fF over their 64 fF limit at the slow corner after the ECO's
+  rerouting; the second ECO round buffers such pins.
 - Scan chain 1 ends on `feat_shadow`'s read register, which has no reset, so `scan_out[1]`
   is unknown after reset until that SRAM is first read (xcheck fails on it). The stitcher
   should end a chain on a flop with a reset; the layout of base2 predates that rule.
+- Hold margins are thin at the fast corner: +0.008 ns in shift mode and +0.020 ns in func
+  mode after the ECO.
 - Labeler: the chain depth of 3 parent reads and the table cycles per line are measured on
   the model and the testbench, not proven; a line of 1,024 components always takes the
   overflow label; a line shorter than 2,048 pixels needs the pause that doc/interface.rst
