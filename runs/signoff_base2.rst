@@ -175,8 +175,25 @@ passes (62,082 routed nets, none above Metal5), review-timing passes at both cor
 0.416 / 2.077 ns fast; SRAM input hold 0.171 ns slow, 0.042 ns fast), and xcheck fails on
 ``scan_out[1]`` (signoff/pending).
 
-Not run on this database at this commit: its GDS, drc, lvs, and the layout and gatesim
-groups' remaining checks, which were still running.
+The layout group on this database passes placement, antenna, grid, macros, power and ir
+(5.80 mV, 0.48%, at 79.97 mW); routing fails on top_layer alone, and its router markers of
+the first ECO are gone. gatesim passes 22 of 22 on its netlist. Not run on this database at
+this commit: its GDS (still streaming), drc and lvs.
+
+DRC of the GDS before the ECO
+-----------------------------
+
+``signoff run --only decks`` on the GDS of base2 before the ECO (``base-decks``, 4 cores)
+spent 85 minutes comparing the GDS with the database, then ran the kit's decks. At this
+commit the density deck had finished (46 minutes) with 16 markers, all metal windows::
+
+   M2Fil.h 14.014 (1600.000,400.000) - (2400.000,1200.000)
+   M3Fil.h 17.969 (1600.000,400.000) - (2400.000,1200.000)
+   M1Fil.h 17.375 (400.000,400.000) - (1200.000,1200.000)
+
+Activ (37.6%, AFil.g, g2, g3) and GatPoly (GFil.g) pass. Three of the six parts of the extra
+rules had finished with 0 markers. The main deck, the other extra parts and LVS (Magic
+extraction) were still running.
 
 
 IR maps

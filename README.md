@@ -22,8 +22,8 @@ synthesis with the flow of commit 0fae458, routed clean, and repaired by one tim
 (variant `base_eco1`, flow/eco.tcl of commit 7118a8a) from sign-off's own parasitics and hold
 misses. `signoff run` judged the result in groups, each with its own `--out`: every timing
 check passes in every mode and corner but two SRAM outputs that are 1.4 fF over their
-capacitance limit, and logic, layout and gatesim pass except the routing check's count of
-the bond-pad ports, which is a 'tool:' row. DRC ran on the GDS before the ECO, where only the
+capacitance limit, and logic, layout (IR drop 0.48%) and gatesim pass except the routing
+check's count of the bond-pad ports, which is a 'tool:' row. DRC ran on the GDS before the ECO, where only the
 metal density windows fail; the kit's main deck and LVS had not finished at this commit. No
 single `signoff run` of the whole configuration on the final GDS has finished, and
 `make signoff` has not run from a clean checkout. Every item that fails stands in
@@ -43,17 +43,17 @@ are in runs/signoff_base2.rst.
 | SPI | `spi_miso` 45 ns output delay against `spi_sclk` | setup / hold slack 46.87 / 6.58 ns slow, 51.39 / 2.51 ns fast | base2/eco1 (review-timing) |
 | SRAM input hold | met with the macros on the register tree | +0.171 ns slow, +0.042 ns fast on the routed database; +0.176 ns slow on the built tree | base2/eco1, base2 (review-timing) |
 | throughput | at most 6,144 table cycles a line for any mask | 5,512 at most (virus) | ci (bench_max_line_cycles) |
-| cells | about 32,000 (estimate), at most 64,000 | 48,652 logic cells with NUM_UNITS = 4 (102,909 with buffers and ties), 5,781 registers, 61,861 placed cells before the ECO | base2 (signoff size, placement) |
-| utilization | 53% at the start | 53.0% at the floorplan, 56.9% routed | base2 (floorplan-targets, signoff placement) |
+| cells | about 32,000 (estimate), at most 64,000 | 48,652 logic cells with NUM_UNITS = 4 (102,909 with buffers and ties), 5,781 registers, 61,933 placed cells (cell area 0.918 mm2) | base2/eco1 (signoff size, placement) |
+| utilization | 53% at the start | 53.0% at the floorplan, 56.9% routed | base2 (floorplan-targets), base2/eco1 (signoff placement) |
 | die | set by the south pad row | 4,240 x 1,897.56 um, 70 pads in the specification's order, nine SRAMs | base2 (floorplan-targets) |
 | routing | no overflow, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; every routed signal and clock wire on Metal1 to Metal5 (signal-layers); sign-off's routing check fails only on the ports, which lie on the kit's TopMetal2 bond pads | base2, base2/eco1 |
-| static IR drop | at most 1.6% at power-virus power | VDD 5.80 mV, VSS 5.71 mV, 0.48% of 1.2 V, at 79.96 mW (virus run, typical corner); maps in doc/img/ir_vdd_base2.png and ir_vss_base2.png | base2 (signoff ir, ir-maps) |
+| static IR drop | at most 1.6% at power-virus power | 5.80 mV, 0.48% of 1.2 V, at 79.97 mW (virus run, typical corner) after the ECO; before it VDD 5.80 mV and VSS 5.71 mV, maps in doc/img/ir_vdd_base2.png and ir_vss_base2.png | base2/eco1 (signoff ir), base2 (ir-maps) |
 | power virus | draws more core power than imaging | sign-off's virus run 79.96 mW with pads (17.66 mW); imaging (workload) 56.81 mW core, 14.74 mW pads in power-compare; the virus run of power-compare had not finished at this commit | base2 |
 | scan | two chains, shift through every chain | chains of 2,888 flops (chain 0 shifts in 2,887, for its ten falling-edge flops); scan-shift passes on the final netlist | base2/eco1 (scan-shift) |
-| memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized and the routed netlist | base2 (signoff gatesim) |
+| memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized netlist and on the routed netlist after the ECO | base2/eco1 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.0%; mutants 26 of 30 and 16 of 20 | ci |
 | equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | size, structure, equiv, rtl and crossings (14 of 14) pass on base2/eco1 | base2/eco1 (signoff logic) |
-| DRC, LVS | no violation, density after fill | density: Activ 37.6%, GatPoly 16.0% and every Activ window pass; 16 metal windows below 25% (Metal2 14.0% worst); the extra deck's maximum rule set 0 markers; main deck and LVS not finished | base2 (signoff drc, GDS before the ECO) |
+| DRC, LVS | no violation, density after fill | density: Activ 37.6%, GatPoly 16.0% and every Activ window pass; 16 metal windows below 25% (Metal2 14.0% worst); three parts of the extra rules 0 markers; the main deck, the other extra parts and LVS were still running at this commit | base2 (signoff drc, GDS before the ECO) |
 
 ## Status
 
