@@ -175,6 +175,16 @@ passes (62,082 routed nets, none above Metal5), review-timing passes at both cor
 0.416 / 2.077 ns fast; SRAM input hold 0.171 ns slow, 0.042 ns fast), and xcheck fails on
 ``scan_out[1]`` (signoff/pending).
 
+``make clock-targets`` on this database (own extraction, one corner a session)::
+
+   clock-targets: registers  5707 pins, insertion 2.099 to 3.058 ns, mean 2.421 ns, spread 0.959 ns
+   clock-targets: macros        9 pins, insertion 2.257 to 2.677 ns, mean 2.442 ns, spread 0.421 ns
+   clock-targets: registers  5707 pins, insertion 0.988 to 1.655 ns, mean 1.170 ns, spread 0.667 ns
+   clock-targets: macros        9 pins, insertion 1.055 to 1.336 ns, mean 1.181 ns, spread 0.281 ns
+
+(slow, then fast). The two synchronizer first stages of the reset wrappers have no timed
+check on their clock pins and are left out of these figures.
+
 The layout group on this database passes placement, antenna, grid, macros, power and ir
 (5.80 mV, 0.48%, at 79.97 mW); routing fails on top_layer alone, and its router markers of
 the first ECO are gone. gatesim passes 22 of 22 on its netlist. Not run on this database at

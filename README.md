@@ -38,7 +38,7 @@ are in runs/signoff_base2.rst.
 | target | specification | result | run |
 |---|---|---|---|
 | clock | 100 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns setup uncertainty | func and mbist: setup WNS +0.092 / +0.712 / +0.416 ns (slow / typical / fast), hold +0.171 / +0.099 / +0.020 ns; shift (25 MHz): setup +2.380 / +5.513 / +7.216 ns, hold +0.127 / +0.052 / +0.008 ns; TNS 0 everywhere (slack 60 of 60). Before the ECO: setup -1.245 ns on 384 endpoints | base2/eco1 (signoff timing) |
-| clock tree | fanout 8, clock slew 150 ps at typical, port registers within 0.5 ns of the mean | clocks 21 of 21: insertion 2.684 ns slow, 1.756 ns typical, 1.219 ns fast; clock slew 80 ps | base2/eco1 (signoff timing) |
+| clock tree | fanout 8, clock slew 150 ps at typical, port registers within 0.5 ns of the mean | clocks 21 of 21: insertion 2.684 ns slow, 1.756 ns typical, 1.219 ns fast; clock slew 80 ps. clock-targets: registers at 2.421 ns mean with 0.959 ns spread (slow), 1.170 ns and 0.667 ns (fast); SRAM clock pins at 2.442 and 1.181 ns | base2/eco1 (signoff timing, clock-targets) |
 | result bus | 1.0 ns hold, 5.0 ns setup against `res_clk` at the pins | setup / hold slack 1.277 / 0.173 ns slow, 0.416 / 2.077 ns fast | base2/eco1 (review-timing, signoff timing) |
 | SPI | `spi_miso` 45 ns output delay against `spi_sclk` | setup / hold slack 46.87 / 6.58 ns slow, 51.39 / 2.51 ns fast | base2/eco1 (review-timing) |
 | SRAM input hold | met with the macros on the register tree | +0.171 ns slow, +0.042 ns fast on the routed database; +0.176 ns slow on the built tree | base2/eco1, base2 (review-timing) |
@@ -48,7 +48,7 @@ are in runs/signoff_base2.rst.
 | die | set by the south pad row | 4,240 x 1,897.56 um, 70 pads in the specification's order, nine SRAMs | base2 (floorplan-targets) |
 | routing | no overflow, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; every routed signal and clock wire on Metal1 to Metal5 (signal-layers); sign-off's routing check fails only on the ports, which lie on the kit's TopMetal2 bond pads | base2, base2/eco1 |
 | static IR drop | at most 1.6% at power-virus power | 5.80 mV, 0.48% of 1.2 V, at 79.97 mW (virus run, typical corner) after the ECO; before it VDD 5.80 mV and VSS 5.71 mV, maps in doc/img/ir_vdd_base2.png and ir_vss_base2.png | base2/eco1 (signoff ir), base2 (ir-maps) |
-| power virus | draws more core power than imaging | sign-off's virus run 79.96 mW with pads (17.66 mW); imaging (workload) 56.81 mW core, 14.74 mW pads in power-compare; the virus run of power-compare had not finished at this commit | base2 |
+| power virus | draws more core power than imaging | sign-off's virus run 79.96 mW with pads (17.66 mW); imaging (workload) 56.81 mW core, 14.74 mW pads in power-compare on the routed netlist before the ECO; the virus run of power-compare had not finished at this commit | base2 (signoff power, power-compare) |
 | scan | two chains, shift through every chain | chains of 2,888 flops (chain 0 shifts in 2,887, for its ten falling-edge flops); scan-shift passes on the final netlist | base2/eco1 (scan-shift) |
 | memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized netlist and on the routed netlist after the ECO | base2/eco1 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.0%; mutants 26 of 30 and 16 of 20 | ci |
