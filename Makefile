@@ -60,9 +60,11 @@ stale:
 	  echo $$digest > $$stage.inputs; \
 	done
 
-# Final GDS: the flow's stream with the kit's seal ring and fill, added in the design's top cell.
-# The Activ and poly fill of the kit's script does not end on a die of this size, so the kit's
-# script fills metal only, and scripts/layer_fill.py adds the Activ and GatPoly fill.
+# Final GDS: the flow's stream with the kit's seal ring, added in the design's top cell, and the
+# density fill. The kit's fill script does not end its Activ and poly step on a die of this size,
+# and its metal fill left 800 um windows over the logic under the 25% minimum (run base2), so the
+# kit's script fills TopMetal1 and TopMetal2 only, scripts/metal_fill.py fills Metal1 to Metal5,
+# and scripts/layer_fill.py fills Activ and GatPoly.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
@@ -77,10 +79,17 @@ $(FLOW_RESULTS)/satuna_chip.gds: $(FLOW_RESULTS)/6_final.gds
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(FLOW_RESULTS)/6_final.gds \
 	  -rd width=$$height -rd height=$$width -rd output=$(FLOW_RESULTS)/6_sealed.gds \
 	  > $(FLOW_LOGS)/6_sealring.log 2>&1 || { tail $(FLOW_LOGS)/6_sealring.log; exit 1; }
-	@echo "gds: metal fill"
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(FLOW_RESULTS)/6_filled.gds \
-	  -rd no_activ $(FLOW_RESULTS)/6_sealed.gds > $(FLOW_LOGS)/6_filler.log 2>&1 \
+	@echo "gds: TopMetal1 and TopMetal2 fill"
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(FLOW_RESULTS)/6_top_filled.gds \
+	  -rd no_activ -rd no_metal $(FLOW_RESULTS)/6_sealed.gds > $(FLOW_LOGS)/6_filler.log 2>&1 \
 	  || { tail $(FLOW_LOGS)/6_filler.log; exit 1; }
+	@echo "gds: Metal1 to Metal5 fill"
+	timeout -k 60 1200 env $(KLAYOUT_KIT) -r scripts/metal_fill.py -rd input=$(FLOW_RESULTS)/6_top_filled.gds \
+	  -rd output=$(FLOW_RESULTS)/6_filled.gds -rd threads=4 > $(FLOW_LOGS)/6_metal_fill.log 2>&1 \
+	  || { echo "gds: metal fill on four workers failed or timed out (an error in a worker can hang the pool), again in one process"; \
+	  timeout -k 60 3600 env $(KLAYOUT_KIT) -r scripts/metal_fill.py -rd input=$(FLOW_RESULTS)/6_top_filled.gds \
+	  -rd output=$(FLOW_RESULTS)/6_filled.gds -rd threads=1 > $(FLOW_LOGS)/6_metal_fill.log 2>&1; } \
+	  || { tail $(FLOW_LOGS)/6_metal_fill.log; exit 1; }
 	@echo "gds: Activ and GatPoly fill"
 	$(KLAYOUT_KIT) -r scripts/layer_fill.py -rd input=$(FLOW_RESULTS)/6_filled.gds \
 	  -rd output=$(FLOW_RESULTS)/6_layer_filled.gds > $(FLOW_LOGS)/6_layer_fill.log 2>&1 \

@@ -35,6 +35,10 @@ SPACE_FILLER = 0.42
 SPACE_TRANS = 1.0
 DENSITY_MIN = 0.25
 DENSITY_MAX = 0.75
+# Each tile is filled up to its layer's density at most, and a tile already denser gets no
+# fill. Filled without a cap (run base2), Metal3 to Metal5 came to 60.0%, 64.5% and 61.0% over
+# the chip, against a global maximum of 60% (rule Mn.k); Metal1 and Metal2 to 52.2% and 43.0%
+TARGETS = {8: 1.0, 10: 1.0, 30: 0.5, 50: 0.5, 67: 0.5}
 WINDOW = 800.0
 STEP = 400.0
 GRID = 0.005
@@ -248,6 +252,22 @@ def fill_tile(box):
                 grid_index.setdefault((column, row), []).append(placed)
                 added.insert(placed)
         boxes = [placed for placed in added.each()]
+
+        # Fill the tile only up to the target density, with the tiles spread evenly over it, so
+        # that the whole chip stays under the global maximum (60%, rule Mn.k)
+        tile_area = box.area()
+        present = (kept & pya.Region(box)).area()
+        offered = sum(placed.area() for placed in boxes)
+        wanted = TARGETS[number] * tile_area - present
+        if wanted <= 0:
+            boxes = []
+        elif wanted < offered:
+            share = wanted / offered
+            boxes.sort(key=lambda placed: (placed.bbox().bottom, placed.bbox().left))
+            boxes = [placed for k, placed in enumerate(boxes) if int((k + 1) * share) > int(k * share)]
+        added = pya.Region()
+        for placed in boxes:
+            added.insert(placed)
         before = [original.area(windows[k] & box) for k in near]
         extra = [kept.area(windows[k] & box) + added.area(windows[k] & box) for k in near]
         flattened = [(b.bbox().left, b.bbox().bottom, b.bbox().right, b.bbox().top) for b in boxes]
@@ -255,25 +275,37 @@ def fill_tile(box):
     return result
 
 
-# Fill the tiles on four workers
-workers = int(globals().get("threads", "4"))
-context = multiprocessing.get_context("fork")
+# Fill the tiles in this process, or on N forked workers with -rd threads=N; either way the
+# results are taken in tile order, so that the output is the same
+workers = int(globals().get("threads", "1"))
 before = {number: [0] * len(windows) for number in METALS.values()}
 after = {number: [0] * len(windows) for number in METALS.values()}
 added = {number: [0, 0] for number in METALS.values()}
-with context.Pool(workers) as pool:
-    for done, result in enumerate(pool.imap_unordered(fill_tile, tile_boxes, chunksize=2), 1):
-        for number, near, original, final, flattened in result:
-            for k, old, new in zip(near, original, final):
-                before[number][k] += old
-                after[number][k] += new
-            shapes = top.shapes(layout.layer(number, FILLER))
-            for left, bottom, right, top_edge in flattened:
-                shapes.insert(pya.Box(left, bottom, right, top_edge))
-                added[number][1] += (right - left) * (top_edge - bottom)
-            added[number][0] += len(flattened)
-        if done % 100 == 0 or done == len(tile_boxes):
-            say(f"{done} of {len(tile_boxes)} tiles filled")
+
+def filled_tiles():
+    if workers <= 1:
+        yield from map(fill_tile, tile_boxes)
+        return
+    with multiprocessing.get_context("fork").Pool(workers) as pool:
+        yield from pool.imap(fill_tile, tile_boxes, chunksize=2)
+
+
+# Insert the fill only once every tile is done, so that no tile sees another's fill
+results = []
+for done, result in enumerate(filled_tiles(), 1):
+    results.append(result)
+    if done % 100 == 0 or done == len(tile_boxes):
+        say(f"{done} of {len(tile_boxes)} tiles filled")
+for result in results:
+    for number, near, original, final, flattened in result:
+        for k, old, new in zip(near, original, final):
+            before[number][k] += old
+            after[number][k] += new
+        shapes = top.shapes(layout.layer(number, FILLER))
+        for left, bottom, right, top_edge in flattened:
+            shapes.insert(pya.Box(left, bottom, right, top_edge))
+            added[number][1] += (right - left) * (top_edge - bottom)
+        added[number][0] += len(flattened)
 
 # Bound the metal of macros and pads, which the tiles skip, by their outlines
 untiled = pya.Region(chip)
