@@ -87,7 +87,7 @@ First review
        ``spi_cs_n`` and the soft reset. The reset crossing is limited to func, with its own
        entry for shift.
      - scan shift simulation through every chain (``make scan-shift``): both chains pass on
-       the routed netlist of run base2 after its ECO (2,887 and 2,888 shifts)
+       the routed netlist of run base2 after its second ECO round (2,887 and 2,888 shifts)
    * - 8
      - A soft reset at cycle R leaves 900 labels and 300 projections in the SRAMs. The new
        frame pops stale free-list entries and matches stale projections, and a projection
@@ -108,7 +108,8 @@ First review
      - ``spi_miso`` changes on the rising edge that samples the previous bit, which leaves
        about 55 ns.
      - signoff timing func and ``make review-timing``: setup / hold slack of 46.87 / 6.58 ns
-       (slow) and 51.39 / 2.51 ns (fast) on the routed database of run base2 after its ECO
+       (slow) and 51.39 / 2.52 ns (fast) on the routed database of run base2 after its
+       second ECO round
    * - 10
      - The north row filled the core width with 49 um gaps reserved for straps, so the
        north test pads (``mbist_*``, ``scan_out[1:0]``) had no path to the logic.
@@ -127,15 +128,17 @@ First review
        through a placed delay chain, so that the data changes between the hold and setup
        limits at both corners. The section Result bus window sizes the chain.
      - signoff timing func slow/fast and ``make review-timing``: setup / hold slack of
-       1.277 / 0.173 ns (slow) and 0.416 / 2.077 ns (fast) after the ECO of run base2
+       1.277 / 0.175 ns (slow) and 0.416 / 2.078 ns (fast) after the second ECO round of
+       run base2
    * - 12
      - The SRAM address, data and mask inputs need 0.68 to 0.99 ns of hold at the slow
        corner, but a flop beside the macro reaches them after about 0.35 ns. The deficit
        falls on the 1,339 macro inputs that logic drives.
      - minor
      - Delay cells counted in the cell budget, and the macros not clocked early.
-     - ``make review-timing``: SRAM input hold +0.176 ns (slow) on the built tree of run
-       base2, and +0.171 ns (slow) and +0.042 ns (fast) on its routed database after the ECO
+     - ``make review-timing``: SRAM input hold +0.176 ns (slow) and +0.100 ns (fast) on the
+       built tree of run base2, and +0.171 ns (slow) and +0.036 ns (fast) on its routed
+       database after the second ECO round
    * - 13
      - A throughput figure counted from the line start to the end of its closure work
        exceeds 6,144 whenever any work follows the last pixel.
