@@ -22,3 +22,4 @@ base2_route,detailed_route,61861,56.9,,,,0,0,,signoff_base2.rst
 base2_signoff,final,48652,56.9,-1.245,-154.6,-0.342,0,0,916602,signoff_base2.rst
 base2_eco_a,eco,48652,,-0.053,-0.093,-0.049,,,,signoff_base2.rst
 base2_eco1,eco,48652,,0.092,0.00,0.008,0,0,,signoff_base2.rst
+base2_eco2,eco,48652,,0.136,0.00,0.012,0,0,,signoff_final.rst
