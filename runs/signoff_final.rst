@@ -71,7 +71,9 @@ The whole sign-off run
 ----------------------
 
 The run started at 20:56. Sign-off compared the GDS with the database for 91 minutes
-(from 20:57 to 22:28), and then ran the kit's decks in parts. At landing the parts of the kit's extra front-end rules (extra0) and of its latch-up rules (extra4) had run for over 3 hours (from 22:28) and had not ended, so the run printed no drc line and no verdict, and did not write runs/signoff.csv. Each check's line as
+(from 20:57 to 22:28), and then ran the kit's decks in parts. The parts of the kit's extra front-end rules (extra0) and of its latch-up rules (extra4)
+started at 22:28 and were stopped by sign-off after 180 minutes, its time-out at a patience
+of 3; the run ended at 01:29 (16,368 s for drc). Each check's line as
 the run printed it::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -103,6 +105,20 @@ the run printed it::
    PASS  ir           2 of 2 items passed, 4723 s
    PASS  rtl          6 of 6 items passed, 5623 s
    PASS  lvs          30 of 30 items passed, 6647 s
+   ERROR drc          2 of 3 items passed, 16368 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/satuna-build/signoff/satuna/drc/extra4.log
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL satuna (not signed off): 26 passed; failed: drc, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+drc's two other items pass: 0 shapes of the database are missing from the GDS, and 0 cells
+differ between them. Since the run item ended in an error, the run lists no rule items, and
+the markers below come from the parts that ended. runs/signoff.csv holds the 18 figures that
+this run wrote with ``--record`` (file written by sign-off); later runs compare theirs with
+it. signoff/satuna.toml now sets ``patience = 6``, so that the next whole run gives those two
+parts up to six hours.
 
 The one failing item of electrical is the pending row of the two SRAM outputs, which the
 second ECO round had mended::
@@ -151,12 +167,12 @@ The kit's decks, part by part, from the markers that each part wrote (its ``drc/
    * - extra rules 5 (metal enclosures, areas, fill, slits)
      - 12: Slt.c.TM1 (2), Slt.c.TM2 (10)
    * - extra rules 0 (front-end) and 4 (latch-up)
-     - not ended at landing
+     - stopped at the 180-minute time-out, no report
 
 Sign-off's help states that the kit's bond pad against its I/O cell breaks Pad.fR (a
 recommended exit length of 7 um) and that those markers are noted and not counted; 70 of
 them fall on each layer from Metal3 up, one a pad, and Metal2 and TopMetal2 have more along
-the pad ring's inner edge. Whether the run counts the markers past one a pad is seen only in its drc line. Every other marker lies on the
+the pad ring's inner edge. Since drc ended in an error, the run did not say which of these it counts. Every other marker lies on the
 supply pad straps of flow/pad_straps.tcl: the straps are as wide as the pad's pin (38 to
 65 um, and the kit wants a slit over 30 um), and where a strap changes between TopMetal1
 and TopMetal2, two TopVia2 arrays over overlapping shapes sit a fraction of a micron apart,
@@ -227,7 +243,7 @@ reports the ECO's vias and wires, so it does see a difference.
 
 Its sign-off run started at 00:33 with ``signoff run signoff/satuna.toml --out
 build/signoff/satuna`` as ``make signoff`` gives it, reading the signoff/pending of commit
-39fc29b, which no longer lists the SRAM outputs or the density windows. Before landing it had
+39fc29b, which no longer lists the SRAM outputs or the density windows. Before it was stopped it had
 printed::
 
    PASS  electrical   28 of 28 items passed, 311 s
@@ -241,6 +257,7 @@ printed::
 
 with lock, design, bench, size, structure, crossings, coverage, placement, equiv, antenna,
 grid, parasitics, corners, exceptions, constrained, sdc and macros passing as well. Its rtl
-check and its decks were still running, and the run was stopped at landing, so the clean
+check and its decks were still running when it was stopped at 01:30, since its comparison of
+the GDS held 18 GB beside the 17 GB of this run's and could not end inside the session, so the clean
 checkout's ``make signoff`` did not reach its verdict. Over the whole session it and this
 run shared the machine (15 cores, 47 GB), which slowed both.

@@ -2,6 +2,10 @@
 include = "signoff/satuna.limits.toml"
 design = "design.json"
 
+# The kit's latch-up and extra front-end rules had not ended after 180 minutes on this die
+# (patience 3, run base2/eco2), which stopped drc; each tool's time-out is six times its default
+patience = 6
+
 # Views copied by make chip from the flow variant that built them; the GDS has seal ring and fill
 [vars]
 chip = "build/chip"

@@ -23,13 +23,16 @@ rounds that `make chip` runs (variants `base_eco1` and `base_eco2`, flow/eco.tcl
 7118a8a), each from sign-off's own parasitics and misses; the GDS is that of the recipe of
 commit 39fc29b (seal ring, the kit's top-metal fill, scripts/metal_fill.py and
 scripts/layer_fill.py). One whole `signoff run signoff/satuna.toml` judged it
-(`--out build/signoff/satuna -j 10 --record`, sign-off 1.6d; runs/signoff_final.rst):
-at landing it had judged every check but drc, whose parts for the kit's extra front-end
-rules and its latch-up rules were still running after 3 hours. Its back-end part and one
-part of the extra rules found markers on the supply pad straps, so drc fails (below), and
-lvs passes 30 of 30 items. Every timing check passes in every mode and corner; electrical's
+(`--out build/signoff/satuna -j 10 --record`, sign-off 1.6d; runs/signoff_final.rst), and
+its verdict is `SIGNOFF FAIL satuna (not signed off): 26 passed; failed: drc, electrical;
+open: routing`. drc ends in an error: the kit's latch-up rules and its extra front-end rules
+had not ended after 180 minutes, sign-off's time-out at the patience of that run, so it
+stopped them; its back-end part and one part of the extra rules had found markers on the
+supply pad straps (below), and the GDS matches the database (0 missing shapes, 0 differing
+cells). lvs passes 30 of 30 items. Every timing check passes in every mode and corner; electrical's
 one failing item is the pending row of the two SRAM outputs that the second round mended,
-which the run still read and which is now removed. The function, logic and layout checks
+which the run still read and which is now removed. The run wrote runs/signoff.csv
+(`--record`), against which later runs compare their figures. The function, logic and layout checks
 pass but for the routing check's count of the bond-pad ports (a 'tool:' row). Every item
 that fails stands in signoff/pending.
 
@@ -38,7 +41,8 @@ stage from synthesis through both ECO rounds gave files with the SHA-1 sums of t
 above, and KLayout's strmcmp finds the two final GDS files equal. It took 3 hours 4 minutes to the views. Its sign-off run, which reads the
 signoff/pending of that commit, passed every check that it reached (electrical 28 of 28,
 slack 60 of 60, gatesim, ir among them) with routing open on the 'tool:' row alone; its rtl
-check and the decks were still running at landing, and it was stopped there.
+check and the decks were still running when it was stopped, since it could not end inside
+the session.
 
 ## Targets and results
 
@@ -65,7 +69,7 @@ runs/signoff_base2.rst.
 | memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized and the final netlist | base2/eco2 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.2%; mutants 27 of 30 (90%) and 16 of 20 (80%), the same survivors in the whole run | ci (commit 39fc29b), base2/eco2 (signoff bench, coverage, mutants) |
 | equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | size, structure, equiv, rtl and crossings (14 of 14) pass | base2/eco2 (signoff logic) |
-| DRC, LVS | no violation, density after fill | LVS: 30 of 30 items pass. DRC: density 0 markers (Metal1 to Metal5 at 52.2, 43.0, 55.7, 59.0 and 55.4%, Activ 37.6%, GatPoly 16.0%); front end and wells 0; back end 1,043 markers, of which 811 are Pad.fR (a recommended exit length, at the kit's bond pads and I/O cells) and 232 TopVia2 and TopMetal spacing markers on the supply pad straps; extra rules 12 Slt.c markers on the pad straps and 0 in three other parts; the extra front-end and latch-up parts had not ended at landing | base2/eco2 (signoff drc, lvs) |
+| DRC, LVS | no violation, density after fill | LVS: 30 of 30 items pass. DRC: density 0 markers (Metal1 to Metal5 at 52.2, 43.0, 55.7, 59.0 and 55.4%, Activ 37.6%, GatPoly 16.0%); front end and wells 0; back end 1,043 markers, of which 811 are Pad.fR (a recommended exit length, at the kit's bond pads and I/O cells) and 232 TopVia2 and TopMetal spacing markers on the supply pad straps; extra rules 12 Slt.c markers on the pad straps and 0 in three other parts; the parts of the extra front-end and latch-up rules stopped at sign-off's 180-minute time-out, so drc ends in an error; the GDS matches the database | base2/eco2 (signoff drc, lvs) |
 
 ## Status
 
@@ -77,13 +81,11 @@ changes need a reason from a report, a review or a failing test.
 
 Open, and what is known about each:
 
-- The whole sign-off run of base2/eco2 had not ended at landing: the parts of the kit's
-  extra front-end rules and latch-up rules were still running after 3 hours, so drc has no
-  verdict line of its own, and runs/signoff.csv, which `--record` writes at the end of a
-  run, does not exist yet (the record check of a later run fails until it does). The rest
-  of that run is in runs/signoff_final.rst. The decks take most of a whole run on this die:
-  91 minutes of sign-off's comparison of the GDS with the database, then over 3 hours for
-  the slowest parts of the kit's decks.
+- drc of the whole run ends in an error: the kit's latch-up rules and extra front-end rules
+  ran for 180 minutes, sign-off's time-out at a patience of 3, and were stopped, so those
+  rules are not judged on this GDS. signoff/satuna.toml now sets a patience of 6 for the
+  next whole run. The decks take most of a whole run on this die: 91 minutes of sign-off's
+  comparison of the GDS with the database, then the kit's decks in parts.
 - DRC of the pad straps: flow/pad_straps.tcl joins each core supply pad to the core ring
   with a TopMetal1 or TopMetal2 strap as wide as the pad's pin. The kit wants a slit in
   metal over 30 um wide (12 markers of Slt.c.TM1 and Slt.c.TM2 on the straps), and the
