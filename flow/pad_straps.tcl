@@ -1,7 +1,8 @@
 # Core supply pads to the core ring
 
 # Hooks are sourced inside a proc: share these with the procs below
-global tech strap_layers via_rule cut_size cut_space bottom_enclosure top_enclosure
+global tech strap_layers via_rule cut_size cut_space bottom_enclosure top_enclosure via_keepouts \
+  dbu widest line_space narrowest side_space
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -13,6 +14,11 @@ set strap_layers {TopMetal2 TopMetal1}
 set side_space [expr {round(5.0 * $dbu)}]
 set end_space [expr {round(2.0 * $dbu)}]
 set narrowest [expr {round(10.0 * $dbu)}]
+
+# Split a strap into lines of at most 28 um with 5 um between them, since the kit needs a slit in
+# metal over 30 um wide (Slt.c) and TopMetal2 lines over 5 um wide need 5 um of space (TM2.bR)
+set widest [expr {round(28.0 * $dbu)}]
+set line_space [expr {round(5.0 * $dbu)}]
 
 # TopVia2 arrays as the kit's viagen67 rule draws them
 set via_rule [$tech findViaGenerateRule viagen67]
@@ -79,13 +85,70 @@ proc cut_intervals {intervals low high} {
   return $kept
 }
 
+# Parts of a box outside another box
+proc subtract {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} { return [list $box] }
+  set parts {}
+  if {$hy0 > $y0} { lappend parts [list $x0 $y0 $x1 $hy0] }
+  if {$hy1 < $y1} { lappend parts [list $x0 $hy1 $x1 $y1] }
+  set low [expr {max($y0, $hy0)}]
+  set high [expr {min($y1, $hy1)}]
+  if {$hx0 > $x0} { lappend parts [list $x0 $low $hx0 $high] }
+  if {$hx1 < $x1} { lappend parts [list $hx1 $low $x1 $high] }
+  return $parts
+}
+
+# TopVia2 cuts already drawn, each widened by the cut spacing
+proc via_keepouts {} {
+  set keepouts {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        lassign [$box getViaXY] x y
+        foreach via_box [$via getBoxes] {
+          if {[[$via_box getTechLayer] getName] ne "TopVia2"} continue
+          lappend keepouts [list [expr {$x + [$via_box xMin] - $::cut_space}] [expr {$y + [$via_box yMin] - $::cut_space}] \
+            [expr {$x + [$via_box xMax] + $::cut_space}] [expr {$y + [$via_box yMax] + $::cut_space}]]
+        }
+      }
+    }
+  }
+  return $keepouts
+}
+
+# Via arrays over an overlap of a TopMetal1 and a TopMetal2 shape, kept clear of every cut
+# already drawn: two arrays over one overlap merge their cuts into squares that break TV2.a/b
+proc add_vias {swire box} {
+  set parts [list $box]
+  foreach keepout $::via_keepouts {
+    set kept {}
+    foreach part $parts { lappend kept {*}[subtract $part $keepout] }
+    set parts $kept
+  }
+  set cuts 0
+  foreach part $parts {
+    lassign [add_via_array $swire $part] count cut_box
+    if {$count == 0} continue
+    incr cuts $count
+    lassign $cut_box x0 y0 x1 y1
+    lappend ::via_keepouts [list [expr {$x0 - $::cut_space}] [expr {$y0 - $::cut_space}] \
+      [expr {$x1 + $::cut_space}] [expr {$y1 + $::cut_space}]]
+  }
+  return $cuts
+}
+
 # One via array over an overlap of a TopMetal1 and a TopMetal2 shape
 proc add_via_array {swire box} {
   lassign $box x0 y0 x1 y1
   set pitch [expr {$::cut_size + $::cut_space}]
-  set columns [expr {($x1 - $x0 - 2 * $::top_enclosure - $::cut_size) / $pitch + 1}]
-  set rows [expr {($y1 - $y0 - 2 * $::top_enclosure - $::cut_size) / $pitch + 1}]
-  if {$columns < 1 || $rows < 1} { return 0 }
+  set grid [expr {round(0.01 * $::dbu)}]
+  set columns [expr {($x1 - $x0 - 2 * $::top_enclosure - $::cut_size - $grid) / $pitch + 1}]
+  set rows [expr {($y1 - $y0 - 2 * $::top_enclosure - $::cut_size - $grid) / $pitch + 1}]
+  if {$columns < 1 || $rows < 1} { return {0 {}} }
   set name "pad_strap_via_${columns}x${rows}"
   set via [[ord::get_db_block] findVia $name]
   if {$via eq "NULL"} {
@@ -107,8 +170,42 @@ proc add_via_array {swire box} {
     $params setNumCutRows $rows
     $via setViaParams $params
   }
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
-  return [expr {$columns * $rows}]
+  # Centre the array on a 10 nm grid, so that its cuts lie on the kit's 5 nm grid
+  set x [expr {($x0 + $x1) / 2 / $grid * $grid}]
+  set y [expr {($y0 + $y1) / 2 / $grid * $grid}]
+  odb::dbSBox_create $swire $via $x $y STRIPE
+  set half_width [expr {($columns * $pitch - $::cut_space) / 2}]
+  set half_height [expr {($rows * $pitch - $::cut_space) / 2}]
+  return [list [expr {$columns * $rows}] \
+    [list [expr {$x - $half_width}] [expr {$y - $half_height}] [expr {$x + $half_width}] [expr {$y + $half_height}]]]
+}
+
+# Lines of at most the widest width across an interval, with gaps that keep clear of the net's
+# own shapes inside it, since a shape left in a gap would leave notches on both sides
+proc split_lines {from to inside} {
+  set count [expr {int(ceil(double($to - $from + $::line_space) / ($::widest + $::line_space)))}]
+  set lines {}
+  set start $from
+  for {set line 1} {$line < $count} {incr line} {
+    set grid [expr {round(0.01 * $::dbu)}]
+    set width [expr {($to - $start - ($count - $line) * $::line_space) / ($count - $line + 1) / $grid * $grid}]
+    set gap_low [expr {$start + $width}]
+    foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+      set low [expr {$start + $width + $step * round(0.5 * $::dbu)}]
+      set high [expr {$low + $::line_space}]
+      if {$low - $start > $::widest || $low - $start < $::narrowest} continue
+      set clear 1
+      foreach shape $inside {
+        lassign $shape shape_low shape_high
+        if {$shape_high + $::side_space > $low && $shape_low - $::side_space < $high} { set clear 0 }
+      }
+      if {$clear} { set gap_low $low; break }
+    }
+    lappend lines [list $start $gap_low]
+    set start [expr {$gap_low + $::line_space}]
+  }
+  lappend lines [list $start $to]
+  return $lines
 }
 
 # Core supply pads, each with the pin that its bond pad feeds
@@ -126,6 +223,7 @@ if {[llength $pads] != 12} { utl::error FLW 930 "expected 12 core supply pads, f
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set shapes [top_shapes]
+set via_keepouts [via_keepouts]
 set joined 0
 foreach entry $pads {
   lassign $entry inst iterm net
@@ -196,13 +294,45 @@ foreach entry $pads {
       if {[lindex $along 1] + $end_space <= [lindex $run 0] || [lindex $along 0] - $end_space >= [lindex $run 1]} continue
       set pieces [cut_intervals $pieces [expr {[lindex $side 0] - $side_space}] [expr {[lindex $side 1] + $side_space}]]
     }
+
+    # Keep clear of the net's own shapes that run beside the strap, which would leave a notch
+    # (TM1.b, TM2.b), unless they lie wholly inside or across it
+    set inside {}
+    foreach shape $shapes {
+      lassign $shape shape_net shape_layer rect
+      if {$shape_layer ne $layer || $shape_net ne [$net getName]} continue
+      lassign $rect x0 y0 x1 y1
+      if {$across eq "x"} {
+        set along [list $x0 $x1]
+        lassign [list $y0 $y1] side_low side_high
+      } else {
+        set along [list $y0 $y1]
+        lassign [list $x0 $x1] side_low side_high
+      }
+      if {[lindex $along 1] + $end_space <= [lindex $run 0] || [lindex $along 0] - $end_space >= [lindex $run 1]} continue
+      set kept_pieces {}
+      foreach piece $pieces {
+        lassign $piece from to
+        if {$side_low <= $from && $side_high >= $to} {
+          lappend kept_pieces $piece
+        } elseif {$side_low >= $from && $side_high <= $to} {
+          lappend kept_pieces $piece
+          lappend inside [list $side_low $side_high]
+        } else {
+          lappend kept_pieces {*}[cut_intervals [list $piece] [expr {$side_low - $side_space}] [expr {$side_high + $side_space}]]
+        }
+      }
+      set pieces $kept_pieces
+    }
     set kept {}
     set total 0
     foreach piece $pieces {
       lassign $piece from to
       if {$to - $from < $narrowest} continue
-      lappend kept $piece
-      incr total [expr {$to - $from}]
+      foreach line [split_lines $from $to $inside] {
+        lappend kept $line
+        incr total [expr {[lindex $line 1] - [lindex $line 0]}]
+      }
     }
     if {$best eq "" || $total > [lindex $best 1]} { set best [list $layer $total $kept $run $pin] }
   }
@@ -231,7 +361,7 @@ foreach entry $pads {
       lassign $target target_layer target_rect
       if {$target_layer eq $layer} continue
       set crossing [overlap $rect $target_rect]
-      if {$crossing ne ""} { incr cuts [add_via_array $swire $crossing] }
+      if {$crossing ne ""} { incr cuts [add_vias $swire $crossing] }
     }
     lappend shapes [list [$net getName] $layer $rect STRIPE]
 
@@ -239,14 +369,14 @@ foreach entry $pads {
     set over [overlap $rect $pad_rect]
     if {$layer ne "TopMetal2"} {
       odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$over STRIPE
-      incr cuts [add_via_array $swire $over]
+      incr cuts [add_vias $swire $over]
       lappend shapes [list [$net getName] TopMetal2 $over STRIPE]
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer TopMetal2] {*}$over
     $bpin setPlacementStatus FIRM
   }
-  puts [format "Pad strap: %-15s %s %s edge, %s, %.1f um wide in %d parts, %d cuts" $name [$net getName] $edge \
+  puts [format "Pad strap: %-15s %s %s edge, %s, %.1f um wide in %d lines, %d cuts" $name [$net getName] $edge \
     $layer [expr {$total / double($dbu)}] [llength $kept] $cuts]
   incr joined
 }

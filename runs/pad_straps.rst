@@ -81,5 +81,65 @@ On the placed database of the variant ``backend2`` (``flow/check_flow.tcl``, mod
      - passes
      - TopMetal2 over each supply pad
 
-Not checked yet: the straps against the kit's DRC deck (only by the router's checker, which
-sees them once the design is routed), and the static drop, which needs the routed database.
+The whole sign-off run of base2/eco2 then found the straps against the kit's rules: 12
+Slt.c.TM1/TM2 markers (straps 38 to 65 um wide, where the kit needs a slit in metal over 30 um),
+120 TV2.a and 108 TV2.b (two TopVia2 arrays over one overlap, one of ours and one of pdngen's at
+the ring corner or a mesh stripe, whose cuts merged into squares of 0.96 to 1.52 um), and 2
+TM1.b and 2 TM2.b notches of 0.44 to 0.9 um, where a strap edge stood beside a mesh stripe of
+its own net.
+
+Slit-free straps (run base3)
+----------------------------
+
+The straps are now drawn as lines of at most 28 um, 5 um apart, on the 10 nm grid. A stripe of
+the strap's own net that runs beside a line is kept 5 um away unless it lies wholly inside or
+across it, and the gaps between lines keep clear of the stripes inside. Each TopVia2 array is
+drawn only where no cut stands yet: the overlap is cut around every TopVia2 array already in
+the database, widened by the cut spacing, and the arrays go into the parts left, centred on the
+10 nm grid::
+
+   Pad strap: pad_vdd_west0   VDD west edge, TopMetal2, 55.9 um wide in 2 lines, 168 cuts
+   Pad strap: pad_vdd_north0  VDD north edge, TopMetal2, 55.0 um wide in 3 lines, 0 cuts
+   Pad strap: pad_vss_west0   VSS west edge, TopMetal2, 45.0 um wide in 2 lines, 276 cuts
+   Pad strap: pad_vss_north0  VSS north edge, TopMetal1, 51.8 um wide in 3 lines, 379 cuts
+   Pad strap: 12 core supply pads joined to the core ring
+
+``make strap-drc`` checks the straps on the floorplan, before the flow goes on from it. It
+streams the floorplan's DEF with the cells' GDS (``scripts/strap_clips.tcl``, the flow's
+``def2stream.py``), clips each core supply pad from its supply pins to 60 um inside the core,
+keeps the layers from Metal5 up with the pad, seal and recognition layers, and runs the kit's
+main back-end rules and its extra rules on the twelve regions (``scripts/strap_drc.py``).
+Markers within 5 um of a region's edge come from shapes that the clip cut and are listed, not
+counted, and so are the Pad.fR markers of the kit's bond pad. On the floorplan of base2 it
+finds exactly the markers of the whole run, and on base3 none::
+
+   base2  strap_drc: FAIL main TM1.b 2
+          strap_drc: FAIL main TV2.a 120
+          strap_drc: FAIL main TV2.b 108
+          strap_drc: FAIL main TM2.b 2
+          strap_drc: FAIL extra Slt.c.TM1 2
+          strap_drc: FAIL extra Slt.c.TM2 10
+   base3  strap_drc: PASS, no marker in the 12 pad regions
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - Slt.c
+     - TV2.a / TV2.b
+     - TM1.b / TM2.b
+     - strap width (12 pads)
+   * - base2
+     - 12
+     - 120 / 108
+     - 2 / 2
+     - 50 to 66.8 um, one or two parts
+   * - base3
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 45 to 61.8 um, two or three lines
+
+The check reads only the twelve regions and the layers from Metal5 up. The whole GDS is held
+to the same decks by sign-off, and the static drop through the narrower straps is measured
+again on the routed database of base3.
