@@ -63,9 +63,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SATUNA_SDC = flow/flow_tree.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
-# Repair margins: the extracted layout of an earlier run read up to 2 ns more on long nets than
-# the flow's estimates, with pins over their capacitance limit that repair had passed
-export SETUP_SLACK_MARGIN = 0.2
+# Wire parasitics fitted to sign-off's extraction: the platform's values read long nets, mostly
+# on Metal5, at half their capacitance, so that two ECO rounds had to mend 1.2 ns after routing
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
+# Repair margins: pins over their capacitance limit had passed repair in an earlier run
+export SETUP_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
 } else {
-  source $platform/setRC.tcl
+  source flow/layer_rc.tcl
   estimate_parasitics -placement
 }
 

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 
 # Cells barred and fill cells, as the flow's settings give them
 set file [open flow/config.mk]

@@ -48,26 +48,38 @@ proc snake {entries band_height} {
   return $ordered
 }
 
+# A flop whose reset pin is driven by a reset, not tied off
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+  set driver [[$reset getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Stitch each chain from its scan_in pad to its scan_out pad
 foreach chain {0 1} group $groups {
   set members [snake $group $band_height]
 
-  # End the chain on the flop nearest its scan_out pad: in the func and mbist modes the
-  # last flop drives the port, whose budget a wire across the core would take (an earlier
-  # layout missed it by 0.3 ns with the snake's last flop 2 mm from the pad)
+  # End the chain on the flop with a reset nearest its scan_out pad: in the func and mbist
+  # modes the last flop drives the port, whose budget a wire across the core would take (an
+  # earlier layout missed it by 0.3 ns with the snake's last flop 2 mm from the pad), and a
+  # flop without a reset, such as an SRAM's read register, leaves the port unknown after reset
   set pad_box [[lindex [pad_core_net "scan_out\[$chain\]"] 1] getBBox]
   set px [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
   set py [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0 / $dbu}]
   set last 0
   set best -1
   for {set index 0} {$index < [llength $members]} {incr index} {
-    lassign [lrange [lindex $members $index] 1 2] mx my
+    lassign [lindex $members $index] member mx my
+    if {![has_reset $member]} continue
     set distance [expr {abs($mx - $px) + abs($my - $py)}]
     if {$best < 0 || $distance < $best} {
       set best $distance
       set last $index
     }
   }
+  if {$best < 0} { utl::error FLW 912 "scan chain $chain has no flop with a reset" }
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
   puts "Scan: chain $chain ends on [[lindex [lindex $members end] 0] getName], [format %.0f $best] um from its scan_out pad"
 

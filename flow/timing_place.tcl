@@ -19,7 +19,7 @@ foreach master [dict keys $masters] { read_liberty $sram_lib/${master}_slow_1p08
 
 set ::env(SIGNOFF_MODE) func
 read_sdc flow/flow.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 # Report the cells, then slack
