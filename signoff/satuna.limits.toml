@@ -87,3 +87,9 @@ density = true
 [[goal]]
 figure = "bench_max_line_cycles"
 max = 6144
+
+# outline at RTL freeze: 4,240 um wide, as the south pad row sets it, by the height that
+# 53% core utilization of the frozen netlist gives (1,897.56 um); closure does not grow the die
+[[goal]]
+figure = "die_area_um2"
+max = 8050000

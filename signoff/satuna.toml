@@ -158,7 +158,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after the floorplan and stitched after global placement"
 
-# Power-virus run at the typical corner, fed at the supply pins over the twelve core supply pads
+# Power-virus run at the typical corner, fed at the supply pins over the twelve core supply
+# pads, over its imaging window only, as power-compare takes it: reset and configuration ahead
+# of the window would lower the average
 [power]
 workload = "test=virus"
+from_ns = "imaging_start_ns"
+to_ns = "imaging_end_ns"
 corner = "typ_1p20V_25C"
