@@ -8,6 +8,10 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/satuna/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/satuna/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/satuna/$(FLOW_VARIANT)
 
+# Each step that is not a stage of the flow appends its wall time to one log
+STAGE_TIMES = build/stage_times.log
+timed = mkdir -p build && /usr/bin/time -a -o $(STAGE_TIMES) -f '$(1) %e s %M KB'
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
@@ -76,22 +80,22 @@ $(FLOW_RESULTS)/satuna_chip.gds: $(FLOW_RESULTS)/6_final.gds
 	test -n "$$2" || { echo "gds: no die area in $(FLOW_RESULTS)/6_final.def"; exit 1; }; \
 	width=$$(echo "$$1 / 1000" | bc -l); height=$$(echo "$$2 / 1000" | bc -l); \
 	echo "gds: seal ring around the die of $$width by $$height um"; \
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(FLOW_RESULTS)/6_final.gds \
+	$(call timed,$(FLOW_VARIANT) gds_sealring) env $(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(FLOW_RESULTS)/6_final.gds \
 	  -rd width=$$height -rd height=$$width -rd output=$(FLOW_RESULTS)/6_sealed.gds \
 	  > $(FLOW_LOGS)/6_sealring.log 2>&1 || { tail $(FLOW_LOGS)/6_sealring.log; exit 1; }
 	@echo "gds: TopMetal1 and TopMetal2 fill"
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(FLOW_RESULTS)/6_top_filled.gds \
+	$(call timed,$(FLOW_VARIANT) gds_top_fill) env $(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(FLOW_RESULTS)/6_top_filled.gds \
 	  -rd no_activ -rd no_metal $(FLOW_RESULTS)/6_sealed.gds > $(FLOW_LOGS)/6_filler.log 2>&1 \
 	  || { tail $(FLOW_LOGS)/6_filler.log; exit 1; }
 	@echo "gds: Metal1 to Metal5 fill"
-	timeout -k 60 1200 env $(KLAYOUT_KIT) -r scripts/metal_fill.py -rd input=$(FLOW_RESULTS)/6_top_filled.gds \
+	$(call timed,$(FLOW_VARIANT) gds_metal_fill) timeout -k 60 1200 env $(KLAYOUT_KIT) -r scripts/metal_fill.py -rd input=$(FLOW_RESULTS)/6_top_filled.gds \
 	  -rd output=$(FLOW_RESULTS)/6_filled.gds -rd threads=4 > $(FLOW_LOGS)/6_metal_fill.log 2>&1 \
 	  || { echo "gds: metal fill on four workers failed or timed out (an error in a worker can hang the pool), again in one process"; \
-	  timeout -k 60 3600 env $(KLAYOUT_KIT) -r scripts/metal_fill.py -rd input=$(FLOW_RESULTS)/6_top_filled.gds \
+	  $(call timed,$(FLOW_VARIANT) gds_metal_fill_retry) timeout -k 60 3600 env $(KLAYOUT_KIT) -r scripts/metal_fill.py -rd input=$(FLOW_RESULTS)/6_top_filled.gds \
 	  -rd output=$(FLOW_RESULTS)/6_filled.gds -rd threads=1 > $(FLOW_LOGS)/6_metal_fill.log 2>&1; } \
 	  || { tail $(FLOW_LOGS)/6_metal_fill.log; exit 1; }
 	@echo "gds: Activ and GatPoly fill"
-	$(KLAYOUT_KIT) -r scripts/layer_fill.py -rd input=$(FLOW_RESULTS)/6_filled.gds \
+	$(call timed,$(FLOW_VARIANT) gds_layer_fill) env $(KLAYOUT_KIT) -r scripts/layer_fill.py -rd input=$(FLOW_RESULTS)/6_filled.gds \
 	  -rd output=$(FLOW_RESULTS)/6_layer_filled.gds > $(FLOW_LOGS)/6_layer_fill.log 2>&1 \
 	  || { tail $(FLOW_LOGS)/6_layer_fill.log; exit 1; }
 	mv $(FLOW_RESULTS)/6_layer_filled.gds $@
@@ -141,14 +145,14 @@ eco:
 	cp $(ECO_FROM)/6_final.odb $(ECO_VIEWS)/satuna_chip.odb
 	cp $(ECO_FROM)/6_final.v $(ECO_VIEWS)/satuna_chip.v
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_VIEWS)/satuna_chip_synth.v
-	signoff run signoff/satuna.toml -D chip=$(ECO_VIEWS) --only timing --out $(ECO_SIGNOFF) \
+	$(call timed,$(ECO_VARIANT) eco_signoff_timing) signoff run signoff/satuna.toml -D chip=$(ECO_VIEWS) --only timing --out $(ECO_SIGNOFF) \
 	  -j $(FLOW_CORES) > $(ECO_LOGS)/input_timing.log 2>&1 || true
 	grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF' $(ECO_LOGS)/input_timing.log
 	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	ECO_IN=$(ECO_FROM)/6_final.odb ECO_SDC=$(ECO_FROM)/6_1_fill.sdc \
 	  ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_TIMING=$(ECO_SIGNOFF)/timing ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  $(call timed,$(ECO_VARIANT) eco_repair) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
 	grep '^eco:' $(ECO_LOGS)/eco.log
 	if [ -e $(ECO_RESULTS)/6_1_fill.odb ]; then \
@@ -156,11 +160,30 @@ eco:
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report; \
 	fi
 
-# Full sign-off: every stage to the final GDS, the sign-off command, then the project's own checks
+# Full sign-off: every stage to the final GDS and the hand-off views, then the sign-off command
+# on 11 cores beside the project's own checks on 4. The own checks time the routed database
+# with the views' parasitics, since sign-off empties its folder as it starts; the IR maps read
+# sign-off's drop, and the check of the views sign-off's timing, so both follow it.
+SIGNOFF_CORES = 11
+SIGNOFF_OUT = build/signoff/satuna
+
 signoff: chip
-	status=0; \
-	signoff run signoff/satuna.toml --out build/signoff/satuna || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(call timed,views) $(MAKE) --no-print-directory views
+	@echo "signoff: sign-off run in $(SIGNOFF_OUT) (log build/signoff_run.log), own checks beside it (log build/own_checks.log)"
+	@status=0; \
+	( $(call timed,signoff_run) signoff run signoff/satuna.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) \
+	  > build/signoff_run.log 2>&1 ) & run=$$!; \
+	$(call timed,own_checks) $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out ir-maps,$(OWN_CHECKS))" \
+	  REVIEW_SPEF=$(VIEWS_DIR)/satuna_chip_%.spef > build/own_checks.log 2>&1 || status=1; \
+	wait $$run || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS=ir-maps IR_FOLDER=$(SIGNOFF_OUT)/ir >> build/own_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory check-views > build/check_views.log 2>&1 \
+	  && echo "own-checks: pass check-views" || { echo "own-checks: FAIL check-views (build/check_views.log)"; status=1; }; \
+	grep '^own-checks:' build/own_checks.log; \
+	tail -n 1 build/signoff_run.log; \
+	$(PYTHON_EXE) scripts/stage_times.py --flow $(FLOW_WORK) --variant $(FLOW_VARIANT) --times $(STAGE_TIMES) \
+	  --report $(SIGNOFF_OUT)/report.json > build/stage_times.txt || status=1; \
+	cat build/stage_times.txt; \
 	exit $$status
 
 # Synthesis through global placement, with the checks that CI needs

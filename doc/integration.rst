@@ -189,6 +189,209 @@ lengths that the flow's scan report gives. In test mode all registers run on ``p
 and ``rst_n`` resets them directly, so hold ``rst_n`` high while you shift. ``spi_cs_n`` and
 the soft reset have no effect in test mode.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the final database (``build/chip``) into
+``build/views``, and ``make views-commit`` copies the small text views into ``views/``,
+where they are kept under version control. Run both again whenever the final database
+changes, then run ``make check-views``. The large views are not committed, and ``make
+views`` prints the size and SHA-1 of each one. The SPEF files carry the date of their
+extraction, so their SHA-1 changes with every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - File
+     - Kept in
+     - Contents
+   * - ``satuna_chip.gds``
+     - build
+     - layout with seal ring and fill, as sign-off reads it
+   * - ``satuna_chip.lef``
+     - ``views/``
+     - abstract: outline, bond pads as pins, obstructions
+   * - ``satuna_chip.v``
+     - build
+     - final netlist without physical-only cells, for simulation and timing
+   * - ``satuna_chip.pg.v``
+     - build
+     - final netlist with the ports VDD, VSS, IOVDD and IOVSS and every cell that holds a
+       device (pad fillers and corners with their substrate taps, antenna diodes), for
+       power-aware simulation and LVS
+   * - ``satuna_chip_<corner>.lib``
+     - ``views/``
+     - timing model at the pins, mode func
+   * - ``satuna_chip_<corner>.spef``
+     - build
+     - parasitics of the corner, from the same extraction that sign-off times
+   * - ``satuna_chip_<mode>.sdc``
+     - ``views/``
+     - constraints of mode func, shift or mbist as sign-off reads them, with every clock
+       propagated
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
+parasitics come from the kit's nominal OpenRCX rules with the via resistances of the kit's
+technology LEF. Their capacitance is scaled by 1.12 at the slow corner and by 0.88 at the
+fast one, and resistance is nominal at every corner.
+
+Abstract
+~~~~~~~~
+
+The abstract is a block of 4,240 by 1,897.56 um. Every pin lies on the TopMetal2 opening
+of its 70 by 70 um bond pad: one pad for each of the 54 signals, six each for VDD and VSS,
+and two each for IOVDD and IOVSS. The flow also puts supply pins where the pad straps meet
+the core supply pads, and these are left out because they cannot be bonded. The
+obstruction covers Metal1 to TopMetal2 from 70 to 4,170 um in x and 70 to 1,827 um in y,
+so nothing may be routed over the die.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that holds its corner alone, with that
+corner's SPEF, from the func constraints without ``set_driving_cell``. Mode func is the
+one the chip runs in on the board, and the sample bus, the result bus and the SPI port are
+timed in it against ``pix_clk`` and ``spi_clk``. Shift and memory BIST run on the tester
+only, so they are given as SDC alone. Read the models as follows:
+
+* The delays are nominal. The 5% derates, the board drivers and the 10 pF loads are not
+  in the model, so apply your own derates and drivers. Output arcs are tables over a load
+  of 1 to 15 pF.
+* ``test_mode``, ``scan_en`` and ``mbist_en`` are held low by case analysis in func and
+  have no arcs. Tie them low.
+* The sample bus has setup and hold against the rising edge of ``pix_clk`` at the pins.
+* The result bus has ``falling_edge`` arcs from ``pix_clk``, because it is launched on the
+  falling edge.
+* ``res_clk`` has a rising arc from the rising edge of ``pix_clk`` and a falling arc from
+  its falling edge. Define ``res_clk`` again as a generated clock on the chip's
+  ``res_clk`` pin, with ``pix_clk`` as its source and ``-divide_by 1``, and time the
+  result bus against it. The model is written without this clock, because
+  write_timing_model gives a generated clock's own pin arcs from that clock itself.
+* ``spi_miso`` has arcs from the rising edge of ``spi_sclk``, and ``spi_cs_n`` and
+  ``spi_mosi`` have setup and hold against it.
+* ``rst_n`` and ``rec_hold`` carry their recovery and synchronizer setup as setup arcs.
+  Both are asynchronous, and the SDC bounds them with ``set_max_delay`` instead.
+* ``pix_clk`` and ``spi_sclk`` carry the clock tree's insertion delay.
+* The supply pins appear as inputs without timing.
+
+A timer that reads the model cannot give the result bus the credit for the clock path that
+the result registers share with the ``res_clk`` chain (0.27 ns of reconvergence
+pessimism at the slow corner, on ``res_data[7]``). With 5% derates on the model's arcs,
+your result bus slack is therefore about that much below sign-off's.
+
+Pin timing
+~~~~~~~~~~
+
+The models of run base2/eco2 give the following figures in ns. Outputs are read at
+10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Sample bus setup, worst pin
+     - 1.091
+     - 0.581
+     - 0.292
+   * - Sample bus hold, worst pin
+     - 0.352
+     - 0.297
+     - 0.244
+   * - Result bus after the falling edge of ``pix_clk``
+     - 6.885 to 7.611
+     - 4.117 to 4.760
+     - 2.746 to 3.275
+   * - ``res_clk`` after the rising edge of ``pix_clk``
+     - 9.994
+     - 6.285
+     - 4.367
+   * - Result bus change after the rising edge of ``res_clk``
+     - 1.891 to 2.617
+     - 2.832 to 3.475
+     - 3.379 to 3.908
+   * - ``spi_miso`` after the rising edge of ``spi_sclk``
+     - 7.159
+     - 4.414
+     - 3.038
+
+Sign-off's worst slack at the pins in each mode, in ns, for the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Sample bus setup
+     - Sample bus hold
+     - Result bus setup
+     - Result bus hold
+     - ``spi_miso`` setup
+     - ``spi_miso`` hold
+   * - func, slow
+     - 3.704
+     - 0.327
+     - 1.277
+     - 0.175
+     - 46.866
+     - 6.579
+   * - func, typical
+     - 4.354
+     - 0.485
+     - 0.712
+     - 1.389
+     - 49.873
+     - 3.823
+   * - func, fast
+     - 4.709
+     - 0.596
+     - 0.416
+     - 2.078
+     - 51.388
+     - 2.516
+   * - shift, slow
+     - 33.704
+     - 0.327
+     - 16.277
+     - 15.175
+     - 20.658
+     - 7.672
+   * - shift, typical
+     - 34.354
+     - 0.485
+     - 15.712
+     - 16.389
+     - 24.041
+     - 4.576
+   * - shift, fast
+     - 34.709
+     - 0.596
+     - 15.416
+     - 17.078
+     - 25.774
+     - 3.071
+
+Mode mbist gives the same figures as func.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` fails unless the LEF, each model and both netlists name the same
+ports with the same directions (supplies by name), every LEF pin is its own bond pad on
+TopMetal2, and each SPEF equals sign-off's but for its date line. It then times the final
+database at each corner alone, with sign-off's SPEF, twice. The first session reads the
+func constraints as sign-off does, and its slacks at the sample bus, the result bus,
+``spi_miso`` and the latency of ``res_clk`` must lie within 2% or 20 ps of sign-off's
+report. The second session removes the drivers, derates, uncertainty and the forwarded
+clock and sets the sample bus at the pins, as the model is written, and each model's setup
+and hold at the sample bus and its clock-to-output at the result bus, ``spi_miso`` and
+``res_clk`` must lie within 2% or 20 ps of it. Sign-off's report gives slacks with derates
+and drivers, not the nominal figures that a model holds, which is why the second session
+is needed. On run base2/eco2 all 77 figures of each corner matched sign-off's report and
+all 78 figures of each model matched the timed paths, both to within 0.1 ps.
+
 Not signed off yet
 ------------------
 

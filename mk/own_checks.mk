@@ -22,7 +22,7 @@ IR_FOLDER ?= build/signoff/satuna/ir
 FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 ROUTED_ODB ?= $(CHIP_DIR)/satuna_chip.odb
 PLACED_ODB ?= $(FLOW_RESULTS)/4_cts.odb
-SIGNOFF_SPEF ?= build/signoff/satuna/parasitics
+REVIEW_SPEF ?= build/signoff/satuna/parasitics/%.spef
 
 # Settings
 POWER_RUNS ?= workload virus
@@ -45,7 +45,7 @@ own_limited = timeout $(1) $(2) > $(3) 2>&1; status=$$?; echo "exit $$status" >>
 .PHONY: own-checks scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing signal-layers OWN_FORCE
 
 # Run every check, even after one fails, and list the verdicts
-OWN_CHECKS = scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing \
+OWN_CHECKS ?= scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing \
 	signal-layers
 
 own-checks:
@@ -182,7 +182,7 @@ clock-targets:
 review-timing:
 	@mkdir -p $(OWN_DIR)/review
 	@failed=0; for entry in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-		corner=$${entry%%:*}; spef=$(SIGNOFF_SPEF)/$${entry#*:}.spef; \
+		corner=$${entry%%:*}; spef=$(subst %,$${entry#*:},$(REVIEW_SPEF)); \
 		for stage in placed routed; do \
 			if [ $$stage = placed ]; then odb=$(PLACED_ODB); unset CHECK_SPEF; \
 			else odb=$(ROUTED_ODB); export CHECK_SPEF=$$spef; $(call own_require,review-timing,$$spef); fi; \

@@ -166,3 +166,17 @@ workload = "test=virus"
 from_ns = "imaging_start_ns"
 to_ns = "imaging_end_ns"
 corner = "typ_1p20V_25C"
+
+# Hand-off views: make views writes them from the final database, make views-commit copies the
+# small ones into views/
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
