@@ -219,5 +219,6 @@ The fixes above changed the architecture, so the plan was reviewed again in the 
      - serious
      - Marker 0x80 is sent after each reset of the pixel domain, before any record byte,
        and the receiver discards a partly received word when it sees it.
-     - resets and the result bus unit case reset, with the 0x80 marker after every
-       reset; a soft reset in mid-record is run in the unit bench only, not at chip level
+     - resets, with the 0x80 marker after every reset and a soft reset while ``rec_hold``
+       holds the result bus after two bytes of a record word, and the result bus unit case
+       reset

@@ -119,10 +119,14 @@ only valid cycles. A line is the run of pixels from one ``smp_line`` cycle to th
 holds at most 2,048 pixels (x = 0 to 2,047). A frame holds at most 4,096 lines (y = 0 to
 4,095). In operation every line has 2,048 pixels and lines follow each other with no gap,
 so a line takes 6,144 cycles. A shorter line of L pixels is accepted, and its missing pixels
-are taken as clear for labeling. The labeler steps through them after the next line starts,
-so pixels 1 to 3 of the next line may follow at the normal spacing, and its pixel 4 must
-come no earlier than 3 x (2,048 - L) + 32 cycles after its pixel 0. A line that breaks this
-rule sets LINE_OVERRUN, and its components may be labeled wrongly.
+are taken as clear for labeling. The labeler steps through them, three cycles each, after
+the next line starts, while the first pixels of that line wait in its four-entry input
+queue. Pixels 1 to 3 of the next line may therefore follow at the normal spacing, and its
+pixel 4 must come no earlier than 3 x (2,048 - L) + 12 cycles after its pixel 0, which is a
+pause of 3 x (2,048 - L) cycles before pixel 4. A pixel 4 that comes k cycles earlier
+(k up to 11) still fits in the queue, but the labeler then trails the bus by k cycles until
+the bus pauses, and the next short line needs k cycles more. A line that breaks this rule
+sets LINE_OVERRUN, and its components may be labeled wrongly.
 
 After a reset of the pixel domain the receiver ignores the bus until the next ``smp_frame``
 cycle. A marker error is flagged (status bit MARKER_ERROR) and the receiver realigns when

@@ -818,3 +818,49 @@ before and after their clouds, SPI and LUT access, each reset alone, ``rec_hold`
 across line starts with a full FIFO, marker errors and memory BIST. Each run fails on a
 STATUS bit that its case does not expect. The design review of this architecture lists the
 case that each run covers.
+
+Some runs hold cases that only a narrow timing or state reaches:
+
+* ``resets`` lands a soft reset while the result bus is in the middle of a record word. The
+  testbench raises ``rec_hold`` and opens it for one cycle at a time until two bytes of a
+  word have left, then writes SOFT_RESET. Marker 0x80 must follow with no further byte, and
+  the records of the next frame must start on a word boundary.
+* ``markers`` sends sixteen short lines in a row, each with pixel 4 at the limit of the
+  Satuna-CSE interface, section Sample bus. With pixel 4 one cycle earlier the labeler's
+  input queue overflows at the twelfth line, LINE_OVERRUN is set and the run fails.
+* ``staircase`` reads LINE_CYCLES_MAX after three clear lines (exactly 4,096). It then labels
+  eight frames of a mask in which a freed label is taken again while its old run entry is
+  still among the last eight, which must no longer be live (section Labeler). The entry
+  takes a different one of the eight places in each frame.
+* ``spi_lut`` shifts a register write in on ``pix_clk`` in test mode, with ``scan_en`` low
+  and ``spi_mosi`` toggling after edge 32, and reads it back over SPI in operation.
+
+Mutants
+=======
+
+These mutants of sign-off's draw survive the testbench. None of them changes an output in
+operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Reason
+   * - ``res_tx``: bit 2 of ``write_addr`` inverted at the register's output
+     - The increment reads the inverted bit as well, so every cycle without a write inverts
+       the stored bit 2. Writes come only in write slots, which alternate with read slots
+       from the read slot after reset, so an odd number of cycles without a write lies
+       before the first write and between any two. At every write the inverted output
+       therefore equals the original address, and ``write_addr`` reaches ``rec_fifo`` only
+       in a cycle with a write.
+   * - ``tx_mask_pack``: ``mask_valid`` without reset
+     - ``fill`` is 0 during a reset, so the flag loads 0 at the first rising edge. In func
+       and mbist modes the reset of ``res_tx`` comes from the second stage of
+       ``wrap_reset_sync`` and lasts over at least one rising edge, and until that edge the
+       arbiter is held in reset as well. Only a ``rst_n`` pulse shorter than a clock period
+       in test mode, where the pad reset passes straight through, could leave the flag set.
+   * - ``label_plane``: ``op_retire`` without reset
+     - The flag is read only together with ``step_cyc1``. Cycle 0 of every step has
+       ``step_open`` high, so the flag is loaded from its decision on the edge between
+       cycles 0 and 1, after any reset, in the mutant as in the design.

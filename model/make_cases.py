@@ -37,6 +37,9 @@ SPI_DROPS = 0x19
 SPI_MBIST_ON = 0x1A
 SPI_MBIST_OFF = 0x1B
 SPI_UNITS = 0x1C
+SPI_PARK = 0x1D
+SPI_UNPARK = 0x1E
+SPI_CAPTURE = 0x1F
 
 # expected items
 EXP_END = 0x00
@@ -238,6 +241,11 @@ class Run:
             else:
                 self.model.write(address, value)
 
+    def capture_write(self, address, value):
+        """A write frame shifted in on pix_clk in test mode, with scan_en low."""
+        self.spi.append((SPI_CAPTURE << 56) | (address << 48) | ((value & 0xFFFF) << 32))
+        self.model.write(address, value)
+
     def read(self, address, expect, mask=0xFFFF):
         self.spi.append((SPI_READ << 56) | (address << 48) | ((expect & mask) << 32) | (mask << 16))
 
@@ -332,8 +340,8 @@ class Run:
         """One line on the bus, right behind the line before.
 
         The labeler scans the missing pixels of a short line as clear ones once the next line
-        has started, so pixel 4 of the next line waits until 3 x (2,048 - L) + 32 cycles after
-        its pixel 0.
+        has started, so the stream pauses for them before pixel 4 of the next line, which
+        then comes exactly 3 x (2,048 - L) + 12 cycles after its pixel 0, the interface's limit.
         """
         count = len(indices)
         pause = 0
@@ -341,7 +349,7 @@ class Run:
             padding = 3 * (chip.LINE_PIXELS_MAX - self.accepted_pixels)
             if padding:
                 assert count > 4, "a line after a short line needs at least 5 pixels"
-                pause = max(0, padding + 32 - 12)
+                pause = padding
             self.accepted_pixels = min(count, chip.LINE_PIXELS_MAX)
         self.bus.append((BUS_LINE << 56) | (int(frame) << 55) | (int(no_line) << 54) | (tail << 52)
                         | (count << 40) | (pause << 24) | (stall << 16))
@@ -409,6 +417,20 @@ class Run:
         self.accepted_pixels = chip.LINE_PIXELS_MAX
         self.model.mark_truncated()
         self.write(chip.CONTROL, control, post=edge)
+
+    def soft_reset_parked(self, after, wait_ns, word_bytes=2):
+        """Write SOFT_RESET while rec_hold parks the result bus inside a record word.
+
+        SPI waits until wait_ns after the bus posts the event after, so the sample bus is idle
+        and the reset cuts only records. The receiver discards the partly received word at the
+        reset marker.
+        """
+        self.spi.append((SPI_WAIT << 56) | (wait_ns << 8) | after)
+        self.spi.append((SPI_PARK << 56) | word_bytes)
+        self.accepted_pixels = chip.LINE_PIXELS_MAX
+        self.model.mark_truncated()
+        self.write(chip.CONTROL, 1)
+        self.spi.append((SPI_UNPARK << 56) | word_bytes)
 
     def hold(self, value, delay=0):
         self.bus.append((BUS_HOLD << 56) | (delay << 8) | int(value))
@@ -749,10 +771,31 @@ def maze():
 
 
 def staircase():
-    """Nested strokes joined in chains along the line, with the directed case of the labeler."""
+    """Nested strokes joined in chains along the line, with the directed cases of the labeler."""
     run = Run("staircase", seed=4)
     run.setup_imaging(lut_range=(0, 96))
     run.sync_bus_to_spi()
+
+    # clear lines after reset use no slot 2, so each counts exactly two cycles a step
+    run.blank(2048, 3, frame=True)
+    run.sync_spi_to_bus()
+    run.read(chip.LINE_CYCLES_MAX, 2 * chip.LINE_PIXELS_MAX)
+    run.sync_bus_to_spi()
+
+    # directed case in both planes: the label of the run at x = 12 loses a link in line 1,
+    # but its run entry stays among the last eight. The label is freed after line 2 and
+    # taken again by the run at x = 15 to 17 of line 3, which links the root of x = 18 to
+    # it. The entry of the run at x = 28 of line 2 then reads a pointer to that label, which
+    # no live entry holds, and must follow it. Each frame takes eleven entries, so eight
+    # frames put the stale entry in every one of the eight places.
+    for _ in range(8):
+        scene = Scene(2048, 4)
+        for y, xs in enumerate([(4, 8, 12), list(range(8, 13)) + list(range(18, 29)), (8, 18, 28),
+                                (8, 15, 16, 17, 28)]):
+            for x in xs:
+                scene.paint(x, y, 3, 40)
+        scene.lines(run)
+
     scene = Scene(2048, 14)
 
     # directed case: previous-line labels 5, 3, 2, 3, 5 at x = 10, 12, 20, 22, 30
@@ -990,6 +1033,10 @@ def spi_lut():
     run.cut(chip.LUT_DATA, 0, write=False, edges=6)
     run.read(chip.LUT_ADDR, 0x00)
 
+    # a write in test mode, where the SPI slave runs on pix_clk, read back in operation
+    run.capture_write(chip.T_SURFACE, 0x5A3C)
+    run.read(chip.T_SURFACE, 0x5A3C)
+
     # imaging with the standard setup, then a LUT write while the bus runs
     run.setup_imaging(lut_range=(0, 96))
     run.sync_bus_to_spi()
@@ -1112,6 +1159,17 @@ def resets():
     clouds(ignored, 2)
     ignored.lines(run, frame=False, first=2, last=4)
 
+    # soft reset while the result bus is parked inside a record word of these clouds, then
+    # a frame whose records must start on a word boundary
+    scene = Scene(256, 7)
+    clouds(scene, 4)
+    run.hold(1)
+    scene.lines(run)
+    parked = run.new_event()
+    run.bus.append((BUS_POST << 56) | parked)
+    run.soft_reset_parked(parked, 20000)
+    run.sync_bus_to_spi()
+
     # spi_cs_n raised in the middle of frames, during imaging: a write cut at edge 31, then
     # a read in the first frame after; a LUT_DATA read cut after its request
     scene = Scene(256, 8)
@@ -1187,6 +1245,17 @@ def markers():
         run.masks_line(scene.mask[y], frame=y == 0, thermals=thermals, stall=5 if y == 8 else 0, **variant)
         if y == 6:
             run.masks_line(scene.mask[y], frame=True, no_line=True, thermals=thermals)
+
+    # sixteen short lines in a row, each with pixel 4 at the pause limit; one cycle less
+    # leaves the labeler's scan one more cycle behind the stream at every line, so its input
+    # queue overflows before the frame ends
+    scene = Scene(100, 16)
+    for y in range(1, 15):
+        for x in range(10 + 2 * y, 24 + 2 * y):
+            scene.paint(x, y, 1, 40)
+        for x in range(80 - 2 * y, 86 - 2 * y):
+            scene.paint(x, y, 2)
+    scene.lines(run)
 
     # a line of 2,050 pixels, then a normal frame
     masks = [int(x % 256 < 8) for x in range(2050)]

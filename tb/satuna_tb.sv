@@ -27,6 +27,9 @@ module satuna_tb;
     localparam int SPI_MBIST_ON = 8'h1A;
     localparam int SPI_MBIST_OFF = 8'h1B;
     localparam int SPI_UNITS = 8'h1C;
+    localparam int SPI_PARK = 8'h1D;
+    localparam int SPI_UNPARK = 8'h1E;
+    localparam int SPI_CAPTURE = 8'h1F;
 
     // expected items
     localparam int EXP_END = 8'h00;
@@ -286,6 +289,7 @@ module satuna_tb;
     bit     threads_started = 1'b0;
     int     resets_expected = 0;
     int     reset_markers = 0;
+    int     reset_word_bytes = 0;
     int     missing = 0;
     int     summary_drops = 0;
     int     byte_index = 0;
@@ -478,6 +482,11 @@ module satuna_tb;
                     fail("reset marker without a reset");
                 end
                 reset_markers++;
+                reset_word_bytes = byte_index;
+                if (byte_index != 0) begin
+                    $display("BENCH %0t ns: reset marker after byte %0d of a record word, word discarded",
+                             $realtime, byte_index);
+                end
                 close_segment();
                 open_segment();
                 if (reset_markers >= resets_expected) begin
@@ -808,6 +817,72 @@ module satuna_tb;
         $display("BENCH %0d ratio-test units found", units);
     endtask
 
+    // Open rec_hold for one cycle at a time, so that at most one record byte leaves each
+    // time, until the receiver holds the given number of bytes of a record word.
+    task automatic park_bus(input int bytes);
+        int openings;
+        rec_hold = 1'b1;
+        repeat (HOLD_LATENCY_MAX + 4) @(posedge pix_clk);
+        openings = 0;
+        while (byte_index != bytes && openings < 64) begin
+            @(posedge pix_clk);
+            #(period_ns * 0.33);
+            rec_hold = 1'b0;
+            @(posedge pix_clk);
+            #(period_ns * 0.33);
+            rec_hold = 1'b1;
+            repeat (HOLD_LATENCY_MAX + 2) @(posedge pix_clk);
+            openings++;
+        end
+        if (byte_index != bytes) begin
+            fail($sformatf("result bus not parked inside a record word after %0d openings of rec_hold",
+                           openings));
+        end else begin
+            $display("BENCH %0t ns: result bus parked after byte %0d of record word %0d, %0d openings of rec_hold",
+                     $realtime, bytes, word_index, openings);
+        end
+    endtask
+
+    // The reset marker must come while the word is still partly received, and no byte may
+    // leave before it. The bytes after it start a new word.
+    task automatic unpark_bus(input int bytes);
+        longint start;
+        start = cycle_count;
+        while (reset_markers < resets_expected && cycle_count - start < MARKER_LATENCY_MAX) begin
+            @(posedge pix_clk);
+        end
+        if (reset_markers < resets_expected) begin
+            fail("no reset marker while the result bus was parked");
+        end else if (reset_word_bytes != bytes) begin
+            fail($sformatf("reset marker after byte %0d of a record word, the bus was parked after byte %0d",
+                           reset_word_bytes, bytes));
+        end
+        rec_hold = 1'b0;
+    endtask
+
+    // In test mode the SPI slave runs on pix_clk, so a write frame shifts in one bit a
+    // cycle. spi_mosi keeps toggling after edge 32, which must not reach the request that
+    // is still crossing. test_mode changes while pix_clk is low, so that the clock mux
+    // makes no extra edge.
+    task automatic capture_write(input int address, input logic [15:0] value);
+        logic [31:0] frame;
+        frame = {1'b1, address[6:0], 8'h00, value};
+        @(negedge pix_clk);
+        test_mode = 1'b1;
+        for (int bit_number = 31; bit_number >= 0; bit_number--) begin
+            spi_mosi = frame[bit_number];
+            @(negedge pix_clk);
+        end
+        for (int cycle = 0; cycle < 12; cycle++) begin
+            spi_mosi = ~spi_mosi;
+            @(negedge pix_clk);
+        end
+        spi_mosi = 1'b0;
+        test_mode = 1'b0;
+        $display("BENCH %0t ns: register %02h written in test mode", $realtime, address);
+        #(SPI_GAP_NS);
+    endtask
+
     task automatic spi_thread();
         logic [63:0] command;
         logic [15:0] value;
@@ -909,6 +984,15 @@ module satuna_tb;
                 end
                 SPI_UNITS: begin
                     probe_units();
+                end
+                SPI_PARK: begin
+                    park_bus(int'(command[7:0]));
+                end
+                SPI_UNPARK: begin
+                    unpark_bus(int'(command[7:0]));
+                end
+                SPI_CAPTURE: begin
+                    capture_write(address, command[47:32]);
                 end
                 default: begin
                     fail($sformatf("unknown SPI command %016h at %0d", command, pc));

@@ -264,28 +264,35 @@ the same step takes the written record instead (forwarding).
 Line figures
 ------------
 
-``stat_line_cycles`` counts, for each line, two cycles for each step (lookup and
-write-back) and one for each step whose slot 2 was used in any table. It can't exceed
-6,144. Each step is counted in the cycle after it ends, so ``stat_line_done`` pulses two
-cycles after the last cycle of the line's last step. ``stat_labels_<plane>`` follows an
-allocation or release by two cycles. ``stat_overrun`` pulses when an entry is not resolved
-when needed, when the slot-2 request queue overflows, or when the input queue overflows.
+``stat_line_cycles`` counts, for each line, two cycles for each step (lookup and write-back)
+and one for each step whose slot 2 was used in any table. It can't exceed 6,144. Each step
+is counted in the cycle after it ends, so ``stat_line_done`` pulses two cycles after the
+last cycle of the line's last step. Clear lines after a reset use no slot 2, so each of them
+counts exactly 4,096. ``stat_labels_<plane>`` follows an allocation or release by two
+cycles. ``stat_overrun`` pulses when an entry is not resolved when needed, when the slot-2
+request queue overflows, or when the input queue overflows.
 
 Limits
 ------
 
-* Lines are scanned as 2,048 positions. The end of a line of L < 2,048 pixels is known
-  only when the first pixel of the next line arrives, and the 2,048 - L padding steps
-  start then, while that first pixel and the ones after it wait in the four-entry input
-  queue. No time of the line marker alone avoids an overflow, because the padding always
-  starts after it. The rule is on the pixels that follow it: after a line of L pixels,
-  pixels 1 to 3 of the next line may come at the normal spacing, and pixel 4 may come no
-  earlier than 3 x (2,048 - L) + 32 cycles after pixel 0 of that line, with three cycles or
-  more between later pixels. The unit bench meets the rule with 1 cycle in place of 32,
-  but the chip's testbench needed up to 10 more cycles, by a cause in the start of the
-  padding that was not found. The rule keeps 32. A line that breaks it overflows the input
-  queue and pulses ``stat_overrun``. Lines of 2,048 pixels, with clear pixels where the scene has
-  none, can follow each other with no gap.
+* Lines are scanned as 2,048 positions. The end of a line of L < 2,048 pixels is known only
+  when the first pixel of the next line arrives, and the 2,048 - L padding steps start then,
+  while that first pixel and the ones after it wait in the four-entry input queue. No time
+  of the line marker alone avoids an overflow, because the padding always starts after it.
+  The rule is on the pixels that follow it: after a line of L pixels, pixels 1 to 3 of the
+  next line may come at the normal spacing, and pixel 4 may come no earlier than
+  3 x (2,048 - L) + 12 cycles after pixel 0 of that line, with three cycles or more between
+  later pixels. Pixel 0 is stepped 3 x (2,048 - L) + 1 cycles after it arrives and pixels 1
+  to 3 in the three steps after it, so pixel 4 at the limit finds the queue empty. A pixel 4
+  that comes k cycles earlier (k up to 11) still fits, but it waits k cycles for its step,
+  and so does every later pixel of its line, because pixels and steps both take three
+  cycles. The padding after the next short line then starts k cycles late. Over a run of
+  short lines the delay adds up until the queue overflows: at one cycle below the limit it
+  grows by a cycle a line and overflows at the twelfth line. A single short line after full
+  ones needs only 3 x (2,048 - L) + 1 cycles, which is why the rule can't be taken from one
+  line. A line that breaks the rule overflows the input queue and pulses ``stat_overrun``.
+  Lines of 2,048 pixels, with clear pixels where the scene has none, can follow each other
+  with no gap.
 * Records, closures and labels after an overrun are not specified until the next reset.
 
 Resets

@@ -109,17 +109,15 @@ Open, and what is known about each:
   mode.
 - Labeler: the chain depth of 3 parent reads and the table cycles per line are measured on
   the model and the testbench, not proven; a line of 1,024 components always takes the
-  overflow label; a line shorter than 2,048 pixels needs the pause that doc/interface.rst
-  states, 31 cycles longer than the labeler's unit bench needs, for a cause not found.
+  overflow label. The rule for the line after a short line (doc/interface.rst, Sample bus)
+  is on its pixel 4, so a line of fewer than five pixels after a short line is not covered,
+  and the testbench sends none.
 - Shadow match: a line keeps at most 8 clouds and 8 shadows for matching; further closures
   lose their search and are counted in QUEUE_DROPS.
-- A soft reset landing inside a record word is tested in the result bus unit bench, not at
-  chip level.
-- Mutants that survive (CI at commit 39fc29b and the whole run alike): the record FIFO's
-  write address bit 2 (equivalent in operation but not proved), the mask packer's valid flag
-  without reset, and a wrapper mutant that acts only in test mode, which the interface does
-  not specify at the pins; four control-logic survivors in the labeler and SPI slave are
-  within the bar.
+- Mutants that survive: the record FIFO's write address bit 2, the mask packer's valid flag
+  without reset, and the labeler's `op_retire` without reset. None changes an output in
+  operation, as doc/spec.rst, section Mutants, shows, but sign-off's proof does not finish
+  on them.
 - The power-virus run toggles every sample bit except the two that carry the class, and
   merges at every other pixel, the most that 8-connectivity allows.
 - The architecture's "cloud flags" in `cloud_stat` are not defined; the upper 16 bits of
