@@ -26,6 +26,9 @@ read_sdc constraints/satuna.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
+} elseif {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "global_routing"} {
+  source flow/layer_rc.tcl
+  estimate_parasitics -global_routing
 } else {
   source flow/layer_rc.tcl
   estimate_parasitics -placement
