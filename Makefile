@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts route finish gds chip chip-views signoff eco stale ci-flow check-floorplan \
+.PHONY: synth floorplan place cts route finish gds chip chip-views signoff signoff-views eco stale ci-flow check-floorplan \
   timing-place early clean-flow
 
 # Flow stages
@@ -168,6 +168,10 @@ SIGNOFF_CORES = 11
 SIGNOFF_OUT = build/signoff/satuna
 
 signoff: chip
+	$(MAKE) --no-print-directory signoff-views
+
+# The same on views already built
+signoff-views:
 	$(call timed,views) $(MAKE) --no-print-directory views
 	@echo "signoff: sign-off run in $(SIGNOFF_OUT) (log build/signoff_run.log), own checks beside it (log build/own_checks.log)"
 	@status=0; \

@@ -3,13 +3,17 @@
 SIGNOFF_CONFIG = signoff/satuna.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-straps
 
 # Run what every landing must pass
-ci: cases-check ci-function ci-flow ci-early
+ci: cases-check ci-function ci-flow ci-straps ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
+
+# The kit's decks on the supply pad straps of the floorplan
+ci-straps: ci-flow
+	$(MAKE) --no-print-directory strap-drc STRAP_THREADS=4
