@@ -12,6 +12,7 @@ import numpy
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 BIN_UM = 20.0
+WORST_COUNT = 20
 SCALE = 5
 BACKGROUND = (48, 48, 48)
 
@@ -194,6 +195,22 @@ def main():
               f"at {xs[peak]:.1f}, {ys[peak]:.1f} um on {names[peak]}, "
               f"mean {drops.mean() * 1000:.2f} mV, limit {limit_v * 1000:.1f} mV")
         print(f"ir_map: wrote {path}, {image.shape[1]} x {image.shape[0]} pixels, {BIN_UM:.0f} um a bin")
+
+        # List the instances with the worst drop, each at its worst pin
+        worst = {}
+        for index in numpy.argsort(-drops):
+            name = names[index].rsplit("/", 1)[0]
+            if name not in worst:
+                worst[name] = index
+            if len(worst) == WORST_COUNT:
+                break
+        table = out / f"{net}_worst.tsv"
+        with open(table, "w") as handle:
+            handle.write("instance\tpin\tx_um\ty_um\tdrop_mv\n")
+            for name, index in worst.items():
+                pin = names[index].rsplit("/", 1)[-1]
+                handle.write(f"{name}\t{pin}\t{xs[index]:.1f}\t{ys[index]:.1f}\t{drops[index] * 1000:.3f}\n")
+        print(f"ir_map: wrote {table}, the {len(worst)} instances with the worst drop")
     print(f"ir_map: PASS, {len(rails)} maps written")
 
 
