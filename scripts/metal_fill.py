@@ -37,8 +37,10 @@ DENSITY_MIN = 0.25
 DENSITY_MAX = 0.75
 # Each tile is filled up to its layer's density at most, and a tile already denser gets no
 # fill. Filled without a cap (run base2), Metal3 to Metal5 came to 60.0%, 64.5% and 61.0% over
-# the chip, against a global maximum of 60% (rule Mn.k); Metal1 and Metal2 to 52.2% and 43.0%
-TARGETS = {8: 1.0, 10: 1.0, 30: 0.5, 50: 0.5, 67: 0.5}
+# the chip, against a global maximum of 60% (rule Mn.k); Metal1 and Metal2 to 52.2% and 43.0%.
+# Metal4 at 50% a tile still came to 59.0% (run base_eco2), so its cap is lower, to keep two
+# points below the maximum.
+TARGETS = {8: 1.0, 10: 1.0, 30: 0.5, 50: 0.45, 67: 0.5}
 WINDOW = 800.0
 STEP = 400.0
 GRID = 0.005
@@ -296,16 +298,65 @@ for done, result in enumerate(filled_tiles(), 1):
     results.append(result)
     if done % 100 == 0 or done == len(tile_boxes):
         say(f"{done} of {len(tile_boxes)} tiles filled")
+fill = {number: [] for number in METALS.values()}
 for result in results:
     for number, near, original, final, flattened in result:
         for k, old, new in zip(near, original, final):
             before[number][k] += old
             after[number][k] += new
-        shapes = top.shapes(layout.layer(number, FILLER))
         for left, bottom, right, top_edge in flattened:
-            shapes.insert(pya.Box(left, bottom, right, top_edge))
             added[number][1] += (right - left) * (top_edge - bottom)
         added[number][0] += len(flattened)
+        fill[number] += flattened
+
+
+def runs(values):
+    # Split sorted coordinates into runs of one pitch, as (start, pitch, count)
+    found = []
+    first = 0
+    while first < len(values):
+        last = first
+        pitch = values[first + 1] - values[first] if first + 1 < len(values) else 0
+        while last + 1 < len(values) and values[last + 1] - values[last] == pitch:
+            last += 1
+        found.append((values[first], pitch, last - first + 1))
+        first = last + 1
+    return found
+
+
+# Place the fill as arrays of one cell for each layer and tile shape, in the top cell. As a
+# million loose boxes in the top cell, it kept sign-off's comparison of the GDS with the
+# database busy for 91 minutes, against 57 as arrays (run base_eco2).
+records = {number: 0 for number in METALS.values()}
+for name, number in METALS.items():
+    boxes = fill[number]
+    if len(set(boxes)) != len(boxes):
+        fail(f"{name} fill has two tiles in one place")
+    rows = {}
+    for left, bottom, right, top_edge in boxes:
+        rows.setdefault((right - left, top_edge - bottom, bottom), []).append(left)
+    columns = {}
+    for (width, height, bottom), lefts in sorted(rows.items()):
+        for left, pitch, count in runs(sorted(lefts)):
+            columns.setdefault((width, height, left, pitch, count), []).append(bottom)
+    cells = {}
+    for (width, height, left, pitch, count), bottoms in sorted(columns.items()):
+        if (width, height) not in cells:
+            cell_name = f"{name}_FILL_{width}x{height}"
+            if layout.has_cell(cell_name):
+                fail(f"{source} already holds a cell {cell_name}")
+            cell = layout.create_cell(cell_name)
+            cell.shapes(layout.layer(number, FILLER)).insert(pya.Box(0, 0, width, height))
+            cells[(width, height)] = cell.cell_index()
+        for bottom, rise, count_y in runs(sorted(bottoms)):
+            origin = pya.Trans(pya.Vector(left, bottom))
+            if count == 1 and count_y == 1:
+                top.insert(pya.CellInstArray(cells[(width, height)], origin))
+            else:
+                top.insert(pya.CellInstArray(cells[(width, height)], origin, pya.Vector(pitch or width, 0),
+                                             pya.Vector(0, rise or height), count, count_y))
+            records[number] += 1
+    say(f"{name} fill: {len(boxes)} tiles in {records[number]} instances of {len(cells)} cells")
 
 # Bound the metal of macros and pads, which the tiles skip, by their outlines
 untiled = pya.Region(chip)
