@@ -10,7 +10,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/satuna/$(FLOW_VARIANT)
 
 # Each step that is not a stage of the flow appends its wall time to one log
 STAGE_TIMES = build/stage_times.log
-timed = mkdir -p build && /usr/bin/time -a -o $(STAGE_TIMES) -f '$(1) %e s %M KB'
+timed = /usr/bin/time -a -o $(STAGE_TIMES) -f '$(1) %e s %M KB'
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -149,10 +149,10 @@ eco:
 	  -j $(FLOW_CORES) > $(ECO_LOGS)/input_timing.log 2>&1 || true
 	grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF' $(ECO_LOGS)/input_timing.log
 	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-	ECO_IN=$(ECO_FROM)/6_final.odb ECO_SDC=$(ECO_FROM)/6_1_fill.sdc \
+	$(call timed,$(ECO_VARIANT) eco_repair) env ECO_IN=$(ECO_FROM)/6_final.odb ECO_SDC=$(ECO_FROM)/6_1_fill.sdc \
 	  ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_TIMING=$(ECO_SIGNOFF)/timing ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  $(call timed,$(ECO_VARIANT) eco_repair) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
 	grep '^eco:' $(ECO_LOGS)/eco.log
 	if [ -e $(ECO_RESULTS)/6_1_fill.odb ]; then \
