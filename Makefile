@@ -164,8 +164,9 @@ eco:
 # on 11 cores beside the project's own checks on 4. The own checks time the routed database
 # with the views' parasitics, since sign-off empties its folder as it starts; the IR maps read
 # sign-off's drop, and the check of the views sign-off's timing, so both follow it.
-SIGNOFF_CORES = 11
+SIGNOFF_CORES ?= 11
 SIGNOFF_OUT = build/signoff/satuna
+SIGNOFF_FLAGS ?=
 
 signoff: chip
 	$(MAKE) --no-print-directory signoff-views
@@ -175,7 +176,7 @@ signoff-views:
 	$(call timed,views) $(MAKE) --no-print-directory views
 	@echo "signoff: sign-off run in $(SIGNOFF_OUT) (log build/signoff_run.log), own checks beside it (log build/own_checks.log)"
 	@status=0; \
-	( $(call timed,signoff_run) signoff run signoff/satuna.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) \
+	( $(call timed,signoff_run) signoff run signoff/satuna.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  > build/signoff_run.log 2>&1 ) & run=$$!; \
 	$(call timed,own_checks) $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out ir-maps,$(OWN_CHECKS))" \
 	  REVIEW_SPEF=$(VIEWS_DIR)/satuna_chip_%.spef > build/own_checks.log 2>&1 || status=1; \

@@ -1,0 +1,109 @@
+Run base3
+=========
+
+Run base3 is the frozen RTL (commit 2e802c1) built again from the floorplan on, with the
+changes that the review of base2/eco2 asked for in the floorplan, the stitcher and the wire
+model. Synthesis gave the same netlist as base2 (``1_2_yosys.v`` SHA-1 723b675d1460).
+
+Changes from base2
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - change
+     - record
+   * - floorplan
+     - supply pad straps as lines of at most 28 um, one TopVia2 array in each free overlap,
+       checked with the kit's decks on the twelve pad regions (``make strap-drc``)
+     - runs/pad_straps.rst
+   * - global placement
+     - each scan chain ends on the flop with a reset nearest its ``scan_out`` pad
+     - below
+   * - every repair
+     - wire parasitics fitted to sign-off's extraction (``flow/layer_rc.tcl``), setup repair
+       margin 0.1 ns instead of 0.2 ns
+     - runs/rc_correlation.rst
+   * - GDS
+     - Metal1 to Metal5 fill as arrays of fill cells, Metal4 capped at 45% a tile
+     - runs/deck_time.rst
+
+The stitcher now skips flops whose reset pin is tied off. Chain 1 had ended on
+``feat_shadow``'s read register, which has no reset::
+
+   base2  Scan: chain 1 ends on core.labels.feat_shadow.rdata\[61\]$_DFF_P_, 500 um from its scan_out pad
+   base3  Scan: chain 1 ends on core.labels.shadow_features.write_record\[79\]$_DFFE_PN0P_, 541 um from its scan_out pad
+
+Flow
+----
+
+With the fitted wire model, repair sees the long nets at their extracted load before
+routing. The flow's own view at global route and sign-off's timing of the routed database
+now agree, where base2 read +0.189 ns in the flow and -1.245 ns in sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair_design after placement
+     - setup at global route, flow
+     - hold at global route, flow
+     - func setup, slow corner, sign-off, routed
+   * - base2
+     - 7,731 buffers
+     - +0.189 ns
+     - +0.100 ns (144 hold buffers)
+     - -1.245 ns, 384 endpoints
+   * - base3
+     - 8,092 buffers
+     - +0.105 ns
+     - +0.100 ns (107 hold buffers)
+     - +0.038 ns
+
+Global route had no overflow (``Total 3236022 496692 15.35% 0 / 0 / 0``). Detailed routing
+took 70 minutes on 8 threads (84 for base2) and ended with 0 violations after two rounds of
+antenna repair, with 3,640,345 um of wire and 453,406 vias. Utilization is 57% routed, 53%
+at the floorplan.
+
+After the tree, hold repair stopped with RSZ-0064 at -1.665 ns and -30.65 ns of TNS, worst
+on the first flop of chain 1 behind ``scan_in[1]`` and on the sample bus registers, whose
+paths start at input pads with no clock latency. Repair at global route then mended every
+endpoint to the 0.1 ns margin.
+
+Sign-off's timing of the routed database
+-----------------------------------------
+
+The first ECO round's input run (``signoff run --only timing``, build/signoff/base3_eco1-input)
+read the routed views of base3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - typical
+     - fast
+   * - func setup (ns)
+     - +0.038
+     - +3.646
+     - +4.041
+   * - func hold (ns)
+     - +0.174
+     - +0.076
+     - +0.016
+   * - shift hold (ns)
+     - -0.553 (3 endpoints)
+     - -0.558 (3)
+     - -0.538 (7)
+
+::
+
+   fail hold/shift/slow_1p08V_125C: -0.55288 ns (at least 0), core.spi.req_wdata[2]$_DFFE_PN0P_/Q to core.matcher.projector.high[14]$_SDFFE_PP0P_/SCD; 3 of 18246 endpoints miss, by 1.05 ns in all
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_core.spi.ack_sync.clk/X 16 (at most 8)
+   fail slew/func/typ_1p20V_25C: 288.35 ps (at most 150), core.matcher.queue_y[1][2]$_DFFE_PP_/CLK; 1 of 5781 pins over
+
+The shift hold misses are scan hops from an SPI flip-flop to a pixel clock flip-flop, which
+the flow times on two clocks and sign-off's shift mode on the one test clock. The fanout miss
+is the root buffer of the SPI clock's tree, and the clock slew miss a register far from its
+leaf buffer. ``flow/eco.tcl`` mends each of these kinds in the ECO round.
