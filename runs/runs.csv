@@ -23,3 +23,6 @@ base2_signoff,final,48652,56.9,-1.245,-154.6,-0.342,0,0,916602,signoff_base2.rst
 base2_eco_a,eco,48652,,-0.053,-0.093,-0.049,,,,signoff_base2.rst
 base2_eco1,eco,48652,,0.092,0.00,0.008,0,0,,signoff_base2.rst
 base2_eco2,eco,48652,,0.136,0.00,0.012,0,0,,signoff_final.rst
+base3_grt,global_route,,57,0.105,0.00,0.100,0,,,signoff_base3.rst
+base3_route,detailed_route,,57,0.038,0.00,-0.553,0,0,,signoff_base3.rst
+base3_eco1,eco,,,0.170,0.00,0.000,0,0,,signoff_base3.rst

@@ -107,3 +107,49 @@ The shift hold misses are scan hops from an SPI flip-flop to a pixel clock flip-
 the flow times on two clocks and sign-off's shift mode on the one test clock. The fanout miss
 is the root buffer of the SPI clock's tree, and the clock slew miss a register far from its
 leaf buffer. ``flow/eco.tcl`` mends each of these kinds in the ECO round.
+
+ECO rounds
+----------
+
+``make chip`` ran both rounds (variants ``base3_eco1`` and ``base3_eco2``)::
+
+   eco: worst setup slack -0.104 ns, worst hold slack -0.195 ns
+   eco: 7 hold misses in sign-off's other modes
+   eco: 11 hold misses of sign-off's other modes mended with a delay cell
+   eco: core.matcher.queue_y\[1\]\[2\]$_DFFE_PP_/CLK buffered, 392 um from its clock buffer
+   eco: clock net clknet_0_core.spi.ack_sync.clk with 16 loads split under 2 buffers
+   eco: clock net clknet_3_7_0_core.calibration.bt_lut.clk_regs with 11 loads split under 2 buffers
+   eco: 105 nets touched, wiring of 63 dropped
+
+The second round's input run passed slack (60 of 60) and clocks (21 of 21), and failed
+electrical on what the first round's rerouting had left: 9 pins over the slow corner's slew
+limit behind ``fanout4756`` (2.666 ns against 2.507 ns) and ``fanout12818`` driving 425.8 fF
+against 300 fF. The second round's repair_design touched 6 nets and rerouted 2::
+
+   fail slew/func/slow_1p08V_125C: 9 pins over; worst fanout4756/A 2.666 ns (at most 2.507), ANTENNA_20/A 2.665 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout12818/X 425.8 fF (at most 300)
+   eco: 6 nets touched, wiring of 2 dropped
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off timing of
+     - func setup slow / typ / fast (ns)
+     - func hold slow / typ / fast (ns)
+     - shift hold slow / typ / fast (ns)
+     - fails
+   * - base3, routed
+     - +0.038 / +3.646 / +4.041
+     - +0.174 / +0.076 / +0.016
+     - -0.553 / -0.558 / -0.538
+     - slack, electrical (fanout), clocks (slew)
+   * - base3/eco1
+     - +0.170 / +3.656 / +4.048
+     - +0.174 / +0.093 / +0.052
+     - +0.092 / +0.033 / +0.000
+     - electrical (slew, capacitance)
+
+The shift hold at the fast corner after the first round is +0.0001 ns, on the scan hop from
+``core.spi.req_addr[2]`` to ``core.registers.command_addr[5]``: flow/eco.tcl mends the other
+modes' hold misses only below zero, so it leaves no margin there. The whole run below gives the
+final figures.

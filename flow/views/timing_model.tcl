@@ -88,3 +88,36 @@ foreach line [split [string trimright [read $from] \n] \n] {
 close $from
 close $to
 puts "views: $dropped tables of unreached output edges left out of $out"
+
+# Put each pin's timing groups in a fixed order: write_timing_model writes the groups of a pin
+# with arcs from two clocks in an order that changes from run to run
+set from [open $out]
+set lines [split [string trimright [read $from] \n] \n]
+close $from
+set sorted {}
+set groups {}
+set group {}
+set depth 0
+foreach line $lines {
+  if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+    set group [list $line]
+    set depth 1
+    continue
+  }
+  if {$depth > 0} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} { lappend groups [join $group \n] }
+    continue
+  }
+  if {[llength $groups]} {
+    lappend sorted {*}[lsort $groups]
+    set groups {}
+  }
+  lappend sorted $line
+}
+if {[llength $groups] || $depth != 0} { error "views: unbalanced timing groups in $out" }
+set to [open $out w]
+puts $to [join $sorted \n]
+close $to
+puts "views: timing groups of each pin sorted in $out"
