@@ -87,7 +87,8 @@ First review
        ``spi_cs_n`` and the soft reset. The reset crossing is limited to func, with its own
        entry for shift.
      - scan shift simulation through every chain (``make scan-shift``): both chains pass on
-       the routed netlist of run base2 after its second ECO round (2,887 and 2,888 shifts)
+       the routed netlist of run base3 after its second ECO round (2,887 and 2,888 shifts),
+       and ``make xcheck`` finds every control output known after reset
    * - 8
      - A soft reset at cycle R leaves 900 labels and 300 projections in the SRAMs. The new
        frame pops stale free-list entries and matches stale projections, and a projection
@@ -107,8 +108,8 @@ First review
      - serious
      - ``spi_miso`` changes on the rising edge that samples the previous bit, which leaves
        about 55 ns.
-     - signoff timing func and ``make review-timing``: setup / hold slack of 46.87 / 6.58 ns
-       (slow) and 51.39 / 2.52 ns (fast) on the routed database of run base2 after its
+     - signoff timing func and ``make review-timing``: setup / hold slack of 47.51 / 6.07 ns
+       (slow) and 51.65 / 2.30 ns (fast) on the routed database of run base3 after its
        second ECO round
    * - 10
      - The north row filled the core width with 49 um gaps reserved for straps, so the
@@ -116,8 +117,7 @@ First review
      - serious
      - The test pads moved to the west and east edges, the north edge keeps only two supply
        pairs, and the north row keeps about 60 um from the west and east core edges.
-     - floorplan check in CI; global route of run base2 with 0 overflow (Metal2 22.3% and
-       Metal3 24.8% used)
+     - floorplan check in CI; global route of runs base2 and base3 with 0 overflow
    * - 11
      - With a same-edge launch of the result bus, the 1.0 ns hold at the fast corner needs
        about 1.8 ns of delay cells, which take about 3.9 ns at the slow corner, so the
@@ -128,17 +128,19 @@ First review
        through a placed delay chain, so that the data changes between the hold and setup
        limits at both corners. The section Result bus window sizes the chain.
      - signoff timing func slow/fast and ``make review-timing``: setup / hold slack of
-       1.277 / 0.175 ns (slow) and 0.416 / 2.078 ns (fast) after the second ECO round of
-       run base2
+       1.154 / 0.287 ns (slow) and 0.390 / 2.123 ns (fast) after the second ECO round of
+       run base3
    * - 12
      - The SRAM address, data and mask inputs need 0.68 to 0.99 ns of hold at the slow
        corner, but a flop beside the macro reaches them after about 0.35 ns. The deficit
        falls on the 1,339 macro inputs that logic drives.
      - minor
      - Delay cells counted in the cell budget, and the macros not clocked early.
-     - ``make review-timing``: SRAM input hold +0.176 ns (slow) and +0.100 ns (fast) on the
-       built tree of run base2, and +0.171 ns (slow) and +0.036 ns (fast) on its routed
-       database after the second ECO round
+     - ``make review-timing``: SRAM input hold +0.174 ns (slow) and +0.052 ns (fast) on the
+       routed database of run base3 after its second ECO round, but -0.247 ns (slow) and
+       -0.118 ns (fast) on its built tree, where hold repair stopped short (RSZ-0064) and
+       repair at global route mended it; run base2 met it on both (+0.176 / +0.100 ns built,
+       +0.171 / +0.036 ns routed)
    * - 13
      - A throughput figure counted from the line start to the end of its closure work
        exceeds 6,144 whenever any work follows the last pixel.

@@ -153,3 +153,34 @@ The shift hold at the fast corner after the first round is +0.0001 ns, on the sc
 ``core.spi.req_addr[2]`` to ``core.registers.command_addr[5]``: flow/eco.tcl mends the other
 modes' hold misses only below zero, so it leaves no margin there. The whole run below gives the
 final figures.
+
+Hold paths
+----------
+
+The least hold slack of each mode at the fast corner, from sign-off's reports of the whole
+run (timing/MODE/fast_1p32V_m40C/hold.rpt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slack (ns)
+     - path
+     - what sets it
+   * - shift
+     - +0.000
+     - ``core.spi.req_addr[2]`` to ``core.registers.command_addr[5]/SCD``
+     - a scan hop straight from Q to SCD. The SPI flip-flops take the test clock through
+       ``core.spi_clock_mux`` and see it at 1.168 ns, the register file at 1.458 ns, so the
+       hop has 0.29 ns of skew against 0.128 ns of clock-to-output; flow/eco.tcl's delay
+       cells stop at zero, as it mends other modes' misses only below zero
+   * - shift
+     - +0.000, +0.004
+     - ``core.spi.req_addr[0]`` to ``command_addr[6]``, ``core.spi.data_out[1]`` to
+       ``count_queue_drops.count[11]``
+     - the same hops from the SPI flip-flops into the register file
+   * - func, mbist
+     - +0.052
+     - ``core.matcher.records.shadow_count_q[7]`` to ``rec_fifo``'s data input
+     - the SRAM's own hold requirement at its data inputs, against a register near the macro;
+       the flow repairs to 0.1 ns at global route, and extraction takes about 0.05 ns of it
