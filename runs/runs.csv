@@ -26,3 +26,4 @@ base2_eco2,eco,48652,,0.136,0.00,0.012,0,0,,signoff_final.rst
 base3_grt,global_route,,57,0.105,0.00,0.100,0,,,signoff_base3.rst
 base3_route,detailed_route,,57,0.038,0.00,-0.553,0,0,,signoff_base3.rst
 base3_eco1,eco,,,0.170,0.00,0.000,0,0,,signoff_base3.rst
+base3_eco2,final,48652,57.2,0.170,0.00,0.000,0,0,929704,signoff_base3.rst

@@ -184,3 +184,23 @@ run (timing/MODE/fast_1p32V_m40C/hold.rpt):
      - ``core.matcher.records.shadow_count_q[7]`` to ``rec_fifo``'s data input
      - the SRAM's own hold requirement at its data inputs, against a register near the macro;
        the flow repairs to 0.1 ns at global route, and extraction takes about 0.05 ns of it
+
+Whole run
+---------
+
+``make signoff-views FLOW_VARIANT=base3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on the views
+of base3/eco2 (sign-off 1.6d, 128 minutes, own checks beside it for 41 minutes)::
+
+   SIGNOFF FAIL satuna (not signed off): 28 passed; failed: rebuilt; open: routing; not applicable: frozen, levels, faults, record
+
+rebuilt failed on the order of the fast Liberty model's timing groups (fixed in
+flow/views/timing_model.tcl after the run, not rerun); routing is open on the 'tool:' row of
+the bond-pad ports. drc without the extra rules counted 0 markers (back end: only the noted
+Pad.fR markers of the kit's bond pads), lvs 30 of 30, ir 6.17 mV (0.51%) on VDD and 5.96 mV
+on VSS, power 84.39 mW over the virus run's imaging window (pads 18.95 mW), utilization 57.2%,
+62,568 placed cells, die 8,045,654 um2. Own checks: scan-shift, xcheck, power-compare,
+floorplan-targets, clock-targets, signal-layers, ir-maps and check-views pass; review-timing
+fails on the built tree only. The stage times are in runs/stage_times_base3.txt (313.5
+minutes of serial steps from synthesis to the verdict, with the floorplan's stages of an
+earlier session counted). The extra rules in full (signoff/satuna_extra_rules.toml) had not
+ended when the session closed.
