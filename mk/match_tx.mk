@@ -66,10 +66,12 @@ lint-match-tx:
 	  $(TX_RTL) $(TX_MODELS)
 
 $(MATCH_TX_BUILD)/match_tb/Vmatch_tb: tb/unit/match_tb.sv $(MATCH_RTL)
+	@mkdir -p $(MATCH_TX_BUILD)
 	$(VERILATOR_UNIT) --top-module match_tb -Mdir $(MATCH_TX_BUILD)/match_tb \
 	  tb/unit/match_tb.sv $(MATCH_RTL) $(MATCH_MODELS)
 
 $(MATCH_TX_BUILD)/tx_tb/Vtx_tb: tb/unit/tx_tb.sv $(TX_RTL)
+	@mkdir -p $(MATCH_TX_BUILD)
 	$(VERILATOR_UNIT) --top-module tx_tb -Mdir $(MATCH_TX_BUILD)/tx_tb \
 	  tb/unit/tx_tb.sv $(TX_RTL) $(TX_MODELS)
 
