@@ -19,9 +19,10 @@ Design
 A pixel arrives every three cycles as six 12-bit samples, two per cycle. A line of 2,048
 pixels therefore takes exactly 6,144 cycles, and lines can follow each other with no gap. No
 unit can stall the sample bus, so each unit sustains one pixel per three cycles for any
-mask. The worst masks are a maze that merges at every pixel, a staircase that chains
-equivalences along a whole line, and isolated dots that open and close 512 components a
-line. A frame holds up to 4,096 lines, so x is 11 bits and y is 12 bits.
+mask. The worst masks are a maze that merges at every other pixel (the most that
+8-connectivity allows), a staircase that chains equivalences along a whole line, and
+isolated dots that open and close 512 components a line. A frame holds up to 4,096 lines,
+so x is 11 bits and y is 12 bits.
 
 The data flows through six units in the pixel domain:
 
@@ -237,7 +238,8 @@ cycle k takes place on the edge that ends cycle k.
      - slots 0, 1, 2
    * - ``cloud_stat``
      - 1024x32_c2_bm_bist
-     - cloud-top temperature and cloud flags
+     - cloud-top temperature in bits 15:0. Bits 31:16 are written as zero and only memory
+       BIST reads them.
      - slots 0, 1, 2
    * - ``proj_table``
      - 512x64_c2_bm_bist
@@ -309,9 +311,10 @@ numbers above. The timing figures come from a static timing model of each port p
 the kit's slow and fast Liberty (standard cells at 1.08 V and 125 C, and at 1.32 V and
 -40 C, I/O cells at the same core voltages with 3.0 V and 3.6 V on IOVDD, SRAMs at 1.08 V
 and 125 C, and at 1.32 V and -55 C), 5% derates early and late, and the clock uncertainty
-above. That model has no wires and a four-buffer clock tree, so its figures are estimates
-until signoff timing of the routed chip replaces them. The sizes of the die and core are
-estimates until the synthesized area is known.
+above. That model has no wires and a four-buffer clock tree, so its figures are estimates.
+The sizes of the die and core were derived from the trial netlist. Run base3 and its final
+variant base3/eco2, the design of release candidate 1.0, have since measured many of these
+figures, and each measured figure below names its run.
 
 Die and core
 ============
@@ -326,45 +329,63 @@ The south pad row keeps the old part's pad order and sets the die width. The IHP
    * - Item
      - Derivation
      - Size
+     - Built (run)
    * - South pad row
      - 44 pads x 80 um, and a 10 um filler on each side of the four supply pads
      - 3,520 + 80 = 3,600 um
+     - --
    * - Die width
      - pad row + 2 x (180 um corner + 70 um bond pad + 70 um seal ring)
      - 4,240 um
+     - 4,240 um (base3)
    * - Core width
      - pad row less 55 um on each side for the core ring and its clearance
      - 3,490 um
+     - --
    * - SRAM area
      - the nine macros of section Macro rows
      - 1.349 mm2
+     - --
    * - Cell area
-     - 48,508 logic cells after synthesis with 4 ratio units, with scan flops (the
-       trial netlist in runs/; the plan estimated 0.62 mm2 for 32,000 cells)
+     - 48,508 logic cells after synthesis with 4 ratio units, with scan flops (run
+       trial_netlist). The Satuna-CSE architecture, section Floorplan, estimated
+       0.62 mm2 for 32,000 cells.
      - 0.755 mm2
+     - 48,652 logic cells, 0.930 mm2 of placed cells (base3/eco2)
    * - Core area
      - (1.349 + 0.755) mm2 / 0.53 utilization
      - 3.97 mm2
+     - 3.983 mm2 (base3/eco2)
    * - Core height
      - 3.97 mm2 / 3.489 mm
      - 1,138 um
+     - --
    * - Die height
      - core + 2 x (55 + 180 + 70 + 70) um, rounded up to the flow's grid
      - 1,894 um
+     - 1,897.56 um (base3)
    * - Die area
      - 4.24 mm x 1.894 mm
      - 8.03 mm2
+     - 8,045,654 um2 (base3)
 
-Utilization counts the macros with the cells, as the flow's floorplan does. The cells
-alone fill 26% of the core area that the macros leave free, which leaves room for the
-label logic in the channel and for the grid's via stacks.
+The 0.930 mm2 of run base3/eco2 is the area of all 62,568 placed cells, with the buffers of
+the flow's repairs and the clock tree, while the 0.755 mm2 of the trial netlist counts its
+logic cells alone. A dash marks a size that no run records.
+
+Utilization counts the macros with the cells, as the flow's floorplan does. The cells of the
+trial netlist fill 0.755 / (3.97 - 1.349) = 29% of the core area that the macros leave free,
+which leaves room for the label logic in the channel and for the grid's via stacks. The
+placed cells of run base3/eco2 fill 0.930 / (3.983 - 1.349) = 35% of it. Utilization is
+53.32% at the floorplan (base3) and 57.2% routed (base3/eco2).
 
 The flow computes the outline from the pad list and the synthesized area, so these figures
 follow the netlist. The other edges have room to spare. The west and east pad rows have
 1,894 - 2 x 320 = 1,254 um between the corners, against 960 um for the twelve west pads and
 800 um for the ten east pads. The rows of the floorplan stack up to 336.46 + 190 + 191.34 +
 330 = 1,047.8 um of the 1,138 um core height, which leaves 90 um for the channel and the
-south band to grow.
+south band to grow. The die of run base3 is 1,897.56 um tall, so its side pad rows have
+1,897.56 - 640 = 1,257.56 um between the corners.
 
 Macro rows
 ==========
@@ -498,6 +519,13 @@ and enables of the functional port and the address, data and enables of the BIST
 1,339 pins on the nine macros. The 368 BIST mask pins are tied high in the wrappers and
 need no delay. The delay cells are counted in the cell area above.
 
+The routed database of run base3/eco2 meets SRAM input hold with +0.174 ns at the slow
+corner and +0.052 ns at the fast corner (review-timing). The fast-corner figure, at the
+data inputs of ``rec_fifo``, is the least hold margin of mode func. On the built tree of
+run base3 the same check failed with -0.247 ns (slow) and -0.118 ns (fast) at
+``row_buf``'s data inputs, because hold repair after the tree stopped short, and repair at
+global route mended it.
+
 Output pads
 ===========
 
@@ -540,7 +568,8 @@ Sample bus
 
 The sample bus is registered by port registers that are the first flops after the pads,
 timed against ``pix_clk`` at the pins with an input delay of 4.5 ns maximum and 1.0 ns
-minimum. Setup has 4.7 ns of slack at the slow corner and 5.0 ns at the fast corner. For
+minimum. Setup has 4.7 ns of slack at the slow corner and 5.0 ns at the fast corner in the
+model. No routed figure of the sample bus is recorded for run base3/eco2. For
 hold, the data and the clock pass through the same pad type, so the slack is about 0.95 ns
 less the insertion delay of the clock tree from the ``pix_clk`` pad to the port registers.
 A tree of up to about 0.9 ns meets hold with no help. A longer one is met with delay cells
@@ -592,11 +621,25 @@ that gate and registers take the clock at the same tree depth. The layout does n
 result registers' clock inverters are moved up the tree so that their falling edge reaches
 them at the mean arrival of the pixel clock (the port skew limit), and the gate then taps the
 tree about 0.3 ns ahead of them with one delay cell of its own, in front of the four cells
-in the wrapper. Single-corner timing of the built tree gave 1.228 / 0.397 ns of setup slack
-and 0.021 / 1.902 ns of hold slack (slow / fast); the routed figures are in the sign-off
-record. These margins also bound the duty cycle of ``pix_clk``. A
-high time shorter than 5.0 ns moves the data towards the hold limit, and a longer one
-towards the setup limit, so the high time must stay between 4.6 and 5.5 ns.
+in the wrapper. Single-corner timing of the built tree of run base2 gave 1.228 / 0.397 ns
+of setup slack and 0.021 / 1.902 ns of hold slack (slow / fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result bus at the pins, run base3/eco2 (review-timing)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - slow
+     - 1.154
+     - 0.287
+   * - fast
+     - 0.390
+     - 2.123
+
+These margins also bound the duty cycle of ``pix_clk``. A high time shorter than 5.0 ns
+moves the data towards the hold limit, and a longer one towards the setup limit, so the high
+time must stay between 4.6 and 5.5 ns.
 
 SPI timing
 ==========
@@ -610,7 +653,9 @@ against the clock pad, mux and tree of the SPI domain.
 the master samples it on the next rising edge. The path through the clock pad, clock mux,
 tree, flop and the 30 mA pad into 10 pF takes 5.7 ns at the slow corner, against
 100 - 45 = 55 ns, which leaves 49.0 ns of slack (52.2 ns fast). A falling-edge launch would
-leave 50 - 45 - 5.7 - 0.3 = -1.0 ns.
+leave 50 - 45 - 5.7 - 0.3 = -1.0 ns. On the routed database of run base3/eco2,
+``spi_miso`` has 47.51 ns of setup and 6.07 ns of hold slack at the slow corner, and
+51.65 ns and 2.30 ns at the fast corner (review-timing).
 
 Record budget
 =============
@@ -656,9 +701,10 @@ drops.
 Power
 =====
 
-The power-virus run (maze masks merging at every pixel, full-toggle samples, every SRAM
-busy) must draw more core power than sustained imaging. Both are estimates until the
-virus and workload runs give their activity.
+The power-virus run must draw more core power than sustained imaging. It keeps every SRAM
+busy, toggles every sample bit except the two that carry the class, and merges at every
+other pixel, which is the most that 8-connectivity allows. The table gives the estimate made
+before the virus and workload runs gave their activity.
 
 .. list-table::
    :header-rows: 1
@@ -686,6 +732,35 @@ virus and workload runs give their activity.
 The grid is planned for 150 mW, which covers the top of this estimate with margin. At
 1.2 V that is 125 mA on each rail. The output pads draw from IOVDD, not from the core
 supply.
+
+Run base3/eco2 measured these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench run
+     - Core (mW)
+     - Pads (mW)
+     - Total (mW)
+     - Check
+   * - virus
+     - 66.34
+     - 18.95
+     - --
+     - power-compare
+   * - workload (sustained imaging)
+     - 56.85
+     - 14.77
+     - --
+     - power-compare
+   * - virus, over its imaging window
+     - --
+     - 18.95
+     - 84.39
+     - sign-off's power check
+
+The virus draws 1.17 times the core power of imaging. Its 66.34 mW lie below the estimated
+core total of 70 to 125 mW.
 
 IR drop
 =======
@@ -715,6 +790,9 @@ square, 0.063 ohm a square on average) then drop 0.125 A x 0.063 ohm x 3,490 um 
 330 um) = 10.4 mV at the centre. Between TopMetal2 straps 75 um apart, a Metal1 rail of
 0.44 um (0.135 ohm a square) adds under 0.1 mV, and a via stack with two cuts on each
 level from Metal1 to TopMetal1 (about 42 ohm) carries about 31 uA, 1.3 mV.
+
+Sign-off's IR check of run base3/eco2, at the virus run's imaging window and the typical
+corner, gives 6.17 mV (0.51%) on VDD and 5.96 mV on VSS, against the limit of 19.2 mV.
 
 Floorplan and power grid
 ************************
@@ -771,6 +849,13 @@ The south row is the old part's pinout, so no core supply enters from the south.
 result pads and ``res_clk`` leave the core on the south edge straight below ``res_tx``.
 Signals route on Metal1 to Metal5.
 
+The second row also shapes the clock tree. No layer crosses it upright over the macros,
+so the router takes the branches of the tree's right half round its ends. In run
+base3/eco2 the ``pix_clk`` registers therefore arrive from 2.151 to 3.526 ns at the slow
+corner, a spread of 1.375 ns (clock-targets). Timing is met with it, and a narrower
+spread needs a channel through the row or a trunk of its own, a floorplan change that has
+not been built.
+
 Power grid
 ==========
 
@@ -797,6 +882,13 @@ order, and no chain ends on a synchronizer's first stage. Scan shift and capture
 25 MHz on ``pix_clk``. With ``test_mode`` high, the clock mux puts the SPI registers on
 ``pix_clk``, the reset wrappers pass ``rst_n`` straight through, and the clock gate of the forwarded
 clock (``sg13g2_slgcp_1``) takes ``test_mode`` as its test enable.
+
+In run base3/eco2 each chain holds 2,888 flops, and chain 0 shifts in 2,887 clocks because
+of its ten falling-edge flops (scan-shift). Shift-mode hold at the fast corner has no margin
+(+0.000 ns) on the scan hop from ``core.spi.req_addr[2]`` to
+``core.registers.command_addr[5]``. The SPI flops see the test clock through the clock mux
+0.29 ns before the register file does, and the ECO round adds a delay cell only where
+sign-off's hold slack in shift mode is below zero.
 
 Memory BIST
 ===========
@@ -838,8 +930,10 @@ Some runs hold cases that only a narrow timing or state reaches:
 Mutants
 =======
 
-These mutants of sign-off's draw survive the testbench. None of them changes an output in
-operation.
+Sign-off's mutants check of run base3/eco2 caught 28 of 30 and 19 of 20 mutants of its
+draw. The three in the table survive the testbench. The reasons in the table argue that none
+of them changes an output in operation. No run shows this, and sign-off's proof does not
+finish on them.
 
 .. list-table::
    :header-rows: 1

@@ -195,9 +195,11 @@ Chain depth
 
     An entry is needed nine steps after it is read. A resolver gets an entry every four
     steps at most and needs at most four slots for it, so three reads never make an entry
-    late. In the RTL the chain mask at 512 pixels (84 nested shapes) runs without a late
-    entry. A late entry raises ``stat_overrun``, and every testbench run fails on it, so the
-    bound is checked on the RTL in every run rather than taken from the model.
+    late. The chain case of the unit testbench (``make unit-labeler``) runs the chain mask
+    at 512 pixels (84 nested shapes) on the RTL and fails on a late entry. It passed on the
+    RTL of release 1.0 (commit 26398dc). A late entry raises ``stat_overrun``, and every
+    testbench run fails on it, so the bound is checked on the RTL in every run rather than
+    taken from the model.
 
     The model does not follow the RTL's resolution step by step, so its figures are not the
     RTL's. They differ in these points:

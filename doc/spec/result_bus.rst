@@ -147,21 +147,33 @@ and its wire, and t_forward the delay of the gate and chain.
    * - Corner
      - t_forward (estimate)
      - t_launch (estimate)
-     - Data changes after ``res_clk``
+     - Data changes after ``res_clk`` (estimate)
+     - Data changes after ``res_clk``, timing model of run base3/eco2
    * - slow, 1.08 V, 125 C
      - 2.0 ns
      - 0.5 ns
      - about 3.5 ns
+     - 1.976 to 2.680 ns
    * - fast, 1.32 V, -40 C
      - 0.9 ns
      - 0.2 ns
      - about 4.3 ns
+     - 3.408 to 3.903 ns
 
 The receiver needs the data stable from 5.0 ns before to 1.0 ns after each rising edge of
 ``res_clk``, so the data may change from 1.0 to 5.0 ns after the edge. Both corners lie
-within that window with at least 0.7 ns to spare. The figures are estimates from the kit's
-Liberty until signoff timing of the routed chip replaces them. The byte chosen in cycle k
-is sampled by the receiver on the rising edge of ``res_clk`` that follows in cycle k+1.
+within that window with at least 0.7 ns to spare. The estimates come from the kit's Liberty.
+The model's figures are nominal, read at 10 pF from the Liberty models of run base3/eco2
+without derates or clock uncertainty.
+
+Timing of the routed chip with sign-off's parasitics, the 5% derates and the clock
+uncertainty does not meet the promise of 0.7 ns to spare. On run base3/eco2 (review-timing)
+the result bus has 0.390 ns of setup slack at the fast corner and 0.287 ns of hold slack at
+the slow corner. The other two slacks are 1.154 ns (setup, slow) and 2.123 ns (hold, fast).
+The window itself is met at both corners.
+
+The byte chosen in cycle k is sampled by the receiver on the rising edge of ``res_clk`` that
+follows in cycle k+1.
 
 Reset
 -----

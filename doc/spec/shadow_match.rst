@@ -306,7 +306,9 @@ each cloud, one read for each address below the high-water mark, waits of up to 
 for each of at most 4 match records, and 4 inserts. A removed entry costs one more cycle, and
 each entry is removed once. A line of at most 4 batches therefore ends its processing within
 3,600 cycles of its ``cls_line_done``. A full table of 480 entries with four batches takes
-2,398 cycles in the unit testbench. With lines of 6,144 cycles a line area is always free
+2,398 cycles in the full-table case of the unit testbench (``make unit-match-tx``, figure
+``match_process_cycles_max`` on the RTL of release 1.0, commit 26398dc). With lines of
+6,144 cycles a line area is always free
 again before its next line starts, and the rules above hold exactly.
 
 Reset
