@@ -70,21 +70,30 @@ Supplies
      - Voltage
      - Pads
      - Current (estimate)
+     - Power measured in run rel1
    * - VDD, VSS (core)
      - 1.2 V, 1.08 to 1.32 V
      - six pairs: two at the south end of the west edge, two at the south end of the east
        edge, two on the north edge
      - up to 125 mA
+     - 66.34 mW in the power-virus run, 56.85 mW in sustained imaging
    * - IOVDD, IOVSS (pads)
      - 3.3 V, 3.0 to 3.6 V
      - two pairs in the south row
      - up to 20 mA
+     - 18.95 mW in the power-virus run, 14.77 mW in sustained imaging
 
 The core current is that of the 150 mW for which the grid is planned (the specification,
-section Power), and sustained imaging draws less. The pad current is set mostly by the
-board load. ``res_clk`` switching 10 pF at 3.3 V and 100 MHz takes 10.9 mW, and the ten
-other result lines take at most half that each, because they change at most once a cycle.
-Connect all six core pairs, because the grid needs each of them to meet its drop limit.
+section Power). The measured figures come from the power-compare check of run rel1.
+At 1.2 V the power-virus run draws about 55 mA and sustained imaging about 47 mA. The pad
+current is set mostly by the board load. ``res_clk`` switching 10 pF at 3.3 V and 100 MHz
+takes 10.9 mW, and the ten other result lines take at most half that each, because they
+change at most once a cycle.
+
+Connect all six core pairs. The static IR drop was analysed only with all six connected. It
+is 6.17 mV on VDD and 5.96 mV on VSS over the power-virus run's imaging window, against a
+limit of 19.2 mV (sign-off's IR check, run rel1). No run has analysed the grid with a
+pair missing.
 
 Clocks and the sample bus
 -------------------------
@@ -176,16 +185,18 @@ Memory BIST
 #. Reload the LUT, because the run overwrites all SRAMs, and write a soft reset before
    the next frame.
 
-``mbist_done`` and ``mbist_fail`` use 4 mA pads, which take about 9 ns into 10 pF at the
-slow corner with a 14 ns transition. Treat them as static levels.
+``mbist_done`` and ``mbist_fail`` use the 16 mA pad of the result bus, which takes at most
+4.36 ns into 10 pF at the slow corner with a 3.8 ns transition (the specification, section
+Output pads). Treat them as static levels.
 
 Scan
 ----
 
 Scan is used on the tester only. Set ``test_mode`` high, then shift with ``scan_en`` high
 and capture with ``scan_en`` low, clocking ``pix_clk`` at up to 25 MHz. The two chains run
-from ``scan_in[0]`` to ``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``, with the
-lengths that the flow's scan report gives. In test mode all registers run on ``pix_clk``
+from ``scan_in[0]`` to ``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``. In run
+rel1 each chain holds 2,888 flops, and chain 0 shifts in 2,887 clocks because of its
+ten falling-edge flops (scan-shift). In test mode all registers run on ``pix_clk``
 and ``rst_n`` resets them directly, so hold ``rst_n`` high while you shift. ``spi_cs_n`` and
 the soft reset have no effect in test mode.
 
@@ -231,6 +242,38 @@ extraction, so their SHA-1 changes with every run.
      - constraints of mode func, shift or mbist as sign-off reads them, with every clock
        propagated
 
+Every GDS that the recipe writes carries the time of its writing, because KLayout writes
+GDS timestamps by default, and the last write is that of the Activ and GatPoly fill step.
+Two builds of equal shapes therefore differ in SHA-1, so compare them shape by shape with
+KLayout's ``strmcmp``.
+
+The large views of release 1.0, from its clean run ``rel1``, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-1
+   * - ``satuna_chip.gds``
+     - 161,624,288
+     - ``3dea3d43113b8d0ee9d2e2005c32c92e42128353``
+   * - ``satuna_chip.v``
+     - 7,769,600
+     - ``2c0d59692f621ff56a25969577229037f5422634``
+   * - ``satuna_chip.pg.v``
+     - 9,672,559
+     - ``2f558b6207f4be12d4c9da721e71e28a7bd96dc6``
+   * - ``satuna_chip_slow_1p08V_125C.spef``
+     - 72,818,195
+     - ``6241cb306860182cdc9e1193f3f47aa8a5a127ce``
+   * - ``satuna_chip_typ_1p20V_25C.spef``
+     - 72,818,192
+     - ``cb82cb124087d50a82cb92ae92953daf963b0a39``
+   * - ``satuna_chip_fast_1p32V_m40C.spef``
+     - 72,818,195
+     - ``a305a8bf147776f58bb82c2bd92e46f5f4e234a1``
+
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
 parasitics come from the kit's nominal OpenRCX rules with the via resistances of the kit's
 technology LEF. Their capacitance is scaled by 1.12 at the slow corner and by 0.88 at the
@@ -239,12 +282,12 @@ fast one, and resistance is nominal at every corner.
 Abstract
 ~~~~~~~~
 
-The abstract is a block of 4,240 by 1,897.56 um. Every pin lies on the TopMetal2 opening
-of its 70 by 70 um bond pad: one pad for each of the 54 signals, six each for VDD and VSS,
-and two each for IOVDD and IOVSS. The flow also puts supply pins where the pad straps meet
-the core supply pads, and these are left out because they cannot be bonded. The
-obstruction covers Metal1 to TopMetal2 from 70 to 4,170 um in x and 70 to 1,827 um in y,
-so nothing may be routed over the die.
+The abstract of release 1.0 (run rel1) is a block of 4,240 by 1,897.56 um.
+Every pin lies on the TopMetal2 opening of its 70 by 70 um bond pad: one pad for each of
+the 54 signals, six each for VDD and VSS, and two each for IOVDD and IOVSS. The flow also
+puts supply pins where the pad straps meet the core supply pads, and these are left out
+because they cannot be bonded. The obstruction covers Metal1 to TopMetal2 from 70 to
+4,170 um in x and 70 to 1,827 um in y, so nothing may be routed over the die.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -257,7 +300,7 @@ only, so they are given as SDC alone. Read the models as follows:
 
 * The delays are nominal. The 5% derates, the board drivers and the 10 pF loads are not
   in the model, so apply your own derates and drivers. Output arcs are tables over a load
-  of 1 to 15 pF.
+  of 1 to 15 pF, and 2 to 30 pF for ``spi_miso``.
 * ``test_mode``, ``scan_en`` and ``mbist_en`` are held low by case analysis in func and
   have no arcs. Tie them low.
 * The sample bus has setup and hold against the rising edge of ``pix_clk`` at the pins.
@@ -276,15 +319,16 @@ only, so they are given as SDC alone. Read the models as follows:
 * The supply pins appear as inputs without timing.
 
 A timer that reads the model cannot give the result bus the credit for the clock path that
-the result registers share with the ``res_clk`` chain (0.27 ns of reconvergence
-pessimism at the slow corner, on ``res_data[7]``). With 5% derates on the model's arcs,
-your result bus slack is therefore about that much below sign-off's.
+the result registers share with the ``res_clk`` chain (reconvergence pessimism). With 5%
+derates on the model's arcs, your result bus slack is therefore below sign-off's. The size
+of that gap is not recorded.
 
 Pin timing
 ~~~~~~~~~~
 
-The models of run base2/eco2 give the following figures in ns. Outputs are read at
-10 pF.
+The models in ``views/`` are those of release 1.0 (run rel1), and they give the following figures
+in ns. Outputs are read at 10 pF, between the table points at 9 and 12 pF (6 and 14 pF for
+``spi_miso``).
 
 .. list-table::
    :header-rows: 1
@@ -294,31 +338,32 @@ The models of run base2/eco2 give the following figures in ns. Outputs are read 
      - typical
      - fast
    * - Sample bus setup, worst pin
-     - 1.091
-     - 0.581
-     - 0.292
+     - 1.072
+     - 0.630
+     - 0.362
    * - Sample bus hold, worst pin
-     - 0.352
-     - 0.297
-     - 0.244
+     - 0.279
+     - 0.267
+     - 0.249
    * - Result bus after the falling edge of ``pix_clk``
-     - 6.885 to 7.611
-     - 4.117 to 4.760
-     - 2.746 to 3.275
+     - 7.242 to 7.946
+     - 4.352 to 4.962
+     - 2.912 to 3.407
    * - ``res_clk`` after the rising edge of ``pix_clk``
-     - 9.994
-     - 6.285
-     - 4.367
+     - 10.266
+     - 6.469
+     - 4.504
    * - Result bus change after the rising edge of ``res_clk``
-     - 1.891 to 2.617
-     - 2.832 to 3.475
-     - 3.379 to 3.908
+     - 1.976 to 2.680
+     - 2.883 to 3.493
+     - 3.408 to 3.903
    * - ``spi_miso`` after the rising edge of ``spi_sclk``
-     - 7.159
-     - 4.414
-     - 3.038
+     - 6.541
+     - 4.034
+     - 2.789
 
-Sign-off's worst slack at the pins in each mode, in ns, for the same run:
+Sign-off's worst slack at the pins of release 1.0 (run rel1), in ns, as ``make check-views``
+read it from sign-off's report:
 
 .. list-table::
    :header-rows: 1
@@ -331,49 +376,68 @@ Sign-off's worst slack at the pins in each mode, in ns, for the same run:
      - ``spi_miso`` setup
      - ``spi_miso`` hold
    * - func, slow
-     - 3.704
-     - 0.327
-     - 1.277
-     - 0.175
-     - 46.866
-     - 6.579
+     - 3.712
+     - 0.363
+     - 1.154
+     - 0.287
+     - 47.514
+     - 6.066
    * - func, typical
-     - 4.354
-     - 0.485
-     - 0.712
-     - 1.389
-     - 49.873
-     - 3.823
+     - 4.297
+     - 0.477
+     - 0.649
+     - 1.462
+     - 50.272
+     - 3.510
    * - func, fast
-     - 4.709
-     - 0.596
-     - 0.416
-     - 2.078
-     - 51.388
-     - 2.516
+     - 4.635
+     - 0.564
+     - 0.390
+     - 2.123
+     - 51.649
+     - 2.301
    * - shift, slow
-     - 33.704
-     - 0.327
-     - 16.277
-     - 15.175
-     - 20.658
-     - 7.672
+     - 33.712
+     - 0.363
+     - 16.154
+     - 15.287
+     - 20.987
+     - 7.448
    * - shift, typical
-     - 34.354
-     - 0.485
-     - 15.712
-     - 16.389
-     - 24.041
-     - 4.576
+     - 34.297
+     - 0.477
+     - 15.649
+     - 16.462
+     - 24.239
+     - 4.444
    * - shift, fast
-     - 34.709
-     - 0.596
-     - 15.416
-     - 17.078
-     - 25.774
-     - 3.071
-
-Mode mbist gives the same figures as func.
+     - 34.635
+     - 0.564
+     - 15.390
+     - 17.123
+     - 25.895
+     - 2.983
+   * - mbist, slow
+     - 3.712
+     - 0.363
+     - 1.154
+     - 0.287
+     - 47.514
+     - 6.066
+   * - mbist, typical
+     - 4.297
+     - 0.477
+     - 0.649
+     - 1.462
+     - 50.272
+     - 3.510
+   * - mbist, fast
+     - 4.635
+     - 0.564
+     - 0.390
+     - 2.123
+     - 51.649
+     - 2.301
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -389,10 +453,14 @@ clock and sets the sample bus at the pins, as the model is written, and each mod
 and hold at the sample bus and its clock-to-output at the result bus, ``spi_miso`` and
 ``res_clk`` must lie within 2% or 20 ps of it. Sign-off's report gives slacks with derates
 and drivers, not the nominal figures that a model holds, which is why the second session
-is needed. On run base2/eco2 all 77 figures of each corner matched sign-off's report and
-all 78 figures of each model matched the timed paths, both to within 0.1 ps.
+is needed. On release 1.0 (run rel1) it passed, with 77 of 77 port figures and 78 of 78
+Liberty figures at each corner, the largest difference 0.0 ps.
 
 Not signed off yet
 ------------------
 
-For what has not been signed off, see the README.
+Release 1.0 is not signed off. Its clean run ``rel1`` ended with SIGNOFF OPEN, with routing
+open on the 'tool:' row of the bond-pad ports and every other check passed. Its hold margins
+at the fast corner are thin, +0.000 ns in mode shift and +0.052 ns in mode func at
+``rec_fifo``. For both verdicts, the kit's extra rules and everything still open, see the
+release 1.0 section of the README.
