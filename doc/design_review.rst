@@ -5,8 +5,9 @@ The architecture was reviewed before any design work by reviewers who had no par
 worked only from the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults that they could show, each with its failing
 case. The plan was then fixed. Each row below gives the failing case, its severity, the fix
-or the reason for none, and the testbench run or signoff check that covers it. "To be run"
-marks a run that does not exist yet.
+or the reason for none, and the testbench run or signoff check that covers it. The layout
+figures in the last column come from run base3 after its second ECO round, and the clean run
+of release 1.0 (run rel1) built the same databases and gave the same figures.
 
 First review
 ------------

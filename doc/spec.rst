@@ -313,8 +313,9 @@ the kit's slow and fast Liberty (standard cells at 1.08 V and 125 C, and at 1.32
 and 125 C, and at 1.32 V and -55 C), 5% derates early and late, and the clock uncertainty
 above. That model has no wires and a four-buffer clock tree, so its figures are estimates.
 The sizes of the die and core were derived from the trial netlist. Run base3 and its final
-variant base3/eco2, the design of release candidate 1.0, have since measured many of these
-figures, and each measured figure below names its run.
+variant base3/eco2 have since measured many of these figures, and each measured figure below
+names its run. The clean run of release 1.0 (run rel1) built the same databases and gave the
+same figures.
 
 Die and core
 ============
