@@ -27,3 +27,5 @@ base3_grt,global_route,,57,0.105,0.00,0.100,0,,,signoff_base3.rst
 base3_route,detailed_route,,57,0.038,0.00,-0.553,0,0,,signoff_base3.rst
 base3_eco1,eco,,,0.170,0.00,0.000,0,0,,signoff_base3.rst
 base3_eco2,final,48652,57.2,0.170,0.00,0.000,0,0,929704,signoff_base3.rst
+rel1a,final,48652,57.2,0.170,0.00,0.000,0,0,929704,release_1_0.rst
+rel1,final,48652,57.2,0.170,0.00,0.000,0,0,929704,release_1_0.rst

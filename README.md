@@ -12,60 +12,117 @@ flat as the level `satuna` (top module `satuna_chip`).
 
 ![Layout of the chip](doc/img/satuna_layout.png)
 
-The picture is the final GDS of run `base3` after its second ECO round (variant `base3_eco2`,
-with seal ring and fill), drawn by scripts/layout_png.py: the SRAM row along the north edge,
+The picture is the final GDS of the release 1.0 clean run (`rel1`, variant `base_eco2`, with
+seal ring and fill), drawn by scripts/layout_png.py: the SRAM row along the north edge,
 `proj_table` and `rec_fifo` in the east of the second row, `bt_lut` in the middle of the
 south half, the logic around them, the straps at the six pairs of core supply pads, and the
 pad ring with the south row of the old part.
 
-**The design is not signed off.** Run `base3` is the RTL of commit 2e802c1 built from
-synthesis with the flow of this commit: supply pad straps drawn as lines of at most 28 um
-with one TopVia2 array in each free overlap (flow/pad_straps.tcl, held to the kit's decks by
-`make strap-drc`), scan chains that end on a flop with a reset, and wire parasitics fitted to
-sign-off's extraction (flow/layer_rc.tcl), so that the flow's repairs see sign-off's delays.
-It routed with 0 violations, and sign-off's timing of the routed views read +0.038 ns of setup
-slack at the slow corner, where run base2 had read -1.245 ns. The two timing ECO rounds that
-`make chip` runs (variants `base3_eco1` and `base3_eco2`) mended 3 shift-mode hold misses, a
-clock fanout, a clock slew and then 10 slew and capacitance pins. The GDS has the seal ring
-and the fill, with the Metal1 to Metal5 fill placed as arrays of fill cells.
+**The design is not signed off.** Release 1.0 is the design of commit 10212a1, built from an
+empty build folder by one `make signoff` (run `rel1`, runs/release_1_0.rst), and sign-off's
+verdict on it is SIGNOFF OPEN, with every check passed but routing. Sign-off's release run on
+the same views gave SIGNOFF FAIL on that one check. The routing check counts the chip's
+ports, and every port of a padded chip lies on the kit's bond pad on TopMetal2, so it fails
+on 54 ports although no signal is routed above Metal5. That is a fault of the check, listed
+in signoff/pending under a 'tool:' row, and the project's `make signal-layers` stands in for
+it. A release lets no pending row stand, so that row is the only cause of the release run's
+FAIL, and no other sign-off check failed in either run. Of the project's own checks,
+review-timing fails on the built tree, so `make signoff` ends with status 1 (see Open).
 
-One whole `signoff run signoff/satuna.toml --record` judged base3/eco2
-(`make signoff-views FLOW_VARIANT=base3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`, sign-off 1.6d,
-128 minutes from 06:06, with the own checks beside it (41 minutes); runs/signoff_base3.rst), and its verdict
-is `SIGNOFF FAIL satuna (not signed off): 28 passed; failed: rebuilt; open: routing`. rebuilt
-failed only because the fast-corner Liberty model of the views came out with its timing
-groups in another order than in the committed copy; flow/views/timing_model.tcl now sorts
-them (commit 024b1f7), and the whole run was not repeated after that fix. routing is open on
-the 'tool:' row of the bond-pad ports. drc (without the kit's extra rules), lvs, timing,
-electrical, clocks, ir, power, gatesim, mutants and the logic checks pass. The run wrote
-runs/signoff.csv. The own checks pass but for review-timing on the built tree (below).
+## Release 1.0
 
-## Targets and results
+| item | value |
+|---|---|
+| design files | commit 10212a1: the RTL of commit 2e802c1 and the flow, constraints, GDS recipe and sign-off configuration of run base3 (runs/signoff_base3.rst), with the Liberty models in views/ as `make views` writes them since commit 024b1f7 |
+| clean run `rel1` | `make signoff SIGNOFF_CORES=8` in a fresh clone with `build/` a link to a new, empty folder, from 13:55 to 16:47 (verdict at 16:05:30) on 2026-12-22, sign-off 1.6d |
+| its verdict | `SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults`, printed at 16:05:30; `record` held its 20 figures to runs/signoff.csv |
+| release run | `signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8` on the views of `rel1`, 16:08:35 to 17:04:20 on 2026-12-22, with the views held to the SHA-1 sums below first |
+| its verdict | `SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, on the 'tool:' row of the bond-pad ports alone; record passed, and every figure equals the clean run's |
+| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 3` on the GDS of `rel1`, whose SHA-1 equals the release GDS, from 15:42: density, the extra back end and the latch-up parts LU.a, LU.d and LU.d1 ended with 0 markers; the extra front-end part and the latch-up part LU.c and LU.c1 had not ended at 17:25 (runs/release_1_0.rst) |
+| stage times | 130 minutes of serial steps from synthesis to the verdict on 8 threads, detailed route 24.0, the two ECO rounds 30.6, sign-off 55.9, the own checks 95.0 beside it (runs/stage_times_rel1.txt) |
+
+The clean run before `rel1` (run `rel1a`, from commit 26398dc at 12:42) built the same
+databases, and its views differed from the committed Liberty models only in the order of
+their timing groups, which sign-off's rebuilt check failed. The models were committed again
+as built (commit 10212a1), and `rel1` started from that commit (runs/release_1_0.rst).
+
+The large views of `rel1` are not committed. `make views` prints these sizes and sums, and
+every GDS write stamps the time, so a rebuild of equal shapes has another SHA-1 (compare
+two GDS files with KLayout's `strmcmp`).
+
+| view | bytes | SHA-1 |
+|---|---|---|
+| `satuna_chip.gds` | 161624288 | `3dea3d43113b8d0ee9d2e2005c32c92e42128353` |
+| `satuna_chip.v` | 7769600 | `2c0d59692f621ff56a25969577229037f5422634` |
+| `satuna_chip.pg.v` | 9672559 | `2f558b6207f4be12d4c9da721e71e28a7bd96dc6` |
+| `satuna_chip_slow_1p08V_125C.spef` | 72818195 | `6241cb306860182cdc9e1193f3f47aa8a5a127ce` |
+| `satuna_chip_typ_1p20V_25C.spef` | 72818192 | `cb82cb124087d50a82cb92ae92953daf963b0a39` |
+| `satuna_chip_fast_1p32V_m40C.spef` | 72818195 | `a305a8bf147776f58bb82c2bd92e46f5f4e234a1` |
+
+### Targets and results
 
 Figures come from the run named in the last column: `ci` is `make ci` at the commit of this
-README, `base3` the routed database before the ECO rounds, `base3/eco2` the final database
-after them, judged by the whole sign-off run of runs/signoff_base3.rst and the own checks
-beside it. Earlier runs are in runs/signoff_final.rst (base2/eco2) and runs/signoff_base2.rst.
+README, and `rel1` the release 1.0 clean run, judged by its sign-off run and the own checks
+beside it. Runs base3 and base3/eco2 built the same databases from the same design files
+(runs/signoff_base3.rst), and earlier runs are in runs/signoff_final.rst (base2/eco2).
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 100 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns setup uncertainty | func and mbist: setup WNS +0.170 / +0.649 / +0.390 ns (slow / typical / fast), hold +0.174 / +0.093 / +0.052 ns; shift (25 MHz): setup +2.423 / +5.474 / +7.214 ns, hold +0.092 / +0.033 / +0.000 ns; TNS 0 everywhere (slack 60 of 60). Before the ECO rounds: setup +0.038 ns slow, shift hold -0.553 ns on 3 endpoints | base3/eco2 (signoff timing), base3 |
-| clock tree | fanout 8, clock slew 150 ps at typical, port registers within 0.5 ns of the mean | clocks 21 of 21 pass; clock-targets: registers at 2.562 ns mean with 1.375 ns spread (slow), 1.230 ns and 0.999 ns (fast); SRAM clock pins at 2.568 and 1.222 ns mean; tree widest net 8 loads | base3/eco2 (signoff timing, clock-targets) |
-| result bus | 1.0 ns hold, 5.0 ns setup against `res_clk` at the pins | setup / hold slack 1.154 / 0.287 ns slow, 0.390 / 2.123 ns fast | base3/eco2 (review-timing, signoff timing) |
-| SPI | `spi_miso` 45 ns output delay against `spi_sclk` | setup / hold slack 47.51 / 6.07 ns slow, 51.65 / 2.30 ns fast | base3/eco2 (review-timing) |
-| SRAM input hold | met with the macros on the register tree | +0.174 ns slow, +0.052 ns fast on the routed database; -0.247 ns slow, -0.118 ns fast on the built tree (a listed miss) | base3/eco2, base3 (review-timing) |
-| throughput | at most 6,144 table cycles a line for any mask | 5,512 at most (virus) | ci (bench_max_line_cycles) |
-| cells | about 32,000 (estimate), at most 64,000 | 48,652 logic cells with NUM_UNITS = 4 (102,909 with buffers and ties), 62,568 placed cells (cell area 0.930 mm2) | base3/eco2 (signoff size, placement) |
-| utilization | 53% at the start | 53.32% at the floorplan, 57.2% routed | base3 (floorplan-targets), base3/eco2 (signoff placement) |
-| die | set by the south pad row; goal at most 8,050,000 um2 | 4,240 x 1,897.56 um (8,045,654 um2), 70 pads in the specification's order, nine SRAMs | base3 (floorplan-targets, signoff goals) |
-| routing | no overflow, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; every routed signal and clock wire on Metal1 to Metal5 (signal-layers); sign-off's routing check fails only on the ports, which lie on the kit's TopMetal2 bond pads | base3, base3/eco2 |
-| static IR drop | at most 1.6% at power-virus power | 6.17 mV, 0.51% of 1.2 V, on VDD (VSS 5.96 mV) at the virus run's imaging window, typical corner; maps by make ir-maps with the 20 worst instances per rail | base3/eco2 (signoff ir, ir-maps) |
-| power virus | draws more core power than imaging | sign-off's virus run over its imaging window 84.39 mW with pads (18.95 mW); power-compare: imaging 56.85 mW core (14.77 mW pads), virus 66.34 mW core (18.95 mW pads), 1.17 times | base3/eco2 (signoff power, power-compare) |
-| scan | two chains, shift through every chain, no unknown output after reset | chains of 2,888 flops (chain 0 shifts in 2,887, for its ten falling-edge flops), each ending on a flop with a reset; scan-shift and xcheck pass on the final netlist | base3/eco2 (scan-shift, xcheck) |
-| memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized and the final netlist | base3/eco2 (signoff gatesim) |
-| testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.3%; mutants 28 of 30 (93%) and 19 of 20 (95%) | ci, base3/eco2 (signoff bench, coverage, mutants) |
-| equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | size, structure, equiv, rtl (6 of 6) and crossings (14 of 14) pass | base3/eco2 (signoff logic) |
-| DRC, LVS | no violation, density after fill | LVS: 30 of 30 items pass. DRC without the extra rules: 0 counted markers (drc_violations 0); back end only the Pad.fR markers of the kit's bond pads and I/O cells, which sign-off notes and does not count; front end, wells and density 0; the GDS matches the database. The supply pad regions pass the kit's main and extra rules in make strap-drc. The extra rules in full ran in a run of their own that had not ended at the close of the session | base3/eco2 (signoff drc, lvs) |
+| clock | 100 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns setup uncertainty | func and mbist: setup WNS +0.170 / +0.649 / +0.390 ns (slow / typical / fast; the last two on the result bus pins, registers +3.656 / +4.048 ns), hold +0.174 / +0.093 / +0.052 ns; shift (25 MHz): setup +2.423 / +5.474 / +7.214 ns, hold +0.091 / +0.033 / +0.000 ns; TNS 0 everywhere (slack 60 of 60). Worst setup: the shadow plane's parent read register to its label entry table, 31 cells | rel1 (signoff slack) |
+| clock tree | fanout 8, clock slew 150 ps at typical, port registers within 0.5 ns of the mean | clocks 21 of 21 pass; clock-targets: registers at 2.562 ns mean with 1.375 ns spread (slow), 1.230 ns and 0.999 ns (fast); SRAM clock pins at 2.568 and 1.222 ns mean; tree widest net 8 loads | rel1 (signoff clocks, clock-targets) |
+| result bus | 1.0 ns hold, 5.0 ns setup against `res_clk` at the pins | setup / hold slack 1.154 / 0.287 ns slow, 0.649 / 1.462 ns typical, 0.390 / 2.123 ns fast | rel1 (signoff slack, check-views) |
+| SPI | `spi_miso` 45 ns output delay against `spi_sclk` | setup / hold slack 47.51 / 6.07 ns slow, 51.65 / 2.30 ns fast | rel1 (review-timing, check-views) |
+| SRAM input hold | met with the macros on the register tree | +0.174 ns slow, +0.052 ns fast on the routed database; -0.247 ns slow, -0.118 ns fast on the built tree (a listed miss) | rel1 (review-timing) |
+| throughput | at most 6,144 table cycles a line for any mask | 5,512 at most (virus) | rel1 (signoff bench) |
+| cells | about 32,000 (estimate), at most 64,000 | 48,652 logic cells with NUM_UNITS = 4 (102,909 with buffers and ties), 62,568 placed cells (cell area 0.930 mm2) | rel1 (signoff size, placement) |
+| utilization | 53% at the start | 53.32% at the floorplan, 57.2% routed | rel1 (floorplan-targets, signoff placement) |
+| die | set by the south pad row; goal at most 8,050,000 um2 | 4,240 x 1,897.56 um (8,045,654 um2), 70 pads in the specification's order, nine SRAMs | rel1 (floorplan-targets, signoff goals) |
+| routing | no overflow, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; every routed signal and clock wire on Metal1 to Metal5 (signal-layers); sign-off's routing check fails only on the ports, which lie on the kit's TopMetal2 bond pads | rel1 (signoff routing, antenna, signal-layers) |
+| static IR drop | at most 1.6% at power-virus power | 6.17 mV, 0.51% of 1.2 V, on VDD (VSS 5.96 mV) at the virus run's imaging window, typical corner; maps by make ir-maps with the 20 worst instances per rail | rel1 (signoff ir, ir-maps) |
+| power virus | draws more core power than imaging | sign-off's virus run over its imaging window 84.39 mW with pads (18.95 mW); power-compare: imaging 56.85 mW core (14.77 mW pads), virus 66.34 mW core (18.95 mW pads), 1.17 times | rel1 (signoff power, power-compare) |
+| scan | two chains, shift through every chain, no unknown output after reset | chains of 2,888 flops (chain 0 shifts in 2,887, for its ten falling-edge flops), each ending on a flop with a reset; scan-shift and xcheck pass on the final netlist | rel1 (scan-shift, xcheck) |
+| memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized and the final netlist | rel1 (signoff gatesim) |
+| testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.3%; mutants 28 of 30 (93%) and 19 of 20 (95%) | ci, rel1 (signoff bench, coverage, mutants) |
+| equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | size, structure, equiv, rtl (6 of 6) and crossings (14 of 14) pass | rel1 (signoff logic) |
+| DRC, LVS | no violation, density after fill | LVS 30 of 30 items. DRC without the extra rules: 0 counted markers; back end only the 811 Pad.fR markers where a bond pad meets its I/O cell, inside the kit's cells, which sign-off notes and does not count; front end, wells and density 0; the GDS matches the database. The kit's extra rules in full: density, extra back end and latch-up LU.a, LU.d, LU.d1 with 0 markers, the extra front end and LU.c not ended at 17:25. | rel1 (signoff drc, lvs), rel1 (extra rules) |
+
+### Open
+
+- Sign-off's routing check counts the chip's ports, and every port of a padded chip lies on
+  the kit's bond pad (`bondpad_70x70`, TopMetal2), so `top_layer` fails with 54 nets above
+  Metal5 although no net has a routed wire there (sign-off 1.6d, runs rel1a and rel1, as on
+  base2 and base3). The row in signoff/pending starts with 'tool:', and the project's
+  `make signal-layers` stands in: it counts every routed signal and clock wire by layer and
+  fails on one above Metal5. It passes on rel1 (62,704 nets, 102 port shapes on TopMetal2).
+  Sign-off's release bars let no pending row stand, so this row alone fails the release run.
+- The kit's extra rules in full have not ended: the extra front-end part and the latch-up
+  part LU.c and LU.c1 of `signoff run signoff/satuna_extra_rules.toml --only drc` were
+  still running on the release GDS at 17:25, and the parts that ended (density, the extra
+  back end, latch-up LU.a, LU.d and LU.d1) have 0 markers. Until they end, the extra rules
+  are not judged on release 1.0.
+- The kit's antenna rules, counted without the credit for a driver that only a higher metal
+  joins, find 9 inputs inside the SRAM macros (`feat_cloud` 3, `feat_shadow` 2,
+  `parent_cloud`, `parent_shadow`, `proj_table`, `bt_lut`) with a cumulative metal ratio of
+  215 to 264 against 200 (Ant.b, 78 markers over the metal steps). The run was a probe
+  outside sign-off on the GDS of rel1 (runs/release_1_0.rst). Sign-off's antenna check,
+  which reads the LEF abstracts, passes. The kit's antenna deck as shipped was still running on the same GDS when this was written. The fix is an antenna diode beside each
+  SRAM input before global routing, a flow change that is not in this release.
+- review-timing fails on the built tree: SRAM input hold is -0.247 ns (slow) and
+  -0.118 ns (fast) on `row_buf`'s data inputs in `4_cts.odb`, because hold repair after the
+  tree stopped short (RSZ-0064). Repair at global route mended it, and the routed database
+  passes (+0.174 and +0.052 ns), as does sign-off's hold (rel1).
+- Clock spread: `pix_clk` registers arrive from 2.151 to 3.526 ns at the slow corner
+  (1.375 ns spread, clock-targets on rel1; base2 had 0.959 ns). The branches of the tree's
+  right half cross the second SRAM row, which no layer crosses upright over the macros, so
+  the router takes them round its ends (runs/clock_spread.rst). Timing is met with it, but
+  it costs hold cells and clock power. The fix needs a channel through the row or an own
+  trunk, a floorplan change that was not built.
+- Hold margins are thin at the fast corner, with the specification's 50 ps uncertainty
+  inside them: shift mode +0.000 ns on the scan hop from `core.spi.req_addr[2]` to
+  `core.registers.command_addr[5]` (0.29 ns of skew between the SPI flip-flops and the
+  register file, and flow/eco.tcl mends other modes' hold misses only below zero), and func
+  mode +0.052 ns at `rec_fifo`'s data inputs (the SRAM's own hold time). They are not mended
+  in this release.
 
 ## Status
 
@@ -75,35 +132,8 @@ first stages of two reset synchronizers) and shift-mode removal (a test bypass m
 gates): the first stage now carries keep, and each test bypass is a library mux. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Open, and what is known about each:
+Known limits of the function, each with its reason:
 
-- The whole run failed rebuilt on the order of the timing groups in the fast Liberty
-  model, fixed after the run and not yet confirmed by another run.
-- The kit's extra rules in full (`signoff run signoff/satuna_extra_rules.toml --only drc`,
-  started at 05:58 on the final GDS) had not ended at the close of the session; they are
-  not judged on base3/eco2. By runs/deck_time.rst the latch-up part alone needs about
-  2.5 hours on this die.
-- `make signoff` from a clean checkout has not been run on this commit. Its stage times on
-  base3 (build/stage_times.txt of the whole run, scripts/stage_times.py) are given in
-  runs/signoff_base3.rst.
-- Sign-off's routing check counts the chip's ports, and every port of a padded chip lies on
-  the kit's bond pad (`bondpad_70x70`, TopMetal2), so `top_layer` fails with 54 nets above
-  Metal5 although no net has a routed wire there; sign-off 1.6d reports the same on base3.
-  The row in signoff/pending starts with 'tool:', and the project's `make signal-layers`
-  stands in: it counts every routed signal and clock wire by layer and fails on one above
-  Metal5; it passes on base3/eco2.
-- review-timing fails on the built tree of base3: SRAM input hold is -0.247 ns (slow) and
-  -0.118 ns (fast) on `row_buf`'s data inputs in `4_cts.odb`, because hold repair after the
-  tree stopped short (RSZ-0064); repair at global route mended it, and the routed database
-  passes (+0.174 and +0.052 ns), as does sign-off's hold.
-- Clock spread: pix_clk registers arrive from 2.151 to 3.526 ns at the slow corner (1.375 ns
-  spread, clock-targets on base3/eco2). The branches of the tree's right half cross the
-  second SRAM row, which no layer crosses upright over the macros, so the router takes them
-  round its ends (runs/clock_spread.rst). The fix needs a channel through the row or an own
-  trunk, a floorplan change that was not built.
-- Hold margins are thin at the fast corner: shift mode +0.000 ns on the scan hop from
-  `core.spi.req_addr[2]` to `core.registers.command_addr[5]` (flow/eco.tcl mends other modes'
-  hold misses only below zero), func mode +0.052 ns at `rec_fifo`'s data inputs.
 - Labeler: the chain depth of 3 parent reads and the table cycles per line are measured on
   the model and the testbench, not proven; a line of 1,024 components always takes the
   overflow label. The rule for the line after a short line (doc/interface.rst, Sample bus)
@@ -113,12 +143,12 @@ Open, and what is known about each:
   lose their search and are counted in QUEUE_DROPS.
 - Mutants that survive: the record FIFO's write address bit 2, the mask packer's valid flag
   without reset, and the labeler's `op_retire` without reset. None changes an output in
-  operation, as doc/spec.rst, section Mutants, shows, but sign-off's proof does not finish
-  on them.
+  operation, as doc/spec.rst, section Mutants, argues, but no run shows it and sign-off's
+  proof does not finish on them.
 - The power-virus run toggles every sample bit except the two that carry the class, and
   merges at every other pixel, the most that 8-connectivity allows.
-- The architecture's "cloud flags" in `cloud_stat` are not defined; the upper 16 bits of
-  that table are written as zero and are read only by memory BIST.
+- The "cloud flags" that the Satuna-CSE architecture puts in `cloud_stat` are not defined.
+  The upper 16 bits of that table are written as zero and are read only by memory BIST.
 
 ## Using the repository
 
