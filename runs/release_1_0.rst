@@ -56,9 +56,10 @@ began to sort each pin's timing groups (024b1f7), so the committed copies kept t
 and the new build the sorted one. The figures are the same and only their order differs. The
 check was run alone on the new views (``signoff run signoff/satuna.toml --only rebuilt``) as
 soon as they were written, and it failed in the same way. The models that ``rel1a`` wrote
-were committed as 10212a1, and ``rel1`` started from that commit at once. No other design
-file changed. Both runs built the same databases (below), and ``rel1a``'s other 29 checks
-passed with the figures of ``rel1``.
+were committed as 10212a1, and ``rel1`` started from that commit at once, 73 minutes into
+the session rather than in its first minutes, and printed its verdict 3 hours 23 minutes
+after the session began. No other design file changed. Both runs built the same databases
+(below), and ``rel1a``'s other 29 checks passed with the figures of ``rel1``.
 
 Run rel1
 --------
@@ -241,14 +242,15 @@ Layout, power and the own checks
        sign-off's timing, SPEF equal to sign-off's but for the date, 70 bond pads in the LEF
      - check-views
 
-The own checks ran beside sign-off from 15:10 to 16:44, slowed by the runs beside them: scan-shift (chain 0 513 bits out after 2,887
-shifts, chain 1 512 after 2,888), xcheck (every control output known after reset),
-power-compare, floorplan-targets, clock-targets, signal-layers, ir-maps (VDD and VSS maps
-equal, byte for byte, to doc/img/ir_vdd_base3.png and ir_vss_base3.png) and check-views
-passed. review-timing passed on the routed database and failed on the built tree, with SRAM
-input hold of -0.247 ns (slow) and -0.118 ns (fast), as in run base3 (signoff/pending). Every
-line that the own checks and check-views printed equals ``rel1a``'s. ``make signoff`` then
-ended with status 1 at 16:47, on that failing own check.
+The own checks ran beside sign-off from 15:10 to 16:44, slowed by the runs beside them:
+scan-shift (chain 0 513 bits out after 2,887 shifts, chain 1 512 after 2,888), xcheck (every
+control output known after reset), power-compare, floorplan-targets, clock-targets, signal-
+layers, ir-maps (VDD and VSS maps equal, byte for byte, to doc/img/ir_vdd_base3.png and
+ir_vss_base3.png) and check-views passed. review-timing passed on the routed database and
+failed on the built tree, with SRAM input hold of -0.247 ns (slow) and -0.118 ns (fast), as
+in run base3 (signoff/pending). Every line that the own checks and check-views printed
+equals ``rel1a``'s. ``make signoff`` then ended with status 1 at 16:47, on that failing own
+check.
 
 Stage times
 ~~~~~~~~~~~
@@ -381,9 +383,11 @@ of 9 inputs inside the SRAM macros, found by the macro that holds each marker:
      - 214.9
 
 Seven of the nine are above 220. Sign-off's antenna check, on the LEF abstracts with their
-gate areas, and the flow's repair pass on these nets. The kit's antenna deck as shipped was still running on the same GDS when this was written. The probe is not a check of the project and is not in CI. The fix is an antenna diode
-beside each SRAM input before global routing, a flow change that is listed as open and is
-not in this release.
+gate areas, and the flow's repair pass on these nets. The kit's antenna deck as shipped, run
+the same way on the same GDS (47 minutes on 4 threads, 7.0 GB), gave 0 markers. The probe is
+not a check of the project and is not in CI. The fix is an antenna diode beside each SRAM
+input before global routing, a flow change that is listed as open and is not in this
+release.
 
 The kit's extra rules
 ---------------------
@@ -405,6 +409,18 @@ at a time. Each part's markers, counted in its report database (``drc/*.lyrdb``)
      - rules
      - ended
      - markers
+   * - ``back``
+     - main back end
+     - 17:39
+     - 811 markers (Pad.fR_M2 437, Pad.fR_M3 70, Pad.fR_M4 70, Pad.fR_M5 70, Pad.fR_TM1 70, Pad.fR_TM2 94), all where a bond pad meets its I/O cell, which sign-off notes and does not count
+   * - ``front``
+     - main front end
+     - 17:32
+     - 0 markers
+   * - ``wells``
+     - wells
+     - 17:26
+     - 0 markers
    * - ``density``
      - density windows
      - 16:29
@@ -434,7 +450,7 @@ at a time. Each part's markers, counted in its report database (``drc/*.lyrdb``)
      - 17:16
      - 0 markers
 
-At 17:25, when this record was written, the extra front-end part and the latch-up part LU.c
+At 18:08, when this record was written, the extra front-end part and the latch-up part LU.c
 and LU.c1 had not ended. They read the whole core flat on one thread each, and by
 runs/deck_time.rst the latch-up part alone needs about 2.5 hours on this die. Their result
 is not judged here, and the run goes on in build/signoff/satuna-extra-rules of run rel1.

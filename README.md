@@ -38,7 +38,7 @@ review-timing fails on the built tree, so `make signoff` ends with status 1 (see
 | its verdict | `SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults`, printed at 16:05:30; `record` held its 20 figures to runs/signoff.csv |
 | release run | `signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8` on the views of `rel1`, 16:08:35 to 17:04:20 on 2026-12-22, with the views held to the SHA-1 sums below first |
 | its verdict | `SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, on the 'tool:' row of the bond-pad ports alone; record passed, and every figure equals the clean run's |
-| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 3` on the GDS of `rel1`, whose SHA-1 equals the release GDS, from 15:42: density, the extra back end and the latch-up parts LU.a, LU.d and LU.d1 ended with 0 markers; the extra front-end part and the latch-up part LU.c and LU.c1 had not ended at 17:25 (runs/release_1_0.rst) |
+| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 3` on the GDS of `rel1`, whose SHA-1 equals the release GDS, from 15:42: the main deck's parts (0 counted markers), density, the extra back end and the latch-up parts LU.a, LU.d and LU.d1 ended with 0 markers; the extra front-end part and the latch-up part LU.c and LU.c1 had not ended at 18:08 (runs/release_1_0.rst) |
 | stage times | 130 minutes of serial steps from synthesis to the verdict on 8 threads, detailed route 24.0, the two ECO rounds 30.6, sign-off 55.9, the own checks 95.0 beside it (runs/stage_times_rel1.txt) |
 
 The clean run before `rel1` (run `rel1a`, from commit 26398dc at 12:42) built the same
@@ -84,7 +84,7 @@ beside it. Runs base3 and base3/eco2 built the same databases from the same desi
 | memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized and the final netlist | rel1 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.3%; mutants 28 of 30 (93%) and 19 of 20 (95%) | ci, rel1 (signoff bench, coverage, mutants) |
 | equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | size, structure, equiv, rtl (6 of 6) and crossings (14 of 14) pass | rel1 (signoff logic) |
-| DRC, LVS | no violation, density after fill | LVS 30 of 30 items. DRC without the extra rules: 0 counted markers; back end only the 811 Pad.fR markers where a bond pad meets its I/O cell, inside the kit's cells, which sign-off notes and does not count; front end, wells and density 0; the GDS matches the database. The kit's extra rules in full: density, extra back end and latch-up LU.a, LU.d, LU.d1 with 0 markers, the extra front end and LU.c not ended at 17:25. | rel1 (signoff drc, lvs), rel1 (extra rules) |
+| DRC, LVS | no violation, density after fill | LVS 30 of 30 items. DRC without the extra rules: 0 counted markers; back end only the 811 Pad.fR markers where a bond pad meets its I/O cell, inside the kit's cells, which sign-off notes and does not count; front end, wells and density 0; the GDS matches the database. The kit's extra rules in full: density, extra back end and latch-up LU.a, LU.d, LU.d1 with 0 markers, the extra front end and LU.c not ended at 18:08. | rel1 (signoff drc, lvs), rel1 (extra rules) |
 
 ### Open
 
@@ -97,16 +97,18 @@ beside it. Runs base3 and base3/eco2 built the same databases from the same desi
   Sign-off's release bars let no pending row stand, so this row alone fails the release run.
 - The kit's extra rules in full have not ended: the extra front-end part and the latch-up
   part LU.c and LU.c1 of `signoff run signoff/satuna_extra_rules.toml --only drc` were
-  still running on the release GDS at 17:25, and the parts that ended (density, the extra
-  back end, latch-up LU.a, LU.d and LU.d1) have 0 markers. Until they end, the extra rules
-  are not judged on release 1.0.
-- The kit's antenna rules, counted without the credit for a driver that only a higher metal
-  joins, find 9 inputs inside the SRAM macros (`feat_cloud` 3, `feat_shadow` 2,
-  `parent_cloud`, `parent_shadow`, `proj_table`, `bt_lut`) with a cumulative metal ratio of
-  215 to 264 against 200 (Ant.b, 78 markers over the metal steps). The run was a probe
+  still running on the release GDS at 18:08, and the parts that ended (the main deck,
+  density, the extra back end, latch-up LU.a, LU.d and LU.d1) have 0 counted markers.
+  Until they end, the extra rules are not judged on release 1.0.
+- The kit's antenna rules, counted without the credit for a driver that only a higher
+  metal joins, find 9 inputs inside the SRAM macros (`feat_cloud` 3, `feat_shadow` 2,
+  `parent_cloud`, `parent_shadow`, `proj_table`, `bt_lut`) with a cumulative metal ratio
+  of 215 to 264 against 200 (Ant.b, 78 markers over the metal steps). The run was a probe
   outside sign-off on the GDS of rel1 (runs/release_1_0.rst). Sign-off's antenna check,
-  which reads the LEF abstracts, passes. The kit's antenna deck as shipped was still running on the same GDS when this was written. The fix is an antenna diode beside each
-  SRAM input before global routing, a flow change that is not in this release.
+  which reads the LEF abstracts, passes. The kit's antenna deck as shipped, run the same
+  way on the same GDS (47 minutes on 4 threads, 7.0 GB), gave 0 markers. The fix is an
+  antenna diode beside each SRAM input before global routing, a flow change that is not in
+  this release.
 - review-timing fails on the built tree: SRAM input hold is -0.247 ns (slow) and
   -0.118 ns (fast) on `row_buf`'s data inputs in `4_cts.odb`, because hold repair after the
   tree stopped short (RSZ-0064). Repair at global route mended it, and the routed database
