@@ -137,6 +137,43 @@ foreach row [$block getRows] {
 if {$crossed} { fail "$crossed rows reach into a macro or its halo of $halo um" }
 puts "ok: macro rows, orientation, pin sides and keep-outs checked"
 
+# Band above the second row: its registers get a tree of their own at the tree stage, whose
+# tap stands 20 um west of proj_table in the middle of the channel, on free rows
+set before $failures
+set tap_x [expr {[dict get $left proj_table] - 20.0}]
+set tap_y [expr {([dict get $top proj_table] + [dict get $bottom row_buf]) / 2.0}]
+foreach name [dict keys $macro] {
+  set m [[dict get $macro $name] getBBox]
+  if {$tap_x > [micron [$m xMin]] - 5.0 && $tap_x < [micron [$m xMax]] + 5.0 && $tap_y > [micron [$m yMin]] - 5.0 && $tap_y < [micron [$m yMax]] + 5.0} {
+    fail [format "the band's tap place (%.1f, %.1f) um lies in %s" $tap_x $tap_y $name]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set b [$blockage getBBox]
+  if {$tap_x >= [micron [$b xMin]] && $tap_x <= [micron [$b xMax]] && $tap_y >= [micron [$b yMin]] && $tap_y <= [micron [$b yMax]]} {
+    fail [format "the band's tap place (%.1f, %.1f) um lies in a placement blockage" $tap_x $tap_y]
+  }
+}
+set on_row 0
+foreach row [$block getRows] {
+  set r [$row getBBox]
+  if {$tap_x >= [micron [$r xMin]] && $tap_x <= [micron [$r xMax]] && $tap_y >= [micron [$r yMin]] && $tap_y <= [micron [$r yMax]]} { set on_row 1 }
+}
+if {!$on_row} { fail [format "no row under the band's tap place (%.1f, %.1f) um" $tap_x $tap_y] }
+set band_registers 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+  set b [$inst getBBox]
+  if {[micron [$b xMin]] >= [dict get $left proj_table] && [micron [$b yMin]] >= [dict get $top proj_table] &&
+      [micron [$b yMax]] <= [dict get $bottom row_buf]} { incr band_registers }
+}
+if {$band_registers < 500 || $band_registers > 1500} {
+  fail "$band_registers registers in the band above the second row, outside 500 to 1500"
+}
+if {$failures == $before} {
+  puts [format "ok: band above the second row holds %d registers, tap place (%.1f, %.1f) um free" $band_registers $tap_x $tap_y]
+}
+
 # Pad order on each edge
 set pads {}
 foreach inst [$block getInsts] {

@@ -80,6 +80,87 @@ foreach entry $::sram_clock_pins {
 }
 puts "Clock: $hung SRAM clock pins hung on the register tree"
 
+# Size each leaf buffer of the tree to its load. The tree builder uses sg13g2_buf_16 at every
+# level, and a leaf drives seven flip-flops within 50 um, about 30 fF, which a buffer of a
+# quarter the size drives with a clean edge. Internal and input power of the leaves was about
+# a third of the tree's. The load is counted as 3 fF a pin and 0.2 fF a micron of the net's
+# half perimeter.
+set sized {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set net [$output getNet]
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} { set leaf 0 }
+  }
+  if {!$leaf} continue
+  set box [$net getTermBBox]
+  set load_ff [expr {3.0 * [load_count $net] + 0.2 * ([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+  if {$load_ff < 45} {
+    set size sg13g2_buf_4
+  } elseif {$load_ff < 90} {
+    set size sg13g2_buf_8
+  } else {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  dict incr sized $size
+}
+puts "Clock: leaf buffers sized to their load: [dict get $sized sg13g2_buf_4] to sg13g2_buf_4, [dict get $sized sg13g2_buf_8] to sg13g2_buf_8"
+
+# Put the registers that the tree builder hung on a net a level short of the leaves, among its
+# buffers, behind one more buffer. They arrived 0.12 ns ahead of the rest at global route, at
+# the bottom of the clock window.
+proc buffer_depth {net} {
+  set depth 0
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $depth
+}
+set pix_net [lindex [pad_core_net pix_clk] 0]
+set shallow {}
+set deepest 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [string match *clock_band* [$net getName]] || [clock_root $net] ne $pix_net} continue
+  set buffers 0
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_buffer [$iterm getInst]]} { incr buffers } else { lappend others $iterm }
+  }
+  set depth [buffer_depth $net]
+  if {$buffers == 0} { set deepest [expr {max($deepest, $depth)}] }
+  if {$buffers > 0 && [llength $others] > 0} { dict set shallow [$net getName] [list $depth $others] }
+}
+set deepened 0
+dict for {name entry} $shallow {
+  lassign $entry depth loads
+  if {$depth >= $deepest} continue
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_deeper]
+  set output [odb::dbNet_create $block ${name}_deeper]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    odb::dbITerm_connect $iterm $output
+  }
+  odb::dbITerm_connect [$buffer findITerm A] $net
+  odb::dbITerm_connect [$buffer findITerm X] $output
+  set box [$driver getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr deepened [llength $loads]
+}
+global_connect
+puts "Clock: $deepened sinks on nets short of the leaves ($deepest buffers deep) put behind one more buffer"
+
 # Check that the forwarded clock chain came through whole
 foreach inst [lrange $::forward_chain 1 end] {
   if {![$inst isDoNotTouch]} { utl::error FLW 942 "[$inst getName] lost its keep" }
@@ -182,6 +263,86 @@ foreach net $tree_nets {
   if {$time ne ""} { lappend candidates [list $net $time] }
 }
 puts [format "Clock: pix_clk registers arrive at %.3f ns on average (slow)" $mean]
+
+# Hang the band's tap on the register tree ahead of the mean: only nets whose driver lies west
+# of the second SRAM row or north of it qualify, since a wire from behind the row to the tap is
+# routed round the row's end. Tree buffers then delay the tap, one at a time, so that the band
+# follows the tree at every corner, until the band's registers arrive 0.1 ns after the mean of
+# the others. Paths into the band from south of the row run round its ends (1.3 ns of
+# repeaters on the worst), while paths out of the band had over 0.9 ns to spare at global route.
+set band_lead 0.1
+set tap_input [$::band_tap findITerm A]
+set band_nets {}
+set nets [list [[$::band_tap findITerm X] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  dict set band_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![is_buffer [$iterm getInst]]} continue
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+  }
+}
+set band_registers [registers_below [[$::band_tap findITerm X] getNet]]
+set band_pins {}
+foreach iterm $band_registers { dict set band_pins $iterm 1 }
+set other_registers {}
+foreach iterm [registers_below $pix_root] {
+  if {![dict exists $band_pins $iterm]} { lappend other_registers $iterm }
+}
+set others_mean [mean_arrival $other_registers pix_clk]
+set band_mean [mean_arrival $band_registers pix_clk]
+set tap_now [arrival_ns $tap_input pix_clk]
+set target [expr {$tap_now + $others_mean + $band_lead - $band_mean}]
+lassign $::band_row row_x0 row_y1
+set dbu [$block getDbUnitsPerMicron]
+set best ""
+foreach candidate $candidates {
+  lassign $candidate net time
+  if {[dict exists $band_nets [$net getName]] || [load_count $net] >= $max_fanout || $time > $target} continue
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  if {[$box xMax] > $row_x0 && [$box yMax] < $row_y1} continue
+  set cost [expr {$target - $time + 0.001 * [distance_um $tap_input $net]}]
+  if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time] }
+}
+if {$best eq ""} { utl::error FLW 952 "no net of the register tree for clock_band_tap" }
+lassign $best cost net time
+$tap_input disconnect
+odb::dbITerm_connect $tap_input $net
+puts [format "Clock: clock_band_tap/A moved from %.3f to %s at %.3f ns, %.0f um away, for %d band registers (target %.3f ns)" \
+  $tap_now [$net getName] $time [distance_um $tap_input $net] [llength $band_registers] $target]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set box [$::band_tap getBBox]
+set stage 0
+set step 0.1
+while {1} {
+  set others_mean [mean_arrival $other_registers pix_clk]
+  set band_mean [mean_arrival $band_registers pix_clk]
+  puts [format "Clock: band registers at %.3f ns, the others at %.3f ns, after %d delay buffers (slow)" $band_mean $others_mean $stage]
+  if {$stage == 0 && $band_mean - $others_mean - $band_lead > 0.1} {
+    utl::error FLW 954 [format "the band's registers arrive %.3f ns after the mean on the tap's net" [expr {$band_mean - $others_mean}]]
+  }
+  if {$others_mean + $band_lead - $band_mean < $step / 2} break
+  if {$stage >= 8} { utl::error FLW 953 "the band's registers stay early after $stage delay buffers" }
+  set before $band_mean
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$tap_input getNet] getName]] \
+    -load_pins [get_pins clock_band_tap/A] -buffer_name clock_band_delay_$stage \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+sta::worst_slack_cmd max
+  set step [expr {[mean_arrival $band_registers pix_clk] - $before}]
+  incr stage
+}
+global_connect
+lassign [::clock_arrival::measure pix_clk] name pins means
+set mean [expr {[dict get $means slow] * 1e9}]
+set candidates [lmap candidate $candidates {
+  lassign $candidate net
+  if {[dict exists $band_nets [$net getName]]} continue
+  list $net [arrival_ns [$net getFirstOutput] pix_clk]
+}]
 
 # Result bus registers, found back from the pads through buffers
 set result_clocks {}

@@ -101,3 +101,58 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Give the registers in the channel above the second SRAM row a tree of their own below one
+# buffer at the row's west end. That row blocks Metal1 to Metal4 and Metal5 runs across it, so
+# a branch of the register tree that crosses it is routed round its ends, up to 0.6 ns later
+# than the tree builder's straight wire. flow/cts_post.tcl hangs the buffer on the register
+# tree at the net that puts these registers at the mean arrival.
+set second_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} { lappend second_row $inst }
+}
+if {[llength $second_row] == 0} { utl::error FLW 950 "no mirrored SRAM row" }
+set row_x0 [$core xMax]
+set row_y1 [$core yMin]
+set north_y0 [$core yMax]
+foreach inst $second_row {
+  set box [$inst getBBox]
+  set row_x0 [expr {min($row_x0, [$box xMin])}]
+  set row_y1 [expr {max($row_y1, [$box yMax])}]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > $row_y1} { set north_y0 [expr {min($north_y0, [$box yMin])}] }
+}
+
+# Move the band's register clock pins from the pixel clock's root net to the tap
+set pix_net [lindex [pad_core_net pix_clk] 0]
+set register_net $pix_net
+set tap_net [odb::dbNet_create $block clock_band]
+$tap_net setSigType CLOCK
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_band_tap]
+odb::dbITerm_connect [$tap findITerm A] $register_net
+odb::dbITerm_connect [$tap findITerm X] $tap_net
+set x [expr {($row_x0 - round(20 * $dbu)) / $site * $site}]
+set row_height [expr {round(3.78 * $dbu)}]
+set y [expr {[$core yMin] + (($row_y1 + $north_y0) / 2 - [$core yMin]) / $row_height * $row_height}]
+$tap setLocation $x $y
+$tap setPlacementStatus PLACED
+set moved 0
+foreach iterm [$register_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst eq $tap || [$inst findITerm Q] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < $row_x0 || [$box yMin] < $row_y1 || [$box yMax] > $north_y0} continue
+  $iterm disconnect
+  odb::dbITerm_connect $iterm $tap_net
+  incr moved
+}
+puts [format "Clock: %d registers of the band above the second SRAM row (x from %.1f, y %.1f to %.1f um) on clock_band_tap at %.1f %.1f um" \
+  $moved [expr {$row_x0 / double($dbu)}] [expr {$row_y1 / double($dbu)}] [expr {$north_y0 / double($dbu)}] \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+if {$moved == 0} { utl::error FLW 951 "no register in the band above the second SRAM row" }
+set ::band_tap $tap
+set ::band_row [list $row_x0 $row_y1]
