@@ -18,8 +18,13 @@ set_max_transition 1.5 [current_design]
 set_input_delay -clock pix_clk -max 2.5 [get_ports scan_en]
 set_input_delay -clock pix_clk -min 0.0 [get_ports scan_en]
 
-# In shift mode the tester drives spi_cs_n and spi_mosi against pix_clk, which reaches the SPI
-# flip-flops through the test clock mux about 2.5 ns after the pad at the slow corner. The flow
-# times those flip-flops on spi_clk only, so their hold is asked here with 2.5 ns to spare
-# against spi_clk, which covers the later test clock; setup against spi_clk keeps 60 ns
-set_input_delay -clock spi_clk -min -2.5 [get_ports {spi_cs_n spi_mosi}]
+# In shift mode the tester drives spi_mosi against pix_clk, which reaches the SPI flip-flops
+# through the test clock mux about 2.5 ns after the pad at the slow corner. The flow times those
+# flip-flops on spi_clk only, so their hold is asked here with 2.5 ns to spare against spi_clk,
+# which covers the later test clock; setup against spi_clk keeps 60 ns
+set_input_delay -clock spi_clk -min -2.5 [get_ports spi_mosi]
+
+# Keep spi_cs_n at its minimum input delay of mode func. It reaches only the resets of the SPI
+# flip-flops, which the reset wrappers block in test mode, so sign-off times its removal in func
+# alone; with the 2.5 ns above the flow asked 45 removal checks for up to 2.3 ns that sign-off
+# never makes
