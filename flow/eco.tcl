@@ -49,22 +49,37 @@ if {$extracted} {
   puts "eco: parasitics extracted here, one set for both corners"
 }
 
-# Mend the hold misses that sign-off found in the other modes (shift mode times the SPI
-# flip-flops on the test clock, which the flow's constraints leave out), one delay cell at
-# each endpoint named in any mode and corner
+# Hold margin of every round, in the ECO's view and in sign-off's tables. The ECO's view, both
+# corners in one session with sign-off's parasitics, read func hold never more than 0.0001 ns
+# above sign-off's (8,775 endpoints of base_eco1), but a round moves sign-off's hold slack of
+# endpoints that it does not touch: by up to 0.024 ns from base_eco1 to base_eco2, and by
+# 0.027 ns on a scan hop from the SPI flip-flops whose clock net the first round split. The
+# specification's 0.02 ns at sign-off and that move need 0.047 ns, so 0.05 ns.
+set hold_margin 0.05
+
+# Hold checks that sign-off finds below the margin in any mode and corner (shift mode times the
+# SPI flip-flops on the test clock, which the flow's constraints leave out, and sign-off also
+# times the typical corner), with each pin's worst setup slack, one delay cell at each later
 set other_mode_pins {}
+set setup_slacks {}
 if {[info exists ::env(ECO_TIMING)] && [file isdirectory $::env(ECO_TIMING)] && $extracted} {
   set tables [glob -nocomplain [file join $::env(ECO_TIMING) * * sta.tsv]]
   if {[llength $tables] == 0} { utl::error FLW 951 "no sta.tsv under $::env(ECO_TIMING)" }
   foreach table $tables {
+    set view [join [lrange [file split $table] end-2 end-1] /]
     set file [open $table]
     while {[gets $file line] >= 0} {
       set fields [split $line "\t"]
-      if {[lrange $fields 0 2] ne {slack min hold} || [lindex $fields 4] >= 0} continue
-      set name [lindex $fields 5]
-      set slack [lindex $fields 4]
-      if {![dict exists $other_mode_pins $name] || $slack < [dict get $other_mode_pins $name]} {
-        dict set other_mode_pins $name $slack
+      if {[lindex $fields 0] ne "slack"} continue
+      lassign [lrange $fields 1 5] side check - slack name
+      if {$side eq "max" && $check eq "setup"} {
+        if {![dict exists $setup_slacks $name] || $slack < [dict get $setup_slacks $name]} {
+          dict set setup_slacks $name $slack
+        }
+      }
+      if {$side ne "min" || $check ne "hold" || $slack >= $hold_margin} continue
+      if {![dict exists $other_mode_pins $name] || $slack < [lindex [dict get $other_mode_pins $name] 0]} {
+        dict set other_mode_pins $name [list $slack $view [lindex $fields 6]]
       }
     }
     close $file
@@ -76,7 +91,7 @@ set hold [sta::worst_slack_cmd min]
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations, the pads' board loads among them"
-puts "eco: [dict size $other_mode_pins] hold misses in sign-off's other modes"
+puts "eco: [dict size $other_mode_pins] hold checks of sign-off below [format %.2f $hold_margin] ns in any mode and corner"
 
 # Take sign-off's verdicts where its run is given: the pads' board loads, which sign-off
 # holds to their tables' range, always count here
@@ -96,8 +111,8 @@ if {$extracted && [info exists ::env(ECO_TIMING)]} {
   puts "eco: sign-off's timing checks that fail: [expr {[llength $failing] ? $failing : "none"}]"
   set judged 1
 }
-if {($judged && [llength $failing] == 0) ||
-    (!$judged && $setup >= 0 && $hold >= 0 && $electrical == 0)} {
+if {[dict size $other_mode_pins] == 0 && (($judged && [llength $failing] == 0) ||
+    (!$judged && $setup >= 0 && $hold >= 0 && $electrical == 0))} {
   puts "eco: no violation, nothing to do"
   exit 0
 }
@@ -117,17 +132,26 @@ proc snapshot {} {
   return [list $pins $cells]
 }
 
+# Hold slack of a pin in this session, or nothing where it times no hold check there
+proc hold_slack {name} {
+  set paths [find_timing_paths -to [get_pins $name] -path_delay min]
+  if {[llength $paths] == 0} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}
+
 # Repair with the routed wires held, then legalize the new and resized cells
+set view_before {}
+dict for {name entry} $other_mode_pins { dict set view_before $name [hold_slack $name] }
 remove_fillers
 lassign [snapshot] pins_before cells_before
 source flow/fastroute.tcl
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin 0.15 -hold_margin 0.05 -verbose
+repair_timing -setup_margin 0.15 -hold_margin $hold_margin -verbose
 
-# Mend the hold misses that repair leaves (RSZ-0064) with a delay cell at each pin
+# Mend the hold checks that repair leaves below the margin (RSZ-0064) with a delay cell at each pin
 set mended 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[$pin is_top_level_port]} continue
   set net [get_nets -of_objects $pin]
@@ -136,21 +160,38 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
 }
 puts "eco: $mended hold misses mended with a delay cell"
 
-# Mend the hold misses that sign-off found in the other modes
-# Each delay cell gives about 0.25 ns at the fast corner; one left a miss of 0.294 ns at
-# -0.049 ns, so a chain of them covers the miss with 0.1 ns to spare
+# Mend the hold checks that sign-off found below the margin, with a chain of delay cells at the
+# pin. Each cell gives about 0.25 ns at the fast corner and up to 1 ns at the slow one; one left a
+# miss of 0.294 ns at -0.049 ns, so a chain covers the miss with 0.1 ns to spare, and a pin gets
+# no chain that its own setup slack in sign-off's worst mode can't carry.
 set mended 0
-dict for {name slack} $other_mode_pins {
+set refused 0
+dict for {name entry} $other_mode_pins {
+  lassign $entry slack view start
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} { utl::error FLW 952 "no single pin $name" }
+
+  # Count what repair has already given the pin in this session's view
+  set before [dict get $view_before $name]
+  set after [hold_slack $name]
+  if {$before ne "" && $after ne ""} { set slack [expr {$slack + $after - $before}] }
+  if {$slack >= $hold_margin} continue
   set cells [expr {int(ceil((0.1 - $slack) / 0.25))}]
+  set setup_slack [expr {[dict exists $setup_slacks $name] ? [dict get $setup_slacks $name] : 1e9}]
+  if {$setup_slack < $cells * 1.0 + 0.15} {
+    puts [format "eco: %s left at %.3f ns hold (%s), its setup slack %.3f ns can't carry %d delay cells" \
+      $name $slack $view $setup_slack $cells]
+    incr refused
+    continue
+  }
   for {set cell 0} {$cell < $cells} {incr cell} {
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin -buffer_name eco_mode_hold_$mended
     incr mended
   }
+  puts [format "eco: %s from %s at %.3f ns hold (%s, after repair), %d delay cells" $name $start $slack $view $cells]
 }
-puts "eco: $mended hold misses of sign-off's other modes mended with a delay cell"
+puts "eco: $mended delay cells on hold checks of sign-off below the margin, $refused left"
 
 # Give a register that the tree hangs far from its clock buffer a buffer of its own beside it,
 # since the long wire slows its clock edge past the limit (one register 400 um from a trunk
