@@ -53,7 +53,7 @@ if {$extracted} {
 # corners in one session with sign-off's parasitics, read func hold never more than 0.0001 ns
 # above sign-off's (8,775 endpoints of base_eco1), but a round moves sign-off's hold slack of
 # endpoints that it does not touch: by up to 0.024 ns from base_eco1 to base_eco2, and by
-# 0.027 ns on a scan hop from the SPI flip-flops whose clock net the first round split. The
+# 0.027 ns on a scan hop from the SPI flip-flops, whose tree's root net the first round split. The
 # specification's 0.02 ns at sign-off and that move need 0.047 ns, so 0.05 ns.
 set hold_margin 0.05
 
