@@ -72,6 +72,9 @@ export SETUP_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Routing: antenna diodes beside the SRAM inputs, which the macro abstracts hide from antenna repair
+export PRE_GLOBAL_ROUTE_TCL = flow/sram_diodes.tcl
+
 # Routing: fill cells without decaps, which break M1.b beside some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -1,0 +1,185 @@
+# Antenna diodes at the SRAM inputs
+
+# Every macro input gets a diode, because the macro abstracts carry no antenna values, so the
+# flow's antenna repair and sign-off's check never see the gates behind these pins. Tied inputs
+# get one too: their tie cells sit 10 to 50 um away, and a diode on a constant costs no timing.
+# The gates that a macro drives are standard cells, whose gate areas those checks read, and a
+# diode there would load the read path, so they get none.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set limit [expr {20.0 * $dbu}]
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} { utl::error FLW 960 "no sg13g2_antennanp in the libraries" }
+set diode_mterm ""
+foreach mterm [$diode_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} { set diode_mterm [$mterm getName] }
+}
+set diode_width [$diode_master getWidth]
+
+# Collect the macro inputs that carry a signal net, with the side that their pins face
+set pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set sides [list \
+      [list [expr {$y - [$box yMin]}] south] [list [expr {[$box yMax] - $y}] north] \
+      [list [expr {$x - [$box xMin]}] west] [list [expr {[$box xMax] - $x}] east]]
+    set side [lindex [lsort -integer -index 0 $sides] 0 1]
+    lappend pins [list $x $y $side $iterm]
+  }
+}
+puts "Diodes: [llength $pins] macro inputs with a net"
+
+# Rows within reach of a macro's pins
+set reach {}
+foreach entry $pins {
+  set macro [[lindex $entry 3] getInst]
+  dict set reach [$macro getName] [$macro getBBox]
+}
+set rows {}
+set rows_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict for {name macro} $reach {
+    if {[$box yMin] - [$macro yMax] < $limit && [$macro yMin] - [$box yMax] < $limit &&
+        [$box xMin] - [$macro xMax] < $limit && [$macro xMin] - [$box xMax] < $limit} {
+      lappend rows $row
+      dict lappend rows_at [$box yMin] $row
+      break
+    }
+  }
+}
+
+# Mark the sites that cells and hard blockages take in those rows
+set taken {}
+set obstacles {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend obstacles [$blockage getBBox] }
+}
+foreach row $rows {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  foreach rect $obstacles {
+    if {[$rect yMax] <= [$box yMin] || [$rect yMin] >= [$box yMax]} continue
+    if {[$rect xMax] <= [$box xMin] || [$rect xMin] >= [$box xMax]} continue
+    set first [expr {max(0, ([$rect xMin] - [$box xMin]) / $site_width)}]
+    set last [expr {min([$row getSiteCount] - 1, ([$rect xMax] - [$box xMin] - 1) / $site_width)}]
+    for {set site $first} {$site <= $last} {incr site} { dict set taken $row $site fixed }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set cell [$inst getBBox]
+  if {![dict exists $rows_at [$cell yMin]]} continue
+  foreach row [dict get $rows_at [$cell yMin]] {
+    set box [$row getBBox]
+    if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
+    set site_width [[$row getSite] getWidth]
+    set first [expr {max(0, ([$cell xMin] - [$box xMin]) / $site_width)}]
+    set last [expr {min([$row getSiteCount] - 1, ([$cell xMax] - [$box xMin] - 1) / $site_width)}]
+    for {set site $first} {$site <= $last} {incr site} { dict set taken $row $site cell }
+  }
+}
+
+# Place each diode on the free sites nearest its pin, outside the macro on the pin's side.
+# Where no free site lies within reach, it goes on the nearest sites that no blockage or other
+# diode takes, and the legalizer moves the cells there aside.
+set placed {}
+set count 0
+set crowded 0
+foreach entry [lsort -integer -index 0 $pins] {
+  lassign $entry x y side iterm
+  set macro [[$iterm getInst] getBBox]
+  foreach blocking {{cell fixed} fixed} {
+    set best ""
+    foreach row $rows {
+      set box [$row getBBox]
+      set site_width [[$row getSite] getWidth]
+      set span [expr {($diode_width + $site_width - 1) / $site_width}]
+      switch $side {
+        south { set outside [expr {[$box yMax] <= [$macro yMin]}] }
+        north { set outside [expr {[$box yMin] >= [$macro yMax]}] }
+        west { set outside [expr {[$box xMax] <= [$macro xMin]}] }
+        east { set outside [expr {[$box xMin] >= [$macro xMax]}] }
+      }
+      if {!$outside} continue
+      set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$dy >= $limit} continue
+      set last [expr {[$row getSiteCount] - $span}]
+      set center [expr {round(($x - $diode_width / 2.0 - [$box xMin]) / double($site_width))}]
+      set center [expr {min(max($center, 0), $last)}]
+      set offset [expr {max(0, abs([$box xMin] + $center * $site_width + $diode_width / 2 - $x) - $site_width)}]
+      for {set step 0} {$step <= $last} {incr step} {
+        set dx [expr {$offset + max(0, $step - 1) * $site_width}]
+        if {$dx + $dy >= $limit || ($best ne "" && $dx + $dy >= [lindex $best 0])} break
+        foreach site [list [expr {$center - $step}] [expr {$center + $step}]] {
+          if {$site < 0 || $site > $last} continue
+          set free 1
+          for {set i 0} {$i < $span} {incr i} {
+            set key [expr {$site + $i}]
+            if {[dict exists $taken $row $key] && [dict get $taken $row $key] in $blocking} { set free 0; break }
+          }
+          if {!$free} continue
+          set left [expr {[$box xMin] + $site * $site_width}]
+          set cost [expr {abs($left + $diode_width / 2 - $x) + $dy}]
+          if {$cost < $limit && ($best eq "" || $cost < [lindex $best 0])} { set best [list $cost $row $site $span $left] }
+        }
+      }
+    }
+    if {$best ne ""} break
+    incr crowded
+  }
+  if {$best eq ""} {
+    utl::error FLW 961 [format "no site within %.0f um of %s/%s" [expr {$limit / $dbu}] \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  lassign $best cost row site span left
+  for {set i 0} {$i < $span} {incr i} { dict set taken $row [expr {$site + $i}] fixed }
+  set diode [odb::dbInst_create $block $diode_master sram_diode_$count]
+  $diode setOrient [$row getOrient]
+  $diode setLocation $left [[$row getBBox] yMin]
+  $diode setPlacementStatus FIRM
+  odb::dbITerm_connect [$diode findITerm $diode_mterm] [$iterm getNet]
+  lappend placed [list $diode $iterm $x $y]
+  incr count
+}
+puts "Diodes: $crowded of $count placed over cells, for the legalizer to clear"
+
+# Tie the diodes to the supplies and legalize. The diodes are held, so that the cells under
+# the crowded ones move instead.
+global_connect
+detailed_placement
+foreach entry $placed { [lindex $entry 0] setPlacementStatus PLACED }
+
+# Check the distance of each diode from its pin after legalization
+set farthest {}
+set per_macro {}
+foreach entry $placed {
+  lassign $entry diode iterm x y
+  set box [$diode getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  set macro [[$iterm getInst] getName]
+  if {$distance > $limit} {
+    utl::error FLW 962 [format "diode %s of %s/%s is %.1f um from its pin after legalization" \
+      [$diode getName] $macro [[$iterm getMTerm] getName] [expr {$distance / double($dbu)}]]
+  }
+  dict incr per_macro $macro
+  if {![dict exists $farthest $macro] || $distance > [dict get $farthest $macro]} {
+    dict set farthest $macro $distance
+  }
+}
+dict for {macro number} $per_macro {
+  puts [format "Diodes: %3d beside %s, the farthest %.1f um from its pin" $number $macro \
+    [expr {[dict get $farthest $macro] / double($dbu)}]]
+}
+puts "Diodes: $count placed"
