@@ -40,6 +40,46 @@ foreach inst [$block getInsts] {
 }
 puts "Diodes: [llength $pins] macro inputs with a net"
 
+# Give each macro a buffer of its own, for at most four of its pins, on a signal net that the
+# diodes would take over the Liberty's fanout limit of 8, so that repair, when it splits such a
+# net, cannot part a diode from its pin
+set max_fanout 8
+set by_net {}
+foreach entry $pins {
+  set net [[lindex $entry 3] getNet]
+  if {[$net getSigType] ne "CLOCK"} { dict lappend by_net $net $entry }
+}
+set buffered 0
+dict for {net entries} $by_net {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  if {$loads + [llength $entries] <= $max_fanout} continue
+  set by_macro {}
+  foreach entry [lsort -integer -index 0 $entries] { dict lappend by_macro [[lindex $entry 3] getInst] $entry }
+  dict for {macro group} $by_macro {
+    set room [expr {$max_fanout / 2}]
+    for {set first 0} {$first < [llength $group]} {incr first $room} {
+      set chunk [lrange $group $first [expr {$first + $room - 1}]]
+      lassign [lindex $chunk 0] x y side
+      set step [expr {10.0 * $dbu}]
+      switch $side {
+        south { set y [expr {[[$macro getBBox] yMin] - $step}] }
+        north { set y [expr {[[$macro getBBox] yMax] + $step}] }
+        west { set x [expr {[[$macro getBBox] xMin] - $step}] }
+        east { set x [expr {[[$macro getBBox] xMax] + $step}] }
+      }
+      set loads [lmap entry $chunk {sta::find_pin "[$macro getName]/[[[lindex $entry 3] getMTerm] getName]"}]
+      set net_option [expr {[llength $loads] > 1 ? [list -net [get_nets -of_objects [lindex $loads 0]]] : {}}]
+      insert_buffer -buffer_cell sg13g2_buf_2 {*}$net_option -load_pins $loads -buffer_name sram_buffer_$buffered \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr buffered
+    }
+  }
+}
+puts "Diodes: $buffered buffers for nets that the diodes would take over the fanout limit"
+
 # Rows within reach of a macro's pins
 set reach {}
 foreach entry $pins {
@@ -155,11 +195,85 @@ foreach entry [lsort -integer -index 0 $pins] {
 }
 puts "Diodes: $crowded of $count placed over cells, for the legalizer to clear"
 
-# Tie the diodes to the supplies and legalize. The diodes are held, so that the cells under
-# the crowded ones move instead.
+# Keep the clock leaves within the Liberty's fanout limit of 8. A leaf that carries a macro's
+# clock pin is full already, so its diode would make 9: move one of its registers, a read
+# register of a macro only where the leaf has no other, to the nearest leaf with room among its
+# siblings, or failing that its cousins, which lie as deep in the tree.
+set read_registers {}
+foreach entry $pins {
+  foreach output [[[lindex $entry 3] getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] { dict set read_registers [$load getInst] 1 }
+  }
+}
+set clock_nets {}
+foreach entry $placed {
+  set net [[lindex $entry 1] getNet]
+  if {[$net getSigType] eq "CLOCK" && $net ni $clock_nets} { lappend clock_nets $net }
+}
+foreach net $clock_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $max_fanout} continue
+  set best ""
+  set ancestor $net
+  for {set level 1} {$level <= 3 && $best eq ""} {incr level} {
+    set driver [[$ancestor getFirstOutput] getInst]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set ancestor [$input getNet] }
+    }
+    set leaves [list $ancestor]
+    for {set depth 0} {$depth < $level} {incr depth} {
+      set below {}
+      foreach leaf $leaves {
+        foreach branch [$leaf getITerms] {
+          if {[$branch isOutputSignal]} continue
+          foreach output [[$branch getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[[$output getNet] getSigType] eq "CLOCK"} { lappend below $output }
+          }
+        }
+      }
+      set leaves [lmap output $below {$output getNet}]
+    }
+    foreach output $below {
+      set sibling [$output getNet]
+      if {$sibling eq $net} continue
+      set room $max_fanout
+      foreach iterm [$sibling getITerms] {
+        if {![$iterm isOutputSignal]} { incr room -1 }
+      }
+      if {$room <= 0} continue
+      set target [[$output getInst] getBBox]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[$inst findITerm Q] eq "NULL"} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xMin] - [$target xMin]) + abs([$box yMin] - [$target yMin])}]
+        set rank [list [dict exists $read_registers $inst] $distance]
+        if {$best eq "" || [lindex $rank 0] < [lindex $best 0] ||
+            ([lindex $rank 0] == [lindex $best 0] && $distance < [lindex $best 1])} {
+          set best [list {*}$rank $iterm $sibling]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 963 "no leaf with room for a register of [$net getName]"
+  }
+  lassign $best read distance iterm sibling
+  $iterm disconnect
+  odb::dbITerm_connect $iterm $sibling
+  puts [format "Diodes: %s/%s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] [$sibling getName] [expr {$distance / double($dbu)}]]
+}
+
+# Tie the diodes to the supplies and legalize. The diodes stay firm, so that this and every
+# later legalization moves other cells, such as hold buffers at the macro pins, and not them.
 global_connect
 detailed_placement
-foreach entry $placed { [lindex $entry 0] setPlacementStatus PLACED }
 
 # Check the distance of each diode from its pin after legalization
 set farthest {}
