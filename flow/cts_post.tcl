@@ -503,7 +503,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair setup and hold at both corners, then legalize
+# Repair hold in rounds of its own, then setup and hold at both corners, then legalize
+source [file join [file dirname [info script]] cts_hold.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -147,7 +147,9 @@ lassign [snapshot] pins_before cells_before
 source flow/fastroute.tcl
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin 0.15 -hold_margin $hold_margin -verbose
+# Setup to 0.22 ns in the ECO's view: at 0.15 ns release 1.0 came out at +0.170 ns in sign-off,
+# the least that the specification's setup target of release 1.1 allows
+repair_timing -setup_margin 0.22 -hold_margin $hold_margin -verbose
 
 # Mend the hold checks that repair leaves below the margin (RSZ-0064) with a delay cell at each pin
 set mended 0
