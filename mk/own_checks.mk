@@ -33,7 +33,8 @@ UTILIZATION_PCT ?= 53
 UTILIZATION_TOLERANCE_PCT ?= 0.5
 CLOCK_CORNERS ?= slow fast
 CLOCK_PARASITICS ?= extracted
-CLOCK_SPREAD_MAX_NS ?=
+# every pix_clk register and SRAM clock pin within 0.5 ns, the clock target of release 1.1
+CLOCK_SPREAD_MAX_NS ?= 0.5
 
 # Fail on a missing input, naming the check
 own_require = test -s "$(2)" || { echo "$(1): FAIL missing input $(2)"; exit 1; }
@@ -42,11 +43,12 @@ own_require = test -s "$(2)" || { echo "$(1): FAIL missing input $(2)"; exit 1; 
 own_limited = timeout $(1) $(2) > $(3) 2>&1; status=$$?; echo "exit $$status" >> $(3); \
 	if [ $$status -eq 124 ]; then echo "$(4): FAIL time-out after $(1) s"; exit 1; fi
 
-.PHONY: own-checks scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing signal-layers OWN_FORCE
+.PHONY: own-checks scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing signal-layers \
+	hold-cells OWN_FORCE
 
 # Run every check, even after one fails, and list the verdicts
 OWN_CHECKS ?= scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing \
-	signal-layers
+	signal-layers hold-cells
 
 own-checks:
 	@failed=""; \
@@ -164,6 +166,15 @@ floorplan-targets:
 	$(call own_limited,600,openroad -exit -no_init scripts/floorplan_targets.tcl,$(OWN_DIR)/floorplan_targets.log,floorplan-targets); \
 	grep '^floorplan-targets\|^FIGURE' $(OWN_DIR)/floorplan_targets.log; \
 	grep -q '^floorplan-targets: PASS' $(OWN_DIR)/floorplan_targets.log
+
+# Hold cells that repair and the ECO rounds added to the routed database
+hold-cells:
+	@mkdir -p $(OWN_DIR)
+	@$(call own_require,hold-cells,$(ROUTED_ODB))
+	@export HOLD_ODB=$(ROUTED_ODB); \
+	$(call own_limited,600,openroad -exit -no_init scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells.log,hold-cells); \
+	grep '^hold-cells\|^FIGURE' $(OWN_DIR)/hold_cells.log; \
+	grep -q '^hold-cells: PASS' $(OWN_DIR)/hold_cells.log
 
 # Clock insertion delay and spread on the routed database, each corner in its own session
 clock-targets:

@@ -146,16 +146,19 @@ lassign [summary registers $registers] register_min register_mean register_max
 lassign [summary macros $macros] macro_min macro_mean macro_max
 puts [format "FIGURE clock_insertion_%s_ns %.3f" $corner $register_mean]
 puts [format "FIGURE clock_spread_%s_ns %.3f" $corner [expr {$register_max - $register_min}]]
+set window_min [expr {min($register_min, $macro_min)}]
+set window_max [expr {max($register_max, $macro_max)}]
+puts [format "FIGURE clock_window_%s_ns %.3f" $corner [expr {$window_max - $window_min}]]
 
 # The plan clocks no macro ahead of the registers
 if {$macro_min < $register_min} {
   fail [format "a macro is clocked %.3f ns before the earliest register" [expr {$register_min - $macro_min}]]
 }
 if {[info exists ::env(CLOCK_SPREAD_MAX_NS)] && $::env(CLOCK_SPREAD_MAX_NS) ne ""} {
-  if {$register_max - $register_min > $::env(CLOCK_SPREAD_MAX_NS)} {
-    fail [format "register spread %.3f ns exceeds %s ns" [expr {$register_max - $register_min}] $::env(CLOCK_SPREAD_MAX_NS)]
+  if {$window_max - $window_min > $::env(CLOCK_SPREAD_MAX_NS)} {
+    fail [format "registers and SRAM clock pins arrive over %.3f ns, more than %s ns" [expr {$window_max - $window_min}] $::env(CLOCK_SPREAD_MAX_NS)]
   }
 } else {
-  puts "clock-targets: register spread reported, not judged"
+  puts "clock-targets: window of registers and SRAM clock pins reported, not judged"
 }
 puts "clock-targets: PASS"
