@@ -59,7 +59,7 @@ set hold_margin 0.05
 
 # Hold checks that sign-off finds below the margin in any mode and corner (shift mode times the
 # SPI flip-flops on the test clock, which the flow's constraints leave out, and sign-off also
-# times the typical corner), with each pin's worst setup slack, one delay cell at each later
+# times the typical corner), and each pin's worst setup slack, for the delay cells below
 set other_mode_pins {}
 set setup_slacks {}
 if {[info exists ::env(ECO_TIMING)] && [file isdirectory $::env(ECO_TIMING)] && $extracted} {
@@ -85,7 +85,8 @@ if {[info exists ::env(ECO_TIMING)] && [file isdirectory $::env(ECO_TIMING)] && 
     close $file
   }
 }
-# Stop here unless a violation remains
+
+# Stop here unless a violation or a hold check below the margin remains
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]

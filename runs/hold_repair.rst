@@ -19,6 +19,8 @@ copied into a build folder of their own. The tree stage was run again from ``3_p
      - ``spi_cs_n`` at its func minimum input delay, hold repair in rounds (flow/cts_hold.tcl)
    * - ``hold_eco1``
      - one ECO round on ``base`` with a hold margin of 0.05 ns in every mode and corner
+   * - ``hold_eco2``
+     - the second round, on ``hold_eco1``
 
 Tree stage
 ----------
@@ -115,9 +117,9 @@ Release 1.0 ended with shift-mode hold of +0.000 ns at the fast corner, on the s
 ``core.spi.req_addr[2]`` to ``core.registers.command_addr[5]``. Every such hop leaves an SPI
 flip-flop, which takes the test clock through ``core.spi_clock_mux`` 0.29 ns before the register
 file, and flow/eco.tcl mended sign-off's hold misses only below zero. The rounds now work to a
-margin of 0.05 ns, and a round runs while any check is below it: repair and the mending after it in the ECO's own view, and delay cells at
-each pin that sign-off's tables put below it in any mode and corner, typical included, less what
-repair already gave that pin. The margin is the specification's 0.02 ns and the largest move
+margin of 0.05 ns, and a round runs while any check is below it. Repair and the mending after it
+keep that margin in the ECO's own view, and each pin that sign-off's tables put below it in any
+mode and corner, typical included, gets delay cells, less what repair already gave that pin. The margin is the specification's 0.02 ns and the largest move
 that a round gave an endpoint it did not touch (0.027 ns, below). The ECO's view read func hold
 never more than 0.0001 ns above sign-off's on the 8,775 endpoints of ``base_eco1`` below 0.3 ns.
 
@@ -129,18 +131,29 @@ inside the pixel clock domain, were mended by repair (17 hold buffers, as in ``r
    eco: core.registers.command_addr[5]$_DFFE_PN0P_/SCD from core.spi.req_addr[2]$_DFFE_PN0P_/Q at 0.029 ns hold (shift/fast_1p32V_m40C, after repair), 1 delay cells
    eco: 29 delay cells on hold checks of sign-off below the margin, 0 left
 
-Sign-off's timing of the result (``--only timing``, hold per mode and corner, ns):
+The new worst check after it, ``core.spi.command[0]`` to ``core.registers.lut_wdata[2]`` (SCD),
+had +0.066 ns before the round and +0.038 ns after it, most likely because the round split the
+root net of the SPI flip-flops' tree (``clknet_0_core.spi.ack_sync.clk``, 16 loads) under two
+buffers. The second round (sign-off's run on ``hold_eco1`` as its input) gave that pin and
+``core.registers.req_last`` (+0.043 ns) one delay cell each::
+
+   eco: 2 hold checks of sign-off below 0.05 ns in any mode and corner
+   eco: 2 delay cells on hold checks of sign-off below the margin, 0 left
+
+Sign-off's timing (``--only timing``) after each round, worst hold per mode and corner (ns):
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - corner
-     - ``rel1`` after one round
-     - ``rel1`` final
+     - ``rel1`` round 1
+     - ``rel1`` round 2
      - ``hold_eco1``
+     - ``hold_eco2``
    * - func, mbist
      - slow / typical / fast
+     - +0.174 / +0.093 / +0.052
      - +0.174 / +0.093 / +0.052
      - +0.174 / +0.093 / +0.052
      - +0.174 / +0.093 / +0.052
@@ -149,30 +162,37 @@ Sign-off's timing of the result (``--only timing``, hold per mode and corner, ns
      - +0.092
      - +0.092
      - +0.174
+     - +0.174
    * - shift
      - typical
      - +0.033
      - +0.033
+     - +0.093
      - +0.093
    * - shift
      - fast
      - +0.000
      - +0.000
      - +0.038
+     - +0.052
+   * - delay cells from sign-off's tables
+     -
+     - 11 on 7 pins
+     - 0
+     - 29 on 25 pins
+     - 2 on 2 pins
 
-The new worst check, ``core.spi.command[0]`` to ``core.registers.lut_wdata[2]`` (SCD), had
-+0.066 ns before the round and +0.038 ns after it, most likely because the round split the root
-net of the SPI flip-flops' tree (``clknet_0_core.spi.ack_sync.clk``, 16 loads) under two buffers. It and ``core.registers.req_last`` at
-+0.043 ns are below the margin, so a second round takes them. Setup passed (60 of 60 slack items,
-+0.170 ns), and electrical failed on 16 of 28 items, as after the first round of ``rel1``, which
-its second round mended.
+After ``hold_eco2`` all eight timing checks pass (setup +0.170 ns, electrical 28 of 28, slack
+60 of 60, clocks 21 of 21), and the least hold in shift mode is that of func, ``rec_fifo``'s
+``A_DIN[7]`` at the fast corner, +0.052 ns. The scan hops from the SPI flip-flops now have
++0.29 ns or more where they were +0.000 ns. After ``hold_eco1`` electrical failed on 16 of 28
+items, as after the first round of ``rel1``, and the second round mended them in both.
 
 Moving the SPI flip-flops' test clock later would mend the hops at their cause with one cell
 ahead of ``core.spi_clock_mux.mux/A1``, but the hops into the SPI flip-flops have only +0.233,
 +0.380 and +0.633 ns (fast, typical, slow) in ``rel1``, so a delay cell of 0.7 ns at the slow
 corner breaks them. That needs the tree's own placement of the mux input and was not built.
 
-Not run here: the second ECO round, the GDS, the whole sign-off and the own checks on the
-result, global and detailed routing of ``hold3`` and sign-off on it. The flow's stage digest
+Not run here: the GDS, the whole sign-off and the own checks on ``hold_eco2``, global and detailed routing of ``hold3`` and sign-off on it. The flow's stage digest
 (``STAGE_SCRIPTS`` in the Makefile) does not list flow/flow_tree.sdc or flow/cts_hold.tcl, so a
 change to them alone does not restart the tree stage.

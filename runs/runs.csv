@@ -32,3 +32,4 @@ rel1,final,48652,57.2,0.170,0.00,0.000,0,0,929704,release_1_0.rst
 hold0,cts,,,-0.03,-0.03,-1.665,,,,hold_repair.rst
 hold3,cts,,,-0.03,-0.03,0.100,,,,hold_repair.rst
 hold_eco1,eco,,,0.170,0.00,0.038,,0,,hold_repair.rst
+hold_eco2,eco,,,0.170,0.00,0.052,,0,,hold_repair.rst
