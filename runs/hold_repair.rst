@@ -119,17 +119,19 @@ flip-flop, which takes the test clock through ``core.spi_clock_mux`` 0.29 ns bef
 file, and flow/eco.tcl mended sign-off's hold misses only below zero. The rounds now work to a
 margin of 0.05 ns, and a round runs while any check is below it. Repair and the mending after it
 keep that margin in the ECO's own view, and each pin that sign-off's tables put below it in any
-mode and corner, typical included, gets delay cells, less what repair already gave that pin. The margin is the specification's 0.02 ns and the largest move
-that a round gave an endpoint it did not touch (0.027 ns, below). The ECO's view read func hold
-never more than 0.0001 ns above sign-off's on the 8,775 endpoints of ``base_eco1`` below 0.3 ns.
+mode and corner, typical included, gets delay cells, less what repair already gave that pin. The
+margin is the specification's 0.02 ns and the largest move that a round gave an endpoint it did
+not touch (0.027 ns, below). The ECO's view read func hold never more than 0.0001 ns above
+sign-off's on the 8,775 endpoints of ``base_eco1`` below 0.3 ns.
 
 One round on ``base`` (``make eco ECO_FROM_VARIANT=base ECO_VARIANT=hold_eco1``) found 37 checks
 below the margin and gave 25 of them 29 delay cells. The other 12, SRAM inputs and scan hops
 inside the pixel clock domain, were mended by repair (17 hold buffers, as in ``rel1``)::
 
-   eco: 37 hold checks of sign-off below 0.05 ns in any mode and corner
-   eco: core.registers.command_addr[5]$_DFFE_PN0P_/SCD from core.spi.req_addr[2]$_DFFE_PN0P_/Q at 0.029 ns hold (shift/fast_1p32V_m40C, after repair), 1 delay cells
-   eco: 29 delay cells on hold checks of sign-off below the margin, 0 left
+eco: 37 hold checks of sign-off below 0.05 ns in any mode and corner eco:
+core.registers.command_addr[5]$_DFFE_PN0P_/SCD from core.spi.req_addr[2]$_DFFE_PN0P_/Q at 0.029
+ns hold (shift/fast_1p32V_m40C, after repair), 1 delay cells eco: 29 delay cells on hold checks
+of sign-off below the margin, 0 left
 
 The new worst check after it, ``core.spi.command[0]`` to ``core.registers.lut_wdata[2]`` (SCD),
 had +0.066 ns before the round and +0.038 ns after it, most likely because the round split the
@@ -193,6 +195,7 @@ ahead of ``core.spi_clock_mux.mux/A1``, but the hops into the SPI flip-flops hav
 +0.380 and +0.633 ns (fast, typical, slow) in ``rel1``, so a delay cell of 0.7 ns at the slow
 corner breaks them. That needs the tree's own placement of the mux input and was not built.
 
-Not run here: the GDS, the whole sign-off and the own checks on ``hold_eco2``, global and detailed routing of ``hold3`` and sign-off on it. The flow's stage digest
-(``STAGE_SCRIPTS`` in the Makefile) does not list flow/flow_tree.sdc or flow/cts_hold.tcl, so a
-change to them alone does not restart the tree stage.
+Not run here: the GDS, the whole sign-off and the own checks on ``hold_eco2``, global and
+detailed routing of ``hold3`` and sign-off on it. The flow's stage digest (``STAGE_SCRIPTS`` in
+the Makefile) does not list flow/flow_tree.sdc or flow/cts_hold.tcl, so a change to them alone
+does not restart the tree stage.
