@@ -3,7 +3,7 @@ Hold repair at the tree and in the ECO rounds
 
 These runs start from the databases of release 1.0's clean run ``rel1`` (variant ``base``),
 copied into a build folder of their own. The tree stage was run again from ``3_place.odb``
-(``make cts``, 4 threads) and one ECO round from ``base/6_final.odb`` (``make eco``, 4 threads).
+(``make cts``, 4 threads) and two ECO rounds from ``base/6_final.odb`` (``make eco``, 4 threads).
 
 .. list-table::
    :header-rows: 1
