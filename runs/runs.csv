@@ -33,3 +33,7 @@ hold0,cts,,,-0.03,-0.03,-1.665,,,,hold_repair.rst
 hold3,cts,,,-0.03,-0.03,0.100,,,,hold_repair.rst
 hold_eco1,eco,,,0.170,0.00,0.038,,0,,hold_repair.rst
 hold_eco2,eco,,,0.170,0.00,0.052,,0,,hold_repair.rst
+t1_grt,global_route,,,0.010,0.00,0.12,0,,,clock_tree_1_1.rst
+t2_grt,global_route,,,0.030,0.00,0.15,0,,,clock_tree_1_1.rst
+t3_grt,global_route,,,0.105,0.00,0.10,0,,,clock_tree_1_1.rst
+t4_grt,global_route,,,0.029,0.00,0.21,0,,,clock_tree_1_1.rst
