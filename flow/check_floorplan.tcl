@@ -160,9 +160,19 @@ foreach row [$block getRows] {
   if {$tap_x >= [micron [$r xMin]] && $tap_x <= [micron [$r xMax]] && $tap_y >= [micron [$r yMin]] && $tap_y <= [micron [$r yMax]]} { set on_row 1 }
 }
 if {!$on_row} { fail [format "no row under the band's tap place (%.1f, %.1f) um" $tap_x $tap_y] }
+set pix_net ""
+set pix_pad [$block findBTerm pix_clk]
+if {$pix_pad ne "NULL"} {
+  foreach iterm [[$pix_pad getNet] getITerms] {
+    set core_pin [[$iterm getInst] findITerm p2c]
+    if {$core_pin ne "NULL"} { set pix_net [$core_pin getNet] }
+  }
+}
+if {$pix_net eq "" || $pix_net eq "NULL"} { fail "no core net on the pix_clk pad" }
 set band_registers 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$inst findITerm Q] eq "NULL" || [$clock_pin getNet] ne $pix_net} continue
   set b [$inst getBBox]
   if {[micron [$b xMin]] >= [dict get $left proj_table] && [micron [$b yMin]] >= [dict get $top proj_table] &&
       [micron [$b yMax]] <= [dict get $bottom row_buf]} { incr band_registers }

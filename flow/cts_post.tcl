@@ -108,10 +108,13 @@ foreach inst [$block getInsts] {
   $inst swapMaster [[ord::get_db] findMaster $size]
   dict incr sized $size
 }
+foreach size {sg13g2_buf_4 sg13g2_buf_8} {
+  if {![dict exists $sized $size]} { dict set sized $size 0 }
+}
 puts "Clock: leaf buffers sized to their load: [dict get $sized sg13g2_buf_4] to sg13g2_buf_4, [dict get $sized sg13g2_buf_8] to sg13g2_buf_8"
 
 # Put the registers that the tree builder hung on a net a level short of the leaves, among its
-# buffers, behind one more buffer. They arrived 0.12 ns ahead of the rest at global route, at
+# buffers, behind one more buffer. Dummy loads, gates and muxes stay where the tree put them. They arrived 0.12 ns ahead of the rest at global route, at
 # the bottom of the clock window.
 proc buffer_depth {net} {
   set depth 0
@@ -132,7 +135,12 @@ foreach inst [$block getInsts] {
   set others {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[is_buffer [$iterm getInst]]} { incr buffers } else { lappend others $iterm }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+      lappend others $iterm
+    }
   }
   set depth [buffer_depth $net]
   if {$buffers == 0} { set deepest [expr {max($deepest, $depth)}] }
@@ -450,7 +458,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} continue
+    if {!([string match clkbuf_* [$inst getName]] || [string match *_deeper [$inst getName]]) || ![is_buffer $inst]} continue
     set output [[$inst findITerm X] getNet]
     if {$output ne "NULL" && [load_count $output] > 0} continue
     odb::dbInst_destroy $inst
