@@ -216,3 +216,59 @@ signal-layers:
 	$(call own_limited,900,openroad -exit -no_init scripts/signal_layers.tcl,$(OWN_DIR)/signal_layers.log,signal-layers); \
 	grep '^signal-layers\|^FIGURE' $(OWN_DIR)/signal_layers.log; \
 	grep -q '^signal-layers: PASS' $(OWN_DIR)/signal_layers.log
+
+# Antennas at the SRAM inputs in the GDS, with the kit's antenna deck made strict at run time,
+# so that a diode counts only from the metal step at which it joins the gate's net. The kit's
+# deck credits a driver that only a higher metal joins, and sign-off's check reads the SRAM
+# abstracts, which carry no antenna values, so neither flags the gates inside the macros. The
+# deck takes about 50 minutes on one thread, so this check is run by hand on the final GDS.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(CHIP_DIR)/satuna_chip.gds
+ANTENNA_ODB ?= $(CHIP_DIR)/satuna_chip.odb
+ANTENNA_DIR ?= $(OWN_DIR)/antenna_strict
+ANTENNA_THREADS ?= 1
+ANTENNA_TIMEOUT ?= 10800
+# The deck takes the report's path from the GDS's folder, so every path is absolute
+ANTENNA_COMMAND = klayout -b -r $(abspath $(ANTENNA_DIR))/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	-rd topcell=satuna_chip -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb.part -rd threads=$(ANTENNA_THREADS)
+
+.PHONY: antenna-strict
+
+# Make the strict deck, and fail if any of its four edits found nothing to change
+$(ANTENNA_DIR)/strict.drc: $(KIT_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	@for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' "script_dir = '$(KIT_DECKS)'"; do \
+		test "$$(grep -cF "$$edit" $@.new)" = 1 || { echo "antenna-strict: FAIL the kit's deck no longer takes the edit: $$edit"; exit 1; }; \
+	done
+	mv $@.new $@
+
+# Name the GDS and its time, so that another GDS runs the deck again
+$(ANTENNA_DIR)/gds.id: OWN_FORCE
+	@$(call own_require,antenna-strict,$(ANTENNA_GDS))
+	@mkdir -p $(@D)
+	@echo "$(abspath $(ANTENNA_GDS)) $$(stat -c %Y $(ANTENNA_GDS))" | cmp -s - $@ \
+		|| echo "$(abspath $(ANTENNA_GDS)) $$(stat -c %Y $(ANTENNA_GDS))" > $@
+
+# Run the deck on the GDS on one thread, keeping its command line and time
+$(ANTENNA_DIR)/antenna.lyrdb: $(ANTENNA_DIR)/gds.id $(ANTENNA_DIR)/strict.drc
+	@rm -f $@ $@.part
+	@echo "$(ANTENNA_COMMAND)" > $(ANTENNA_DIR)/command.txt
+	@echo "antenna-strict: $$(date '+%F %T') $$(cat $(ANTENNA_DIR)/command.txt)"
+	@$(call own_limited,$(ANTENNA_TIMEOUT),/usr/bin/time -o $(ANTENNA_DIR)/time.txt -f '%e s %M KB' \
+		$(ANTENNA_COMMAND),$(ANTENNA_DIR)/klayout.log,antenna-strict); \
+	echo "antenna-strict: $$(date '+%F %T') klayout ended, $$(tail -1 $(ANTENNA_DIR)/klayout.log), $$(cat $(ANTENNA_DIR)/time.txt)"; \
+	grep -qx 'exit 0' $(ANTENNA_DIR)/klayout.log && test -s $@.part \
+		|| { tail -5 $(ANTENNA_DIR)/klayout.log; echo "antenna-strict: FAIL the deck ended without its report"; exit 1; }
+	@mv $@.part $@
+
+# List the markers by net and fail on any inside an SRAM
+antenna-strict: $(ANTENNA_DIR)/antenna.lyrdb
+	@$(call own_require,antenna-strict,$(ANTENNA_ODB))
+	@echo "antenna-strict: $$(cat $(ANTENNA_DIR)/command.txt)"
+	@echo "antenna-strict: klayout took $$(tail -1 $(ANTENNA_DIR)/time.txt) on $$(cat $(ANTENNA_DIR)/gds.id)"
+	@export ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.lyrdb ANTENNA_ODB=$(ANTENNA_ODB); \
+	$(call own_limited,1800,openroad -exit -no_init scripts/antenna_strict.tcl,$(ANTENNA_DIR)/markers.log,antenna-strict); \
+	grep '^antenna-strict' $(ANTENNA_DIR)/markers.log; \
+	grep -q '^antenna-strict: PASS' $(ANTENNA_DIR)/markers.log && grep -qx 'exit 0' $(ANTENNA_DIR)/markers.log
