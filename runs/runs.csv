@@ -37,3 +37,4 @@ t1_grt,global_route,,,0.010,0.00,0.12,0,,,clock_tree_1_1.rst
 t2_grt,global_route,,,0.030,0.00,0.15,0,,,clock_tree_1_1.rst
 t3_grt,global_route,,,0.105,0.00,0.10,0,,,clock_tree_1_1.rst
 t4_grt,global_route,,,0.029,0.00,0.21,0,,,clock_tree_1_1.rst
+diodes3,global_route,,57.35,0.084,0.00,0.099,0,,935129,sram_diodes.rst
