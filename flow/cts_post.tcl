@@ -147,13 +147,15 @@ foreach inst [$block getInsts] {
   if {$buffers > 0 && [llength $others] > 0} { dict set shallow [$net getName] [list $depth $others] }
 }
 set deepened 0
+set index 0
 dict for {name entry} $shallow {
   lassign $entry depth loads
   if {$depth >= $deepest} continue
   set net [$block findNet $name]
   set driver [[$net getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_deeper]
-  set output [odb::dbNet_create $block ${name}_deeper]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_deeper_$index]
+  set output [odb::dbNet_create $block clknet_deeper_$index]
+  incr index
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -458,7 +460,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {!([string match clkbuf_* [$inst getName]] || [string match *_deeper [$inst getName]]) || ![is_buffer $inst]} continue
+    if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} continue
     set output [[$inst findITerm X] getNet]
     if {$output ne "NULL" && [load_count $output] > 0} continue
     odb::dbInst_destroy $inst
