@@ -104,7 +104,9 @@ $(FLOW_RESULTS)/satuna_chip.gds: $(FLOW_RESULTS)/6_final.gds
 # sign-off and repairs what that run found, with its parasitics, in a variant of its own; the
 # GDS is streamed from the last round that changed the database
 CHIP_DIR = build/chip
-ECO_ROUNDS = 2
+# A third round only runs where sign-off still finds a miss after the second: in run c2 the
+# second round's hold buffers were not timed by sign-off before the views were written
+ECO_ROUNDS = 3
 RESULTS_OF = $(FLOW_WORK)/results/ihp-sg13g2/satuna/$(1)
 
 chip: finish
