@@ -174,10 +174,13 @@ dict for {name entry} $other_mode_pins {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} { utl::error FLW 952 "no single pin $name" }
 
-  # Count what repair has already given the pin in this session's view
+  # Count what repair has already given the pin in this session's view, for a miss in the
+  # functional mode that this session times. A shift-mode miss is taken as sign-off found it:
+  # in run c2 repair mended scan_en to read_addr[8]/SCE in this view, and shift mode kept
+  # -0.035 ns
   set before [dict get $view_before $name]
   set after [hold_slack $name]
-  if {$before ne "" && $after ne ""} { set slack [expr {$slack + $after - $before}] }
+  if {$before ne "" && $after ne "" && [string match func/* $view]} { set slack [expr {$slack + $after - $before}] }
   if {$slack >= $hold_margin} continue
   set cells [expr {int(ceil((0.1 - $slack) / 0.25))}]
   set setup_slack [expr {[dict exists $setup_slacks $name] ? [dict get $setup_slacks $name] : 1e9}]
