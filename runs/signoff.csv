@@ -4,16 +4,16 @@ satuna,bench_imaging_start_ns,164647
 satuna,bench_labels_in_use,939
 satuna,bench_line_cycles,5512
 satuna,bench_records_dropped,173
-satuna,cell_area_um2,929704
+satuna,cell_area_um2,906024
 satuna,core_area_um2,3.98304e+06
 satuna,die_area_um2,8.04565e+06
-satuna,excepted_endpoints,8324
+satuna,excepted_endpoints,8328
 satuna,exceptions,15
-satuna,hold_slack_ns,1.8e-05
+satuna,hold_slack_ns,0.042925
 satuna,max_delays_ns,10
 satuna,period_ns,10
-satuna,power_mw,84.3906
-satuna,setup_slack_ns,0.170363
+satuna,power_mw,75.7101
+satuna,setup_slack_ns,0.220188
 satuna,synth_cells,102909
-satuna,timed_endpoints,54662
-satuna,wire_length_um,3.64363e+06
+satuna,timed_endpoints,54664
+satuna,wire_length_um,3.61908e+06
