@@ -225,3 +225,61 @@ The fixes above changed the architecture, so the plan was reviewed again in the 
      - resets, with the 0x80 marker after every reset and a soft reset while ``rec_hold``
        holds the result bus after two bytes of a record word, and the result bus unit case
        reset
+
+Review of the release 1.1 clock tree
+------------------------------------
+
+The clock structure of release 1.1 (the band tree, the sized leaves and the deepened sinks,
+specification section Clock tree) changed the layout from the tree stage on, so it was
+reviewed in the same way: one reviewer with no part in the change got the requirements,
+the specification and the change, and worked the arrivals per branch, the channel at the
+row's west end, hold at the SRAM pins, the result bus window, scan shift and the scripts'
+selections through trial ``t4`` at global route. Arrivals, the band's lag at both
+corners, hold into and out of the band, the band's bounds and the west end's routing
+showed no fault. Each fault found is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The deepening step took the tree builder's leftover tree of non-register sinks for
+       part of the register tree. It put the forwarded clock's gate and the SPI clock mux
+       input behind two new buffers, which a later step left driving nothing, and the
+       clean-up removed only ``clkbuf_*`` names. Three ``sg13g2_buf_16`` kept toggling
+       for no load, and the tree builder's dummy loads moved behind the new buffers.
+     - minor
+     - Only register clock pins are deepened, and the clean-up also removes a deepening
+       buffer left without loads.
+     - tree stage log of run c3 (``8 sinks on nets short of the leaves``, no buffer without
+       loads), and sign-off's parasitics and equivalence on it
+   * - 21
+     - The forwarded clock's gate led the result bus registers by 0.336 ns in the flow's
+       view, against 0.563 ns in release 1.0. At global route the fast corner's setup at
+       the result pins fell from 0.391 to 0.341 ns, so a pixel clock high time over about
+       5.34 ns would fail it.
+     - minor
+     - Not fixed yet. Run c3 confirmed it at sign-off: hold at the pins 0.163 ns at the slow
+       corner against 0.287 ns in release 1.0, with the window as wide as before. The
+       specification's Result bus window section gives the figures and the narrower duty
+       cycle, and the fix belongs at the gate's tap in the tree stage.
+     - sign-off's slack of run c3 (the result pins, both corners); open
+   * - 22
+     - The floorplan check's new band section had not been seen to fail, and it counted
+       every flop in the band's box (923) rather than the pixel clock's registers.
+     - minor
+     - It counts the registers on the ``pix_clk`` pad's net, and it fails on a database
+       with a placement blockage over the tap's place (``FAIL: the band's tap place
+       (2558.5, 1084.1) um lies in a placement blockage``).
+     - ``make ci-flow`` (check_floorplan), and its failing run in runs/clock_tree_1_1.rst
+   * - 23
+     - The tree stage printed its sizing summary with a lookup that stops the stage when
+       no leaf falls into one of the two size classes, a legal outcome.
+     - minor
+     - Missing classes count as zero.
+     - reading of flow/cts_post.tcl; not exercised, since both classes occur

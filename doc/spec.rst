@@ -628,19 +628,22 @@ of setup slack and 0.021 / 1.902 ns of hold slack (slow / fast).
 .. list-table::
    :header-rows: 1
 
-   * - Result bus at the pins, run base3/eco2 (review-timing)
-     - Setup slack (ns)
-     - Hold slack (ns)
-   * - slow
-     - 1.154
-     - 0.287
-   * - fast
-     - 0.390
-     - 2.123
+   * - Result bus at the pins (sign-off's slack)
+     - Setup slack, slow / fast (ns)
+     - Hold slack, slow / fast (ns)
+   * - release 1.0, run rel1
+     - 1.154 / 0.390
+     - 0.287 / 2.123
+   * - release 1.1 candidate, run c3
+     - 1.274 / 0.428
+     - 0.163 / 2.067
 
 These margins also bound the duty cycle of ``pix_clk``. A high time shorter than 5.0 ns
 moves the data towards the hold limit, and a longer one towards the setup limit, so the high
-time must stay between 4.6 and 5.5 ns.
+time must stay between 4.6 and 5.5 ns. In c3 the forwarded clock's gate tapped the tree
+0.070 ns ahead of its target, which moved 0.12 ns of the slow corner's window from hold to
+setup and takes that much off the margin at the short end of the range. c3 therefore misses
+the release 1.1 target of 0.287 ns of hold at the pins.
 
 SPI timing
 ==========
@@ -850,12 +853,55 @@ The south row is the old part's pinout, so no core supply enters from the south.
 result pads and ``res_clk`` leave the core on the south edge straight below ``res_tx``.
 Signals route on Metal1 to Metal5.
 
-The second row also shapes the clock tree. No layer crosses it upright over the macros,
-so the router takes the branches of the tree's right half round its ends. In run
-base3/eco2 the ``pix_clk`` registers therefore arrive from 2.151 to 3.526 ns at the slow
-corner, a spread of 1.375 ns (clock-targets). Timing is met with it, and a narrower
-spread needs a channel through the row or a trunk of its own, a floorplan change that has
-not been built.
+Clock tree
+==========
+
+The ``pix_clk`` tree has two parts, because the second row blocks Metal1 to Metal4 and
+Metal5 runs across it, so no clock wire crosses the row upright over the macros. A branch
+that the tree builder draws straight across the row is routed round one of its ends, and
+in release 1.0 this spread the register arrivals over 1.375 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Content
+   * - Register tree
+     - Every ``pix_clk`` register outside the band below, from the pad through the tree
+       builder's H-tree of ``sg13g2_buf_16``. Leaves hold at most seven registers, so that an
+       SRAM clock pin hung on a leaf after the tree is built keeps the fanout limit of 8.
+   * - Band tree
+     - The registers of the labeling channel east of the second row's west end (922 in
+       runs t4 and c3), below the buffer ``clock_band_tap``. The tap stands 20 um west of
+       ``proj_table`` in the middle of the channel, and the tree builder builds the band's
+       own tree from it along the channel.
+   * - Band feed
+     - The tap hangs on a net of the register tree whose driver lies west or north of the
+       second row, so that its wire never crosses the row, followed by ``sg13g2_buf_8``
+       stages (about 0.094 ns each at the slow corner) until the band's mean arrival lies
+       0.1 ns after the mean of the other registers.
+
+After the tree is built, each leaf buffer is sized to its load (``sg13g2_buf_4`` up to
+45 fF, ``sg13g2_buf_8`` up to 90 fF, counting 3 fF a pin and 0.2 fF a micron of half
+perimeter), since a leaf drives about 30 fF and the leaves' input and internal power was
+about a third of the tree's. Registers that the tree builder hangs on a net one level short
+of the leaves get one more buffer. The SRAM clock pins, the result bus registers' clock
+inverters, the forwarded clock's gate and the test input of the SPI clock mux are then hung
+on the register tree as the Result bus window and Scan sections describe.
+
+The band's lead of 0.1 ns serves the paths from the south half into the band, which run round
+the row's ends or through the 25 um gap between ``proj_table`` and ``rec_fifo`` (1.3 ns of
+repeaters on the worst), while paths out of the band kept over 0.8 ns of setup slack at
+global route. The band's arrivals lie within 0.09 ns of each other, so the lead moves them
+inside the window and does not widen it.
+
+Every ``pix_clk`` register and SRAM clock pin must arrive within 0.5 ns at the slow corner
+with sign-off's parasitics (``make clock-targets``). In run c3 they arrived from 2.197 to
+2.693 ns (0.496 ns) at the slow corner and from 1.003 to 1.255 ns at the fast one, against
+1.375 ns at the slow corner in release 1.0. The latest are the ten result bus registers
+behind their clock inverters, whose place follows the result bus window, and the right
+half south of the second row arrives about 0.16 ns after the left half on average.
 
 Power grid
 ==========

@@ -104,3 +104,164 @@ rounds on the routed database repair setup with sign-off's parasitics (at 0.15 n
 1.0, now 0.22 ns).
 
 At the fast corner ``t4``'s registers arrived within 0.164 ns (1.176 to 1.340 ns).
+
+Whole runs
+----------
+
+Three runs took the change through the whole flow from a fresh clone with an empty build
+folder (``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``, 8 flow threads), with the
+hold rounds of runs/hold_repair.rst and the SRAM diodes of runs/sram_diodes.rst:
+
+- ``c1`` (commit f0ff188, 23:14) was stopped after global route, once the review had shown
+  the deepening faults (design review, findings 20 to 23). At global route its registers
+  arrived within 0.358 ns at the slow corner, setup +0.049 ns, 2 hold buffers.
+- ``c2`` (commit 8b56032) ran to the end. The deepening buffers and their nets shared one
+  name, so the netlist that sign-off reads could not hold both::
+
+     final.v:211372: ERROR: Cannot add cell `\clknet_7_112__leaf_core.calibration.bt_lut.clk_regs_deeper'
+       because a signal with the same name was already created at final.v:45420.7-45420.66!
+
+  and sign-off failed parasitics (8 nets), equivalence, gatesim, power and IR on it. Its
+  second ECO round left shift hold at -0.035 ns on ``scan_en`` to
+  ``core.matcher.read_addr[8]$_DFFE_PN0P_/SCE``, because flow/eco.tcl credited the repair in
+  its own functional view to that shift-mode miss. LVS (30 of 30) and DRC passed on it, with
+  the diodes, and the strict antenna probe on its GDS found 0 markers (2,508 s, 3.8 GB).
+- ``c3`` (commit 06c470e, from 00:09:16) names the deepening cells ``clkbuf_deeper_N`` and
+  their nets ``clknet_deeper_N``. Its first two ECO rounds equalled ``c2``'s. Its chip step
+  was stopped after the second round, and a third round ran on commit cd6411c (the ECO's
+  credit kept to functional-mode misses, ``ECO_ROUNDS = 3``), with the commands that
+  ``make chip`` runs for it, then ``make views``, ``make views-commit`` and
+  ``make signoff-views SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``. A clean rebuild of the
+  commit runs all three rounds with the new credit, so its databases after the first round
+  may differ from ``c3``'s.
+
+ECO rounds of ``c3``, as sign-off timed each input (slow corner setup, worst hold of any
+mode and corner) and what the round added::
+
+   base        setup -0.003 ns, hold +0.013 ns   round 1: 8 delay cells, 76 nets touched
+   base_eco1   setup +0.192 ns, hold -0.036 ns   round 2: 11 hold buffers by repair, 0 delay cells, 110 nets
+   base_eco2   setup +0.220 ns, hold -0.035 ns   round 3: 6 delay cells on shift-mode pins, 9 nets
+   base_eco3   final (sign-off below)
+
+Release 1.0's first round started from setup -0.104 ns and hold -0.195 ns.
+
+Sign-off of ``c3``
+------------------
+
+``make signoff-views`` started sign-off at 01:44 and it printed at 02:33:46::
+
+   FAIL  routing      4 of 5 items passed
+           fail top_layer: 54 nets above Metal5: mbist_done on TopMetal2 at 105.000 1417.000 um, ... [open: tool: ...]
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN satuna (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record
+
+The routing 'tool:' row of the bond-pad ports was tried again with signoff 1.6d and gave the
+same 54 ports. Every other check passed, rebuilt (7 of 7, on the models committed from this
+run), slack (60 of 60), drc (3 of 3) and lvs (30 of 30) among them. The own checks
+``clock-targets`` and ``hold-cells`` ran on its routed database by hand
+(``make hold-cells clock-targets``), and the strict antenna probe (``make antenna-strict``) on
+its GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, sign-off's parasitics unless named)
+     - ``rel1`` (release 1.0)
+     - ``c3``
+   * - ``pix_clk`` registers and SRAM clock pins, clock-targets (slow)
+     - 2.151 to 3.526 ns, 1.375 ns (FAIL at 0.5 ns)
+     - 2.197 to 2.693 ns, 0.496 ns (PASS)
+   * - the same, fast corner
+     - 0.999 ns
+     - 1.003 to 1.255 ns, 0.252 ns
+   * - setup WNS func and mbist, slow / typical / fast
+     - +0.170 / +0.649 / +0.390 ns
+     - +0.220 / +0.718 / +0.428 ns
+   * - setup WNS shift, slow / typical / fast
+     - +2.423 / +5.474 / +7.214 ns
+     - +2.645 / +5.645 / +7.369 ns
+   * - hold func and mbist, slow / typical / fast
+     - +0.174 / +0.093 / +0.052 ns
+     - +0.163 / +0.107 / +0.050 ns
+   * - hold shift, slow / typical / fast
+     - +0.091 / +0.033 / +0.000 ns
+     - +0.108 / +0.085 / +0.043 ns
+   * - TNS
+     - 0
+     - 0
+   * - result bus setup / hold at the pins, slow, typical, fast
+     - 1.154 / 0.287, 0.649 / 1.462, 0.390 / 2.123 ns
+     - 1.274 / 0.163, 0.718 / 1.380, 0.428 / 2.067 ns
+   * - hold cells (hold-cells)
+     - 1,452 (23,861 um2)
+     - 687 (11,197 um2)
+   * - power over the virus run's imaging window, of it clock
+     - 84.39 mW, 25.22 mW
+     - 75.71 mW, 16.80 mW
+   * - internal / switching power
+     - 50.15 / 34.22 mW
+     - 42.78 / 32.91 mW
+   * - IR drop (VDD)
+     - 6.17 mV, 0.514%
+     - 5.40 mV, 0.450%
+   * - clock slew, sign-off's skew figure
+     - 73.0 ps, 1.575 ns
+     - 66.3 ps, 0.526 ns
+   * - placed cells, cell area, utilization
+     - 62,568, 929,704 um2, 57.22%
+     - 63,652, 906,024 um2, 56.62%
+   * - wire length
+     - 3,643,635 um
+     - 3,619,078 um
+   * - strict antenna probe, markers at SRAM inputs
+     - 78 on 9 nets
+     - 0 (2,468 s, 3.9 GB)
+
+The 1,734 diodes and 92 buffers of flow/sram_diodes.tcl and the 1,084 more placed cells do not
+show in the logic cell count (48,652, as in release 1.0). Arrivals per branch in ``c3`` (slow,
+sign-off's SPEF, scripts/clock_spread.tcl, midway latency, which reads 0.03 ns wider than
+clock-targets)::
+
+   clkbuf_1_0_0 (left half)           2357 registers  2.423  2.515  2.701
+   clkbuf_1_1_2 (right half, south)   2430 registers  2.527  2.679  2.949
+   clock_band_delay_0 (band)           922 registers  2.629  2.678  2.713
+   SRAM clock pins                       18           2.356  2.561  2.699
+
+At global route of ``c3`` the registers arrived from 2.577 to 2.937 ns (0.360 ns), with
+setup +0.09 ns and 27 hold buffers at that stage. The window's ends in sign-off are the
+result bus registers behind their clock inverters (2.949 ns midway, ``res_data[6]``), and
+the left half (``core.labels.done_delay[0]``). The right half south of the row arrives
+0.16 ns after the left half on average; a later tree could balance the halves and win some
+of the window back.
+
+Pictures of the routed ``pix_clk`` tree (``make clock-picture``): doc/img/clock_tree_rel1.png
+for release 1.0, where the trunk runs round both ends of the second row, and
+doc/img/clock_tree_c3.png for ``c3``, where the band's tree (green) stays in the channel and
+no wire crosses or rounds the row.
+
+The own checks beside sign-off all passed, and ``make signoff-views`` ended with status 0::
+
+   own-checks: pass scan-shift, xcheck, power-compare, floorplan-targets, clock-targets,
+     review-timing, signal-layers, hold-cells, ir-maps; check-views: PASS
+   power-compare: workload core 48.13 mW, pads 14.75 mW, total 62.88 mW, typical corner, extracted parasitics
+   power-compare: virus core 57.58 mW, pads 18.93 mW, total 76.51 mW, typical corner, extracted parasitics
+   review-timing: SRAM input hold +0.167 / +0.096 ns on the built tree (4_cts.odb), +0.171 / +0.050 ns routed
+
+Release 1.0's power-compare gave 56.85 and 66.34 mW of core power. The stage times are in
+runs/stage_times_c3.txt (detailed route 22.3 minutes, three ECO rounds of 11 to 12 minutes
+each, sign-off 52.0 minutes with drc the longest check at 51.8).
+
+Open after ``c3``
+-----------------
+
+- The result bus's hold at the slow corner fell from 0.287 to 0.163 ns. The window at the
+  pins is as wide as before (1.437 against 1.441 ns at the slow corner), but the forwarded
+  clock's gate tapped a net 0.070 ns ahead of its target at the tree stage (the review's
+  finding 21), which moved 0.12 ns from hold to setup. Release 1.1 asks for at least
+  0.287 ns, so this target is missed in ``c3``. The fix is at the gate's tap (its net chosen
+  with delay buffers to the target, as the band's is), which changes the tree stage, and it
+  was not built in this session.
+- The clock window passes with 4 ps to spare at the slow corner.
+- ``c3`` is not the release's clean run. Its chip step ran two ECO rounds with the earlier
+  credit rule and a third by hand, and the whole ``make signoff`` from an empty build folder,
+  the release run on its views and the kit's extra rules on its GDS were not run.

@@ -199,3 +199,9 @@ Not run here: the GDS, the whole sign-off and the own checks on ``hold_eco2``, g
 detailed routing of ``hold3`` and sign-off on it. The flow's stage digest (``STAGE_SCRIPTS`` in
 the Makefile) does not list flow/flow_tree.sdc or flow/cts_hold.tcl, so a change to them alone
 does not restart the tree stage.
+The tree stage's scripts now include flow/cts_hold.tcl and flow/flow_tree.sdc in
+``STAGE_SCRIPTS``, and flow/cts_post.tcl sources the hold rounds before the stage's repair.
+In run c3 (runs/clock_tree_1_1.rst) the stage ended without RSZ-0064 after one round at
++0.100 ns, and the ECO rounds, with the credit of the ECO's own repair kept to sign-off's
+functional-mode misses and a third round, left every mode and corner at +0.043 ns of hold or
+more at sign-off.

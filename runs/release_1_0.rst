@@ -249,8 +249,10 @@ layers, ir-maps (VDD and VSS maps equal, byte for byte, to doc/img/ir_vdd_base3.
 ir_vss_base3.png) and check-views passed. review-timing passed on the routed database and
 failed on the built tree, with SRAM input hold of -0.247 ns (slow) and -0.118 ns (fast), as
 in run base3 (signoff/pending). Every line that the own checks and check-views printed
-equals ``rel1a``'s. ``make signoff`` then ended with status 1 at 16:47, on that failing own
-check.
+equals ``rel1a``'s. ``make signoff`` then ended at 16:47 on that failing own check: its
+``signoff-views`` recipe exited with 1, and make itself with status 2 (``make: *** [Makefile:172:
+signoff] Error 2`` in the run's log), as make does when a recipe fails. An earlier version of
+this record gave the recipe's 1 as make's status.
 
 Stage times
 ~~~~~~~~~~~
@@ -305,6 +307,22 @@ equals those of runs base2 and base3, which are the only sums recorded for the e
    6_final.odb            3bc8e76bc875   (base_eco1)
    6_final.odb            13f0e6dfb888   (base_eco2, also build/chip/satuna_chip.odb)
    6_final.v              2c0d59692f62   (base_eco2, also build/chip/satuna_chip.v)
+
+The global-route database has a second valid sum. A clean ``make signoff`` of commit 66a83ea
+elsewhere (18:33 to 21:21 on 2026-12-22) gave ``5_1_grt.odb`` 9f0ed559bc9a, and every other
+database above. The global-route stage was then run again eight times from ``rel1``'s own
+``4_cts.odb`` (ORFS ``do-5_1_grt``, the project's settings), and wrote 675fb7bd3929 five times
+and 9f0ed559bc9a three times: once on 4 threads (a repeat on 4 threads gave 675fb7bd3929), once
+on 11 threads held to 8 CPUs, and once on the default 8 threads held to 4 CPUs. The clone's
+path and an empty HOME left the sum unchanged. The two databases differ in 24 bytes, six
+entries of odb's lists of the terminals that use each pin access point, where two cells that
+the stage's legalization moves (``_155678_``, ``_175170_``) are given their access points once
+more in some runs, and odb appends a terminal on every call. A text dump of both (placement,
+nets, guides, congestion data, access points, properties) is equal, as are the stage's log,
+``5_1_grt.sdc`` and ``route.guide``, and the detailed route from 9f0ed559bc9a gives the
+recorded 81b62ee8d21f. So the recorded 675fb7bd3929 is the sum that ``rel1`` wrote and
+stands, and the fault lies in the global-route write, whose bytes follow thread timing. A
+rebuild's ``5_1_grt.odb`` is judged by its content or by ``5_2_route.odb``, not by its sum.
 
 The views of ``rel1`` (bytes, SHA-1, the first six as ``make views`` printed them)::
 
@@ -392,68 +410,84 @@ release.
 The kit's extra rules
 ---------------------
 
-The kit's extra rules ran in full, in a run of their own, on the GDS of ``rel1`` in its
-folder (SHA-1 3dea3d43113b8d0ee9d2e2005c32c92e42128353, equal to the release GDS),
-started at 15:41:58 once ``rel1``'s sign-off had written its ``drc/checked.gds``, so that
-the two comparisons of the GDS did not overlap::
+The kit's extra rules ran in full, in runs of their own, on the GDS of ``rel1`` in its build
+folder (SHA-1 3dea3d43113b8d0ee9d2e2005c32c92e42128353, equal to the release GDS). The first
+run started at 15:41:58 on 2026-12-22 with three jobs and ended with the session before its
+last two parts. The second started at 21:42 on the same GDS, before any other run of the
+day, with a job for every part::
 
-   signoff run signoff/satuna_extra_rules.toml --only drc --out build/signoff/satuna-extra-rules -j 3
+   signoff run signoff/satuna_extra_rules.toml --only drc --out build/signoff/satuna-extra-rules -j 10
 
-Its comparison wrote ``checked.gds`` at 16:05, and the parts then ran one thread each, three
-at a time. Each part's markers, counted in its report database (``drc/*.lyrdb``):
+Its comparison of the GDS with the database wrote ``checked.gds``, and all ten parts then
+ran at once, one thread each. Each part's markers are counted in its report database
+(``drc/*.lyrdb``), its time is the deck's own ``completed in`` line, and its peak memory the
+deck's last ``Memory Usage`` line (for ``extra0``, which writes no line before it ends, a
+sample of its resident memory every 30 s):
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - rules
-     - ended
+     - ended (second run)
+     - deck time, peak memory
      - markers
    * - ``back``
      - main back end
-     - 17:39
-     - 811 markers (Pad.fR_M2 437, Pad.fR_M3 70, Pad.fR_M4 70, Pad.fR_M5 70, Pad.fR_TM1 70, Pad.fR_TM2 94), all where a bond pad meets its I/O cell, which sign-off notes and does not count
+     - 23:02
+     - 555 s, 2.67 GB
+     - 811 markers (Pad.fR_M2 437, Pad.fR_M3 70, Pad.fR_M4 70, Pad.fR_M5 70, Pad.fR_TM1 70, Pad.fR_TM2 94), all where a bond pad meets its I/O cell, which sign-off notes and does not count; the same in the first run
    * - ``front``
      - main front end
-     - 17:32
+     - 22:54
+     - 562 s, 2.97 GB
      - 0 markers
    * - ``wells``
      - wells
-     - 17:26
+     - 22:52
+     - 839 s, 2.38 GB
      - 0 markers
    * - ``density``
      - density windows
-     - 16:29
+     - 22:41
+     - 2,065 s, 1.76 GB
      - 0 markers
    * - ``extra0``
      - extra front end (AFil, Act, Cnt and others, 181 outputs)
-     - running
+     - running at 03:17 on 2026-12-23, 5.5 hours after the parts started
+     - 3.97 GB resident
      - not ended
    * - ``extra1``
      - latch-up LU.a
-     - 16:42
+     - 22:21
+     - 840 s, 1.45 GB
      - 0 markers
    * - ``extra2``
      - latch-up LU.d
-     - 16:55
+     - 22:21
+     - 870 s, 1.54 GB
      - 0 markers
    * - ``extra3``
      - latch-up LU.d1
-     - 17:07
+     - 22:45
+     - 1,432 s, 1.92 GB
      - 0 markers
    * - ``extra4``
      - latch-up LU.c, LU.c1
-     - running
-     - not ended
+     - 02:25:05 (2026-12-23)
+     - 15,479 s, 2.55 GB
+     - 0 markers
    * - ``extra5``
      - extra back end (M1.c, M1Fil, M2.c and others, 90 outputs)
-     - 17:16
+     - 22:38
+     - 1,021 s, 3.32 GB
      - 0 markers
 
-At 18:08, when this record was written, the extra front-end part and the latch-up part LU.c
-and LU.c1 had not ended. They read the whole core flat on one thread each, and by
-runs/deck_time.rst the latch-up part alone needs about 2.5 hours on this die. Their result
-is not judged here, and the run goes on in build/signoff/satuna-extra-rules of run rel1.
+The latch-up part LU.c and LU.c1 took 4.3 hours on one thread, against the 2.5 hours that
+runs/deck_time.rst extrapolated from a 1 mm clip. The extra front-end part reads the whole
+core flat on one thread and had not ended at 03:17 on 2026-12-23, 5.5 hours after the parts started. Sign-off's time-out, twelve times
+the default in signoff/satuna_extra_rules.toml, had not stopped it, so its command line was
+not run by hand, and the extra front-end rules are not judged on release 1.0.
 
 Release run
 -----------

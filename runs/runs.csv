@@ -38,3 +38,7 @@ t2_grt,global_route,,,0.030,0.00,0.15,0,,,clock_tree_1_1.rst
 t3_grt,global_route,,,0.105,0.00,0.10,0,,,clock_tree_1_1.rst
 t4_grt,global_route,,,0.029,0.00,0.21,0,,,clock_tree_1_1.rst
 diodes3,global_route,,57.35,0.084,0.00,0.099,0,,935129,sram_diodes.rst
+c1_grt,global_route,,,0.049,0.00,,0,,,clock_tree_1_1.rst
+c2,final,48652,,,,,0,0,,clock_tree_1_1.rst
+c3_grt,global_route,,,0.090,0.00,0.15,0,,,clock_tree_1_1.rst
+c3,final,48652,56.6,0.220,0.00,0.043,0,0,906024,clock_tree_1_1.rst

@@ -174,3 +174,11 @@ of the first variant, with diodes parted from their pins, was stopped in its fir
 iteration after 37 minutes on 4 threads, so whether the diodes clear the 9 inputs is not
 shown yet. Sign-off and the flow's antenna check after detailed route were not run on any
 of the variants.
+
+On the whole runs
+-----------------
+
+The diodes went through detailed route and sign-off in runs c2 and c3 (runs/clock_tree_1_1.rst):
+1,734 diodes, each within 20 um of its pin, 0 overflow at global route, DRC and LVS (30 of 30)
+passing. ``make antenna-strict`` gave 0 markers on the GDS of c2 (2,508 s, 3.8 GB) and of c3
+(2,468 s, 3.9 GB), with the same strict deck that fails release 1.0's GDS with 78 markers.

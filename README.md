@@ -12,7 +12,7 @@ flat as the level `satuna` (top module `satuna_chip`).
 
 ![Layout of the chip](doc/img/satuna_layout.png)
 
-The picture is the final GDS of the release 1.0 clean run (`rel1`, variant `base_eco2`, with
+The picture is the final GDS of run c3, the release 1.1 candidate (variant `base_eco3`, with
 seal ring and fill), drawn by scripts/layout_png.py: the SRAM row along the north edge,
 `proj_table` and `rec_fifo` in the east of the second row, `bt_lut` in the middle of the
 south half, the logic around them, the straps at the six pairs of core supply pads, and the
@@ -27,7 +27,73 @@ on 54 ports although no signal is routed above Metal5. That is a fault of the ch
 in signoff/pending under a 'tool:' row, and the project's `make signal-layers` stands in for
 it. A release lets no pending row stand, so that row is the only cause of the release run's
 FAIL, and no other sign-off check failed in either run. Of the project's own checks,
-review-timing fails on the built tree, so `make signoff` ends with status 1 (see Open).
+review-timing fails on the built tree, so the recipe of `make signoff` exits with 1 and make itself ends with status 2, as make does when a recipe fails (see Open).
+
+The design files of this README's commit, the release 1.1 candidate, gave the same verdict
+in run `c3`, with routing's 'tool:' row the only open item, and miss one of release 1.1's
+targets (the result bus's hold at the pins); they are not yet a release (next section).
+
+## Release 1.1 candidate
+
+Release 1.1 keeps release 1.0's RTL, outline, pads, SRAMs, constraints and targets and
+changes the clock structure and the margins: the registers of the channel above the second
+SRAM row get a tree of their own, fed round the row's west end, the leaf buffers are sized
+to their load, hold is repaired in rounds at the tree stage and to 0.05 ns in every mode
+and corner by the ECO rounds, and each SRAM input gets an antenna diode before global
+routing (doc/spec.rst, Clock tree; runs/clock_tree_1_1.rst, runs/hold_repair.rst,
+runs/sram_diodes.rst). Release 1.0 stays buildable from commit 10212a1.
+
+The design files of this README's commit were judged by run `c3`: a `make signoff` from a
+fresh clone with an empty build folder, started at 00:09 on 2026-12-23, whose chip step was
+stopped after two ECO rounds and taken through the third round by hand (runs/clock_tree_1_1.rst),
+then `make views`, `make views-commit` and `make signoff-views SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record`. Its verdict, printed at 02:33:46 with signoff 1.6d:
+`SIGNOFF OPEN satuna (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record`.
+runs/signoff.csv and views/*.lib are that run's. `c3` is not the release's clean run: the
+whole `make signoff` of this commit from an empty build folder, the `--release` run on its
+views and the kit's extra rules on its GDS have not run.
+
+| target of release 1.1 | release 1.0 (`rel1`) | `c3` |
+|---|---|---|
+| every `pix_clk` register and SRAM clock pin within 0.5 ns, slow (clock-targets) | 1.375 ns | 0.496 ns (2.197 to 2.693 ns); fast 0.252 ns |
+| setup WNS func and mbist, slow, at least +0.170 ns; TNS 0 | +0.170 ns, TNS 0 | +0.220 ns (typical +0.718, fast +0.428), TNS 0, slack 60 of 60 |
+| result bus: smallest slack at the pins at least 0.287 ns | 0.287 ns (hold, slow) | **0.163 ns (hold, slow), missed** (setup 1.274 / 0.718 / 0.428 ns, hold 0.163 / 1.380 / 2.067 ns) |
+| hold at least +0.020 ns in every mode and corner | +0.000 ns (shift, fast) | +0.043 ns (shift, fast); func +0.163 / +0.107 / +0.050 ns, shift +0.108 / +0.085 / +0.043 ns |
+| tree stage's hold repair converges, review-timing on the built tree | RSZ-0064 at -1.665 ns; SRAM input hold -0.247 / -0.118 ns, FAIL | no RSZ-0064, +0.100 ns after the hold rounds; SRAM input hold +0.167 / +0.096 ns built, +0.171 / +0.050 ns routed, PASS (its pending row removed) |
+| antenna diode at each SRAM input; strict probe without a marker at an SRAM input | 78 markers on 9 SRAM inputs | 1,734 diodes; 0 markers (`make antenna-strict`, 2,468 s, 3.9 GB) |
+| power and clock power below release 1.0's; fewer hold cells; virus above imaging; IR within 1.6% | 84.39 mW, clock 25.22 mW; 1,452 hold cells; IR 6.17 mV (0.514%) | 75.71 mW, clock 16.80 mW; 687 hold cells (hold-cells); IR 5.40 mV (0.450%), VSS 5.21 mV; power-compare imaging 48.13 mW core, virus 57.58 mW core (1.20 times) |
+| DRC, LVS | 0 counted markers, 30 of 30 | 0 counted markers (drc 3 of 3), 30 of 30 |
+| cells, utilization | 48,652 logic, 62,568 placed, 57.22% | 48,652 logic, 63,652 placed (with 1,734 diodes), 56.62% |
+
+Large views of `c3` (not committed, `make views`):
+
+| view | bytes | SHA-1 |
+|---|---|---|
+| `satuna_chip.gds` | 162191766 | `e05f8b71491011614f7185cb46d461e0d9d07f46` |
+| `satuna_chip.v` | 7685504 | `502b77d33c44a42ab69589c72ff32f639dec278d` |
+| `satuna_chip.pg.v` | 9704738 | `e842e953ccadb1754e2cc8c09094062917e1a2a4` |
+| `satuna_chip_slow_1p08V_125C.spef` | 72889920 | `90e6493be02f14d47173d1fbef1b63a8fc539bdd` |
+| `satuna_chip_typ_1p20V_25C.spef` | 72889917 | `0f890c013834f0931da779ca436632add3ed2e18` |
+| `satuna_chip_fast_1p32V_m40C.spef` | 72889920 | `60696fdf563854c831ee2ab5c8f22538e2e691d2` |
+
+### Open in release 1.1
+
+- The result bus's hold at the pins is 0.163 ns at the slow corner against the 0.287 ns that
+  release 1.1 asks for. The window is as wide as in release 1.0 (1.437 against 1.441 ns at the
+  slow corner), but the forwarded clock's gate tapped the tree 0.070 ns ahead of its target,
+  which moved 0.12 ns from hold to setup and as much off the margin for a short `pix_clk`
+  high time (doc/spec.rst, Result bus window). The fix is at the gate's
+  tap, in the tree stage, and was not built.
+- The clock window passes with 4 ps to spare, and the right half south of the second row
+  arrives 0.16 ns after the left half on average.
+- Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again on
+  `c3`): the 'tool:' row of release 1.0 stands, with `make signal-layers` in its place.
+- Every own check of `c3` passed (scan-shift, xcheck, power-compare, floorplan-targets,
+  clock-targets, review-timing, signal-layers, hold-cells, ir-maps, check-views), and
+  `make signoff-views` ended with status 0. `make antenna-strict` is not among them, since it
+  takes 40 minutes, and was run by hand on the GDS of `c3`.
+- The clean run of release 1.1, its release run and the kit's extra rules on its GDS have not
+  run.
 
 ## Release 1.0
 
@@ -38,7 +104,7 @@ review-timing fails on the built tree, so `make signoff` ends with status 1 (see
 | its verdict | `SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults`, printed at 16:05:30; `record` held its 20 figures to runs/signoff.csv |
 | release run | `signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8` on the views of `rel1`, 16:08:35 to 17:04:20 on 2026-12-22, with the views held to the SHA-1 sums below first |
 | its verdict | `SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, on the 'tool:' row of the bond-pad ports alone; record passed, and every figure equals the clean run's |
-| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 3` on the GDS of `rel1`, whose SHA-1 equals the release GDS, from 15:42: the main deck's parts (0 counted markers), density, the extra back end and the latch-up parts LU.a, LU.d and LU.d1 ended with 0 markers; the extra front-end part and the latch-up part LU.c and LU.c1 had not ended at 18:08 (runs/release_1_0.rst) |
+| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 10` on the GDS of `rel1` in its build folder (SHA-1 equal to the release GDS), started at 21:42 on 2026-12-22: the main deck's parts (0 counted markers; back end 811 Pad.fR noted), density, the extra back end and the latch-up parts LU.a, LU.d, LU.d1 and, at 02:25:05 after 4.3 hours, LU.c and LU.c1 ended with 0 markers; the extra front-end part (`extra0`) was still running at 03:17 on 2026-12-23, 5.5 hours after the parts started without a time-out (runs/release_1_0.rst) |
 | stage times | 130 minutes of serial steps from synthesis to the verdict on 8 threads, detailed route 24.0, the two ECO rounds 30.6, sign-off 55.9, the own checks 95.0 beside it (runs/stage_times_rel1.txt) |
 
 The clean run before `rel1` (run `rel1a`, from commit 26398dc at 12:42) built the same
@@ -84,7 +150,7 @@ beside it. Runs base3 and base3/eco2 built the same databases from the same desi
 | memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized and the final netlist | rel1 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.3%; mutants 28 of 30 (93%) and 19 of 20 (95%) | ci, rel1 (signoff bench, coverage, mutants) |
 | equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | size, structure, equiv, rtl (6 of 6) and crossings (14 of 14) pass | rel1 (signoff logic) |
-| DRC, LVS | no violation, density after fill | LVS 30 of 30 items. DRC without the extra rules: 0 counted markers; back end only the 811 Pad.fR markers where a bond pad meets its I/O cell, inside the kit's cells, which sign-off notes and does not count; front end, wells and density 0; the GDS matches the database. The kit's extra rules in full: density, extra back end and latch-up LU.a, LU.d, LU.d1 with 0 markers, the extra front end and LU.c not ended at 18:08. | rel1 (signoff drc, lvs), rel1 (extra rules) |
+| DRC, LVS | no violation, density after fill | LVS 30 of 30 items. DRC without the extra rules: 0 counted markers; back end only the 811 Pad.fR markers where a bond pad meets its I/O cell, inside the kit's cells, which sign-off notes and does not count; front end, wells and density 0; the GDS matches the database. The kit's extra rules in full: every part but the extra front end with 0 markers, LU.c and LU.c1 included; the extra front end not ended at 03:17 on 2026-12-23, 5.5 hours after the parts started. | rel1 (signoff drc, lvs), rel1 (extra rules) |
 
 ### Open
 
@@ -95,11 +161,11 @@ beside it. Runs base3 and base3/eco2 built the same databases from the same desi
   `make signal-layers` stands in: it counts every routed signal and clock wire by layer and
   fails on one above Metal5. It passes on rel1 (62,704 nets, 102 port shapes on TopMetal2).
   Sign-off's release bars let no pending row stand, so this row alone fails the release run.
-- The kit's extra rules in full have not ended: the extra front-end part and the latch-up
-  part LU.c and LU.c1 of `signoff run signoff/satuna_extra_rules.toml --only drc` were
-  still running on the release GDS at 18:08, and the parts that ended (the main deck,
-  density, the extra back end, latch-up LU.a, LU.d and LU.d1) have 0 counted markers.
-  Until they end, the extra rules are not judged on release 1.0.
+- The kit's extra rules in full: every part but the extra front end (`extra0`) has ended on
+  the release GDS with 0 counted markers, the latch-up part LU.c and LU.c1 at 02:25:05 on
+  2026-12-23 after 4.3 hours on one thread. The extra front-end part reads the whole core flat
+  on one thread and was still running at 03:17 on 2026-12-23, 5.5 hours after the parts started, at 4.0 GB, with no time-out
+  (sign-off's is twelve times the default), so that part is not judged on release 1.0.
 - The kit's antenna rules, counted without the credit for a driver that only a higher
   metal joins, find 9 inputs inside the SRAM macros (`feat_cloud` 3, `feat_shadow` 2,
   `parent_cloud`, `parent_shadow`, `proj_table`, `bt_lut`) with a cumulative metal ratio
@@ -108,23 +174,25 @@ beside it. Runs base3 and base3/eco2 built the same databases from the same desi
   which reads the LEF abstracts, passes. The kit's antenna deck as shipped, run the same
   way on the same GDS (47 minutes on 4 threads, 7.0 GB), gave 0 markers. The fix is an
   antenna diode beside each SRAM input before global routing, a flow change that is not in
-  this release.
+  this release; the release 1.1 candidate has it (0 markers).
 - review-timing fails on the built tree: SRAM input hold is -0.247 ns (slow) and
   -0.118 ns (fast) on `row_buf`'s data inputs in `4_cts.odb`, because hold repair after the
   tree stopped short (RSZ-0064). Repair at global route mended it, and the routed database
-  passes (+0.174 and +0.052 ns), as does sign-off's hold (rel1).
+  passes (+0.174 and +0.052 ns), as does sign-off's hold (rel1). The release 1.1 candidate
+  repairs hold in rounds at the tree stage and ends it without RSZ-0064.
 - Clock spread: `pix_clk` registers arrive from 2.151 to 3.526 ns at the slow corner
   (1.375 ns spread, clock-targets on rel1; base2 had 0.959 ns). The branches of the tree's
   right half cross the second SRAM row, which no layer crosses upright over the macros, so
   the router takes them round its ends (runs/clock_spread.rst). Timing is met with it, but
   it costs hold cells and clock power. The fix needs a channel through the row or an own
-  trunk, a floorplan change that was not built.
+  trunk, a floorplan change that was not built. The release 1.1 candidate gives the
+  channel above the row a tree of its own (0.496 ns in run c3).
 - Hold margins are thin at the fast corner, with the specification's 50 ps uncertainty
   inside them: shift mode +0.000 ns on the scan hop from `core.spi.req_addr[2]` to
   `core.registers.command_addr[5]` (0.29 ns of skew between the SPI flip-flops and the
   register file, and flow/eco.tcl mends other modes' hold misses only below zero), and func
   mode +0.052 ns at `rec_fifo`'s data inputs (the SRAM's own hold time). They are not mended
-  in this release.
+  in this release. The release 1.1 candidate holds every mode and corner to +0.043 ns.
 
 ## Status
 
@@ -169,6 +237,8 @@ of this repository.
 | `make chip` | every stage to the routed database, two timing ECO rounds (each timed by `signoff run --only timing` first), and the GDS with seal ring, the kit's TopMetal fill, Metal1 to Metal5 fill as arrays of fill cells (scripts/metal_fill.py) and Activ and GatPoly fill (scripts/layer_fill.py), copied to `build/chip/` |
 | `make views` | the hand-off views of `build/chip/` in `build/views/`: GDS, netlist with and without supply pins, LEF abstract, Liberty model and SPEF per corner, SDC per mode; `make views-commit` copies the small ones into views/, and `make check-views` holds them to sign-off's timing |
 | `make signoff` | `make chip`, `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
+| `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; about 40 minutes on one thread, run by hand |
+| `make hold-cells`, `make clock-picture` | the hold cells of the routed database by origin; a picture of the routed `pix_clk` tree (`CLOCK_PICTURE_ODB`, `CLOCK_PICTURE_PNG`) |
 
 The kit's extra rules are left out of the whole run, as sign-off does at a release of over
 10,000 cells (signoff/satuna.toml sets `decks.extra_rules = false`, and every run prints it).
