@@ -421,8 +421,7 @@ day, with a job for every part::
 Its comparison of the GDS with the database wrote ``checked.gds``, and all ten parts then
 ran at once, one thread each. Each part's markers are counted in its report database
 (``drc/*.lyrdb``), its time is the deck's own ``completed in`` line, and its peak memory the
-deck's last ``Memory Usage`` line (for ``extra0``, which writes no line before it ends, a
-sample of its resident memory every 30 s):
+deck's last ``Memory Usage`` line:
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +453,9 @@ sample of its resident memory every 30 s):
      - 0 markers
    * - ``extra0``
      - extra front end (AFil, Act, Cnt and others, 181 outputs)
-     - running at 03:17 on 2026-12-23, 5.5 hours after the parts started
-     - 3.97 GB resident
-     - not ended
+     - 03:17:13 (2026-12-23)
+     - 18,606 s, 5.19 GB
+     - 0 markers
    * - ``extra1``
      - latch-up LU.a
      - 22:21
@@ -483,11 +482,17 @@ sample of its resident memory every 30 s):
      - 1,021 s, 3.32 GB
      - 0 markers
 
-The latch-up part LU.c and LU.c1 took 4.3 hours on one thread, against the 2.5 hours that
-runs/deck_time.rst extrapolated from a 1 mm clip. The extra front-end part reads the whole
-core flat on one thread and had not ended at 03:17 on 2026-12-23, 5.5 hours after the parts started. Sign-off's time-out, twelve times
-the default in signoff/satuna_extra_rules.toml, had not stopped it, so its command line was
-not run by hand, and the extra front-end rules are not judged on release 1.0.
+The latch-up part LU.c and LU.c1 took 4.3 hours on one thread and the extra front end 5.2
+hours, against the 2.5 hours that runs/deck_time.rst extrapolated for the latch-up part from a
+1 mm clip. No part reached sign-off's time-out, twelve times the default in
+signoff/satuna_extra_rules.toml, so no part was run by hand. The run printed at 03:17::
+
+   PASS  drc          3 of 3 items passed, 20087 s
+           note: not counted: 811 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   SIGNOFF PARTIAL satuna (not signed off): 1 passed; not run: lock, design, ...
+
+So the kit's extra rules in full find no counted marker on the release 1.0 GDS, and none was
+to be fixed or listed.
 
 Release run
 -----------

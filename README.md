@@ -104,7 +104,7 @@ Large views of `c3` (not committed, `make views`):
 | its verdict | `SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults`, printed at 16:05:30; `record` held its 20 figures to runs/signoff.csv |
 | release run | `signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8` on the views of `rel1`, 16:08:35 to 17:04:20 on 2026-12-22, with the views held to the SHA-1 sums below first |
 | its verdict | `SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, on the 'tool:' row of the bond-pad ports alone; record passed, and every figure equals the clean run's |
-| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 10` on the GDS of `rel1` in its build folder (SHA-1 equal to the release GDS), started at 21:42 on 2026-12-22: the main deck's parts (0 counted markers; back end 811 Pad.fR noted), density, the extra back end and the latch-up parts LU.a, LU.d, LU.d1 and, at 02:25:05 after 4.3 hours, LU.c and LU.c1 ended with 0 markers; the extra front-end part (`extra0`) was still running at 03:17 on 2026-12-23, 5.5 hours after the parts started without a time-out (runs/release_1_0.rst) |
+| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 10` on the GDS of `rel1` in its build folder (SHA-1 equal to the release GDS), from 21:42 on 2026-12-22 to 03:17 on 2026-12-23: `PASS drc 3 of 3 items passed, 20087 s`, every part ended with 0 counted markers (main deck's back end: the 811 Pad.fR markers inside the kit's pad cells, noted and not counted); the latch-up part LU.c and LU.c1 took 4.3 hours and the extra front end 5.2 hours on one thread each (runs/release_1_0.rst) |
 | stage times | 130 minutes of serial steps from synthesis to the verdict on 8 threads, detailed route 24.0, the two ECO rounds 30.6, sign-off 55.9, the own checks 95.0 beside it (runs/stage_times_rel1.txt) |
 
 The clean run before `rel1` (run `rel1a`, from commit 26398dc at 12:42) built the same
@@ -150,7 +150,7 @@ beside it. Runs base3 and base3/eco2 built the same databases from the same desi
 | memory BIST | passes in simulation of the final netlist | gatesim 22 of 22, memory BIST included, on the synthesized and the final netlist | rel1 (signoff gatesim) |
 | testbench | every run passes, 90% line and branch coverage, 85% and 70% of mutants caught | 11 of 11 runs; lines 98.6%, branches 97.3%; mutants 28 of 30 (93%) and 19 of 20 (95%) | ci, rel1 (signoff bench, coverage, mutants) |
 | equivalence, crossings | final netlist equal to the synthesized one and to the RTL; every crossing listed | size, structure, equiv, rtl (6 of 6) and crossings (14 of 14) pass | rel1 (signoff logic) |
-| DRC, LVS | no violation, density after fill | LVS 30 of 30 items. DRC without the extra rules: 0 counted markers; back end only the 811 Pad.fR markers where a bond pad meets its I/O cell, inside the kit's cells, which sign-off notes and does not count; front end, wells and density 0; the GDS matches the database. The kit's extra rules in full: every part but the extra front end with 0 markers, LU.c and LU.c1 included; the extra front end not ended at 03:17 on 2026-12-23, 5.5 hours after the parts started. | rel1 (signoff drc, lvs), rel1 (extra rules) |
+| DRC, LVS | no violation, density after fill | LVS 30 of 30 items. DRC without the extra rules: 0 counted markers; back end only the 811 Pad.fR markers where a bond pad meets its I/O cell, inside the kit's cells, which sign-off notes and does not count; front end, wells and density 0; the GDS matches the database. The kit's extra rules in full: every part ended with 0 counted markers (sign-off's drc 3 of 3 in that run). | rel1 (signoff drc, lvs), rel1 (extra rules) |
 
 ### Open
 
@@ -161,11 +161,6 @@ beside it. Runs base3 and base3/eco2 built the same databases from the same desi
   `make signal-layers` stands in: it counts every routed signal and clock wire by layer and
   fails on one above Metal5. It passes on rel1 (62,704 nets, 102 port shapes on TopMetal2).
   Sign-off's release bars let no pending row stand, so this row alone fails the release run.
-- The kit's extra rules in full: every part but the extra front end (`extra0`) has ended on
-  the release GDS with 0 counted markers, the latch-up part LU.c and LU.c1 at 02:25:05 on
-  2026-12-23 after 4.3 hours on one thread. The extra front-end part reads the whole core flat
-  on one thread and was still running at 03:17 on 2026-12-23, 5.5 hours after the parts started, at 4.0 GB, with no time-out
-  (sign-off's is twelve times the default), so that part is not judged on release 1.0.
 - The kit's antenna rules, counted without the credit for a driver that only a higher
   metal joins, find 9 inputs inside the SRAM macros (`feat_cloud` 3, `feat_shadow` 2,
   `parent_cloud`, `parent_shadow`, `proj_table`, `bt_lut`) with a cumulative metal ratio
