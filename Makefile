@@ -47,7 +47,7 @@ STAGE_SCRIPTS = \
   2_3_floorplan_tapcell.odb:flow/rows.tcl \
   2_4_floorplan_pdn.odb:flow/pdn.tcl,flow/pad_straps.tcl \
   3_3_place_gp.odb:flow/scan_stitch.tcl,flow/layer_rc.tcl \
-  4_1_cts.odb:flow/cts_pre.tcl,flow/cts_post.tcl,flow/cts_hold.tcl,flow/flow_tree.sdc,constraints/satuna.sdc,constraints/func.sdc,constraints/spi.sdc \
+  4_1_cts.odb:flow/cts_pre.tcl,flow/cts_post.tcl,flow/cts_hold.tcl,flow/check_forward.tcl,flow/corner_session.tcl,flow/flow_tree.sdc,constraints/satuna.sdc,constraints/func.sdc,constraints/spi.sdc \
   5_1_grt.odb:flow/fastroute.tcl,flow/tracks.tcl,flow/sram_diodes.tcl
 
 stale:

@@ -184,13 +184,13 @@ unset_clock_latency -source [get_clocks res_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrival of a pin's rising edge at the slow corner, in ns
-proc arrival_ns {iterm clock} {
+# Arrival of a pin's rising edge at a corner (the slow one unless named), in ns
+proc arrival_ns {iterm clock {corner slow}} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   if {[llength $pin] != 1} { return "" }
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times $clock slow]} { return "" }
-  return [expr {[dict get $times $clock slow] * 1e9}]
+  if {![dict exists $times $clock $corner]} { return "" }
+  return [expr {[dict get $times $clock $corner] * 1e9}]
 }
 
 proc mean_arrival {iterms clock} {
@@ -353,6 +353,64 @@ set candidates [lmap candidate $candidates {
   if {[dict exists $band_nets [$net getName]]} continue
   list $net [arrival_ns [$net getFirstOutput] pix_clk]
 }]
+# Their names, since buffers that are left without loads are removed below
+set candidate_names [lmap candidate $candidates { [lindex $candidate 0] getName }]
+
+# A sink that reaches its tree net only over a long wire takes the net through a buffer of its
+# own beside the net's driver, so that the long wire and any antenna diodes on it load that
+# buffer alone. In run c3 two of the result bus registers' clock inverters (sg13g2_inv_1) hung
+# on a tree net 700 um away; detailed routing put 11 antenna diodes on that net, sign-off
+# counted them against the fanout limit of 8, and the ECO's split of the net put one more
+# buffer (0.214 ns at the slow corner) ahead of 605 registers and of the forwarded clock's
+# gate. From the tree net's driver to the sink, a private buffer (sg13g2_buf_8) and its wire of
+# d um took 0.124 + 1.04e-4 d + 8.6e-8 d^2 ns at the slow corner and 0.0506 + 4.33e-5 d +
+# 8.7e-8 d^2 ns at the fast one (within 5 ps), in single-corner timing of the tree stage from run
+# c3's placement (12 buffers, 183 to 1,150 um). The wire's share does not scale with the corner:
+# a sink 1,150 um away saw a slow-to-fast ratio of 1.65, one 183 um away 2.35.
+set ::far_um 150
+set ::far_max_um 1200
+set ::private_delay {slow {0.124 1.04e-4 8.6e-8} fast {0.0506 4.33e-5 8.7e-8}}
+set ::private_count 0
+proc hang_sink {iterm net} {
+  set block [ord::get_db_block]
+  set far [expr {[distance_um $iterm $net] > $::far_um}]
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  if {!$far} {
+    odb::dbITerm_connect $iterm $net
+    return ""
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_private_$::private_count]
+  set output [odb::dbNet_create $block clknet_private_$::private_count]
+  incr ::private_count
+  $output setSigType CLOCK
+  odb::dbITerm_connect [$buffer findITerm A] $net
+  odb::dbITerm_connect [$buffer findITerm X] $output
+  odb::dbITerm_connect $iterm $output
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Take a sink off its private buffer, if it has one, and remove the buffer
+proc unhang_sink {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} return
+  set driver [$net getFirstOutput]
+  $iterm disconnect
+  if {$driver eq "NULL" || ![string match clock_private_* [[$driver getInst] getName]]} return
+  if {[load_count $net] > 0} return
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+}
+
+# Arrival that a sink would see on a tree net: the net's own, and a private buffer's if far
+proc arrival_for {iterm net time {corner slow}} {
+  set distance [distance_um $iterm $net]
+  if {$distance <= $::far_um} { return $time }
+  lassign [dict get $::private_delay $corner] base linear square
+  return [expr {$time + $base + $linear * $distance + $square * $distance * $distance}]
+}
 
 # Result bus registers, found back from the pads through buffers
 set result_clocks {}
@@ -385,29 +443,75 @@ foreach clock_pin $result_clocks {
   }
 }
 if {[llength $inverters] == 0} { utl::error FLW 947 "no clock inverter ahead of the result bus registers" }
-set late [expr {[mean_arrival $result_clocks pix_clk] - $mean}]
-foreach inverter $inverters {
-  set input [$inverter findITerm A]
-  set target [expr {[arrival_ns $input pix_clk] - $late}]
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net time
-    if {[load_count $net] >= $max_fanout || $net eq [$input getNet]} continue
-    set cost [expr {abs($time - $target) + 0.0005 * [distance_um $input $net]}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time] }
+# Each inverter is placed for its own register, so that the ten registers arrive together: the
+# result bus's window at the pins narrows by their spread. Up to three passes, each correcting
+# what the one before missed (the long wire's slew slows the inverter too).
+foreach pass {1 2 3} {
+  set lates {}
+  foreach inverter $inverters {
+    set registers [registers_below [[$inverter findITerm Y] getNet]]
+    dict set lates $inverter [expr {[mean_arrival $registers pix_clk] - $mean}]
   }
-  if {$best eq ""} { utl::error FLW 948 "no net of the register tree for [$inverter getName]" }
-  lassign $best cost net time
-  set now [arrival_ns $input pix_clk]
-  $input disconnect
-  odb::dbITerm_connect $input $net
-  puts [format "Clock: %s/A moved from %.3f to a net at %.3f ns, for result bus registers %.3f ns behind the mean" \
-    [$inverter getName] $now $time $late]
+  set worst [tcl::mathfunc::max {*}[lmap late [dict values $lates] { expr {abs($late)} }]]
+  if {$pass > 1 && $worst < 0.03} break
+  set times {}
+  foreach name $candidate_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set time [arrival_ns [$net getFirstOutput] pix_clk]
+    if {$time ne ""} { dict set times $name $time }
+  }
+  foreach inverter $inverters {
+    set late [dict get $lates $inverter]
+    if {abs($late) < 0.03} continue
+    set input [$inverter findITerm A]
+    set now [arrival_ns $input pix_clk]
+    set target [expr {$now - $late}]
+    # The tree net that the inverter hangs on now stays a candidate even when full, since the
+    # move frees its place
+    set tap_net [$input getNet]
+    set tap_driver [[$tap_net getFirstOutput] getInst]
+    if {[string match clock_private_* [$tap_driver getName]]} { set tap_net [[$tap_driver findITerm A] getNet] }
+    set best ""
+    dict for {name time} $times {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [distance_um $input $net] > $::far_max_um} continue
+      if {$net ne $tap_net && [load_count $net] >= $max_fanout} continue
+      set cost [expr {abs([arrival_for $input $net $time] - $target) + 0.0001 * [distance_um $input $net]}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time] }
+    }
+    if {$best eq ""} { utl::error FLW 948 "no net of the register tree for [$inverter getName]" }
+    lassign $best cost net time
+    if {$net eq $tap_net && $pass > 1} continue
+    set distance [distance_um $input $net]
+    unhang_sink $input
+    set buffer [hang_sink $input $net]
+    puts [format "Clock: pass %d, %s/A moved from %.3f to a net at %.3f ns, %.0f um away%s, for its register %.3f ns behind the mean" \
+      $pass [$inverter getName] $now $time $distance [expr {$buffer eq "" ? "" : " through [$buffer getName]"}] $late]
+  }
+  global_connect
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals [lmap iterm $result_clocks { arrival_ns $iterm pix_clk }]
+  puts [format "Clock: result bus registers now at %.3f to %.3f ns, mean %.3f ns (slow)" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 }
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-puts [format "Clock: result bus registers now at %.3f ns, mean %.3f ns (slow)" \
-  [mean_arrival $result_clocks pix_clk] $mean]
+
+# Measure the private buffers' delay at both corners, for the forwarded clock's gate below
+set measured {}
+foreach inst [$block getInsts] {
+  if {![string match clock_private_* [$inst getName]]} continue
+  foreach corner {slow fast} {
+    set in [arrival_ns [$inst findITerm A] pix_clk $corner]
+    set out [arrival_ns [$inst findITerm X] pix_clk $corner]
+    if {$in ne "" && $out ne ""} { dict lappend measured $corner [expr {$out - $in}] }
+  }
+}
+foreach corner {slow fast} {
+  set values [expr {[dict exists $measured $corner] ? [dict get $measured $corner] : {}}]
+  puts [format "Clock: %d private buffers at the %s corner, %s ns" [llength $values] $corner \
+    [join [lmap value $values { format %.3f $value }] " "]]
+}
 
 # Lead of the forwarded clock's gate tap over the result bus registers, in this session's
 # arrivals, with one delay cell ahead of the gate. The window at the pins narrows with the pad's
@@ -443,33 +547,39 @@ foreach iterm $special {
   foreach candidate $candidates {
     lassign $candidate net time
     if {[load_count $net] >= $max_fanout} continue
-    set cost [expr {abs($time - $target) + 0.0005 * [distance_um $iterm $net]}]
+    set cost [expr {abs([arrival_for $iterm $net $time] - $target) + 0.0001 * [distance_um $iterm $net]}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time] }
   }
   if {$best eq ""} { utl::error FLW 943 "no net of the register tree for [$inst getName]" }
   lassign $best cost net time
-  $iterm disconnect
-  odb::dbITerm_connect $iterm $net
-  puts [format "Clock: %s/%s moved from %.3f to a net at %.3f ns, for %s (target %.3f ns)" \
-    [$inst getName] [[$iterm getMTerm] getName] $now $time $what $target]
+  set distance [distance_um $iterm $net]
+  set buffer [hang_sink $iterm $net]
+  puts [format "Clock: %s/%s moved from %.3f to a net at %.3f ns, %.0f um away%s, for %s (target %.3f ns)" \
+    [$inst getName] [[$iterm getMTerm] getName] $now $time $distance \
+    [expr {$buffer eq "" ? "" : " through [$buffer getName]"}] $what $target]
 }
+global_connect
 
 # Remove the tree buffers that drive nothing now
-set removed 0
-set again 1
-while {$again} {
-  set again 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output ne "NULL" && [load_count $output] > 0} continue
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} { odb::dbNet_destroy $output }
-    incr removed
-    set again 1
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [load_count $output] > 0} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      incr removed
+      set again 1
+    }
   }
+  return $removed
 }
-puts "Clock: $removed tree buffers left without loads removed"
+puts "Clock: [remove_idle_buffers] tree buffers left without loads removed"
 estimate_parasitics -placement
 
 # Delay the forwarded clock's gate by one more delay cell, whose slow-to-fast ratio (2.5) is
@@ -495,6 +605,102 @@ foreach stage {0} {
 }
 puts "Clock: one delay cell ahead of the forwarded clock's gate"
 estimate_parasitics -placement
+
+# Place the forwarded clock's tap by the result bus slack itself. This session holds both corners,
+# and a generated clock's latency then mixes them, so the slack at the result pins comes from
+# flow/check_forward.tcl run on this database one corner a session, as sign-off times it. A tap
+# that moves the delay cell's input by ds (slow) and df (fast) moves setup by +ds and +df and hold
+# by -ds and -df, with both read from this session's pix_clk arrivals, which are the corner's own.
+# The tap that gives the largest smallest slack of the four is taken. The allowance is the mean
+# move of each slack from this stage to sign-off in two runs. Release 1.0 (run rel1): setup
+# 1.332 to 1.154 and hold 0.079 to 0.287 ns at the slow corner, setup 0.421 to 0.390 and hold
+# 1.998 to 2.123 ns at the fast one. Run c3, less the ECO's split of the gate's tree net (0.214
+# ns on the gate's path at the slow corner, 0.093 ns at the fast one by the tree's ratio of
+# 2.3): 0.985 to 1.060, 0.253 to 0.377, 0.270 to 0.335 and 2.103 to 2.160 ns. Global route
+# reads the slow corner's hold 0.14 to 0.19 ns below sign-off in both runs.
+set forward_allowance {setup_slow -0.052 hold_slow 0.166 setup_fast 0.017 hold_fast 0.091}
+set ::forward_repo [file dirname [file dirname [file normalize [info script]]]]
+set ::forward_pdk [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) :
+  [file dirname [file dirname [file dirname [file dirname [file dirname [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]]]]]}]
+set ::forward_openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+proc forward_slacks {label} {
+  set dir [file normalize [file join $::env(RESULTS_DIR) forward_tap]]
+  file mkdir $dir
+  set odb [file join $dir tree.odb]
+  write_db $odb
+  set jobs {}
+  foreach corner {slow fast} {
+    lappend jobs "CHECK_ODB=$odb CHECK_CORNER=$corner FLOW_HOME=$::env(FLOW_HOME) PDK_ROOT=$::forward_pdk\
+      $::forward_openroad -threads 1 -exit -no_init flow/check_forward.tcl > $dir/${label}_$corner.log 2>&1 &"
+  }
+  exec sh -c "cd $::forward_repo && [join $jobs { }] wait"
+  set slacks {}
+  foreach corner {slow fast} {
+    set file [open $dir/${label}_$corner.log]
+    set text [read $file]
+    close $file
+    foreach side {setup hold} {
+      if {![regexp "FIGURE result_${side}_slack_${corner}_ns (\\S+)" $text -> value]} {
+        utl::error FLW 955 "no result bus $side slack at the $corner corner in $dir/${label}_$corner.log"
+      }
+      dict set slacks ${side}_$corner $value
+    }
+  }
+  file delete $odb
+  puts [format "Clock: result bus %s, setup / hold %.3f / %.3f ns slow, %.3f / %.3f ns fast (single corner)" $label \
+    [dict get $slacks setup_slow] [dict get $slacks hold_slow] [dict get $slacks setup_fast] [dict get $slacks hold_fast]]
+  return $slacks
+}
+proc forward_score {slacks ds df allowance} {
+  return [tcl::mathfunc::min \
+    [expr {[dict get $slacks setup_slow] + $ds + [dict get $allowance setup_slow]}] \
+    [expr {[dict get $slacks hold_slow] - $ds + [dict get $allowance hold_slow]}] \
+    [expr {[dict get $slacks setup_fast] + $df + [dict get $allowance setup_fast]}] \
+    [expr {[dict get $slacks hold_fast] - $df + [dict get $allowance hold_fast]}]]
+}
+set delay_input [[[[$gate_pin getNet] getFirstOutput] getInst] findITerm A]
+for {set round 0} {$round < 3} {incr round} {
+  set slacks [forward_slacks tap$round]
+  sta::worst_slack_cmd max
+  # The tap net now, and its arrival by the same estimate as the candidates'
+  set tap_net [$delay_input getNet]
+  set tap_driver [[$tap_net getFirstOutput] getInst]
+  if {[string match clock_private_* [$tap_driver getName]]} { set tap_net [[$tap_driver findITerm A] getNet] }
+  foreach corner {slow fast} {
+    set now_$corner [arrival_for $delay_input $tap_net [arrival_ns [$tap_net getFirstOutput] pix_clk $corner] $corner]
+  }
+  set here [forward_score $slacks 0 0 $forward_allowance]
+  set best [list $here "" 0 0]
+  foreach name $candidate_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq $tap_net || [load_count $net] >= $max_fanout || [distance_um $delay_input $net] > $::far_max_um} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set slow [arrival_ns $driver pix_clk slow]
+    set fast [arrival_ns $driver pix_clk fast]
+    if {$slow eq "" || $fast eq ""} continue
+    set ds [expr {[arrival_for $delay_input $net $slow slow] - $now_slow}]
+    set df [expr {[arrival_for $delay_input $net $fast fast] - $now_fast}]
+    set score [forward_score $slacks $ds $df $forward_allowance]
+    if {$score > [lindex $best 0] + 0.005} { set best [list $score $net $ds $df] }
+  }
+  lassign $best score net ds df
+  if {$net eq ""} {
+    puts [format "Clock: forwarded clock tap kept, smallest result bus slack %.3f ns with the allowance" $here]
+    break
+  }
+  set delay_cell [$delay_input getInst]
+  $delay_cell setDoNotTouch 0
+  unhang_sink $delay_input
+  set buffer [hang_sink $delay_input $net]
+  $delay_cell setDoNotTouch 1
+  global_connect
+  puts [format "Clock: forwarded clock tap moved by %+.3f / %+.3f ns (slow / fast) to %s%s, smallest slack %.3f ns expected" \
+    $ds $df [$net getName] [expr {$buffer eq "" ? "" : " through [$buffer getName]"}] $score]
+  puts "Clock: [remove_idle_buffers] tree buffers left without loads removed"
+  estimate_parasitics -placement
+}
+if {$round == 3} { set slacks [forward_slacks tap$round] }
 
 puts "Clock: latency and skew before repair"
 report_clock_skew -setup
