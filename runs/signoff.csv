@@ -7,13 +7,13 @@ satuna,bench_records_dropped,173
 satuna,cell_area_um2,906024
 satuna,core_area_um2,3.98304e+06
 satuna,die_area_um2,8.04565e+06
-satuna,excepted_endpoints,8328
+satuna,excepted_endpoints,8330
 satuna,exceptions,15
-satuna,hold_slack_ns,0.042925
+satuna,hold_slack_ns,0.050105
 satuna,max_delays_ns,10
 satuna,period_ns,10
 satuna,power_mw,75.7101
-satuna,setup_slack_ns,0.220188
+satuna,setup_slack_ns,0.225893
 satuna,synth_cells,102909
-satuna,timed_endpoints,54664
+satuna,timed_endpoints,54665
 satuna,wire_length_um,3.61908e+06
