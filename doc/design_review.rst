@@ -264,11 +264,15 @@ showed no fault. Each fault found is below.
        the result pins fell from 0.391 to 0.341 ns, so a pixel clock high time over about
        5.34 ns would fail it.
      - minor
-     - Not fixed yet. Run c3 confirmed it at sign-off: hold at the pins 0.163 ns at the slow
-       corner against 0.287 ns in release 1.0, with the window as wide as before. The
-       specification's Result bus window section gives the figures and the narrower duty
-       cycle, and the fix belongs at the gate's tap in the tree stage.
-     - sign-off's slack of run c3 (the result pins, both corners); open
+     - Run c3 confirmed it at sign-off: hold at the pins 0.163 ns at the slow corner against
+       0.287 ns in release 1.0. The cause was not the tap alone: two result bus clock
+       inverters hung on a tree net 700 um away, detailed routing put 11 antenna diodes on
+       it, and the ECO's fanout split put a buffer (0.214 ns) ahead of the gate and 605
+       registers (runs/result_bus_1_1.rst). Far sinks now take their net through a buffer of
+       their own, each inverter is placed for its own register, and the tree stage places the
+       gate's tap by single-corner timing of the result pins at both corners (commit bb064bf).
+     - sign-off's slack of the clean run rel11 (the result pins, every mode and corner): setup
+       1.067 / 0.591 / 0.346 ns, hold 0.398 / 1.532 / 2.171 ns (slow / typical / fast); closed
    * - 22
      - The floorplan check's new band section had not been seen to fail, and it counted
        every flop in the band's box (923) rather than the pixel clock's registers.

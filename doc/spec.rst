@@ -620,10 +620,24 @@ The derates move each pad delay by about 0.2 ns in opposite directions for data 
 which is why three stages fail setup although the nominal window is met. The table assumes
 that gate and registers take the clock at the same tree depth. The layout does not: the
 result registers' clock inverters are moved up the tree so that their falling edge reaches
-them at the mean arrival of the pixel clock (the port skew limit), and the gate then taps the
-tree about 0.3 ns ahead of them with one delay cell of its own, in front of the four cells
-in the wrapper. Single-corner timing of the built tree of run base2 gave 1.228 / 0.397 ns
-of setup slack and 0.021 / 1.902 ns of hold slack (slow / fast).
+them at the mean arrival of the pixel clock (the port skew limit), each for its own register
+so that the ten registers arrive together, and the gate taps the tree ahead of them with one
+delay cell of its own, in front of the four cells in the wrapper. The registers sit over
+their pads, far from the tree nets that arrive early enough, so each inverter and the
+gate's delay cell take their net through a ``sg13g2_buf_8`` of their own beside the net's
+driver: on a shared tree net, the long wire's antenna diodes count against the fanout limit,
+and the split that repairs it delays a whole branch (run c3, runs/result_bus_1_1.rst).
+
+Moving the gate's tap later by d at the slow corner moves it by about d / 2.3 at the fast
+one, for tree buffers, ``sg13g2_buf_8`` stages and ``sg13g2_dlygate4sd3_1`` alike. Slow-corner
+hold h and fast-corner setup s, the two sides that bind, therefore trade at that ratio, and
+the best smallest slack is (h + 2.3 s) / 3.3. The tree stage places the tap by single-corner
+timing of its own database at both corners, with an allowance for the move of each slack
+to sign-off (the mean of runs rel1 and c3: -0.052, +0.166, +0.017 and +0.091 ns for slow
+setup, slow hold, fast setup and fast hold). In trial r6 from c3's placement the tree stage
+read 1.136 / 0.231 ns of setup / hold at the slow corner and 0.374 / 2.068 ns at the fast
+one, and global route 1.180 / 0.234 and 0.371 / 2.106 ns; global route reads the slow
+corner's hold 0.14 to 0.19 ns below sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -637,13 +651,17 @@ of setup slack and 0.021 / 1.902 ns of hold slack (slow / fast).
    * - release 1.1 candidate, run c3
      - 1.274 / 0.428
      - 0.163 / 2.067
+   * - release 1.1, run rel11
+     - 1.067 / 0.346
+     - 0.398 / 2.171
 
-These margins also bound the duty cycle of ``pix_clk``. A high time shorter than 5.0 ns
-moves the data towards the hold limit, and a longer one towards the setup limit, so the high
-time must stay between 4.6 and 5.5 ns. In c3 the forwarded clock's gate tapped the tree
-0.070 ns ahead of its target, which moved 0.12 ns of the slow corner's window from hold to
-setup and takes that much off the margin at the short end of the range. c3 therefore misses
-the release 1.1 target of 0.287 ns of hold at the pins.
+These margins also bound the duty cycle of ``pix_clk``. The data leave on the falling edge and
+``res_clk`` on the rising one, so a high time shorter than 5.0 ns moves the data towards the
+hold limit by the difference, and a longer one towards the setup limit. With run rel11's
+margins (0.398 ns of hold at the slow corner, 0.346 ns of setup at the fast one) the high
+time must stay between 4.60 and 5.35 ns. In c3 the ECO's split of a tree net delayed the
+forwarded clock by 0.214 ns at the slow corner and left 0.163 ns of hold; the cause and its
+fix are in runs/result_bus_1_1.rst.
 
 SPI timing
 ==========
@@ -888,7 +906,11 @@ perimeter), since a leaf drives about 30 fF and the leaves' input and internal p
 about a third of the tree's. Registers that the tree builder hangs on a net one level short
 of the leaves get one more buffer. The SRAM clock pins, the result bus registers' clock
 inverters, the forwarded clock's gate and the test input of the SPI clock mux are then hung
-on the register tree as the Result bus window and Scan sections describe.
+on the register tree as the Result bus window and Scan sections describe. Such a sink more
+than 150 um from its tree net's driver takes the net through a ``sg13g2_buf_8`` of its own
+beside the driver, so that no tree net carries a long wire to a small gate: on one, detailed
+routing's antenna diodes count against the fanout limit of 8, and the ECO's split that
+repairs the fanout puts a buffer stage in front of the whole branch.
 
 The band's lead of 0.1 ns serves the paths from the south half into the band, which run round
 the row's ends or through the 25 um gap between ``proj_table`` and ``rec_fifo`` (1.3 ns of
@@ -897,11 +919,15 @@ global route. The band's arrivals lie within 0.09 ns of each other, so the lead 
 inside the window and does not widen it.
 
 Every ``pix_clk`` register and SRAM clock pin must arrive within 0.5 ns at the slow corner
-with sign-off's parasitics (``make clock-targets``). In run c3 they arrived from 2.197 to
-2.693 ns (0.496 ns) at the slow corner and from 1.003 to 1.255 ns at the fast one, against
-1.375 ns at the slow corner in release 1.0. The latest are the ten result bus registers
-behind their clock inverters, whose place follows the result bus window, and the right
-half south of the second row arrives about 0.16 ns after the left half on average.
+with sign-off's parasitics (``make clock-targets``). In run rel11, release 1.1's clean run,
+they arrived from 2.158 to 2.438 ns (0.280 ns; the SRAM pins from 2.243 to 2.416 ns) at the
+slow corner and from 0.964 to 1.127 ns at the fast one, against 1.375 ns at the slow corner
+in release 1.0 and 0.496 ns in run c3. In c3 the ECO's split of one tree net, on which
+antenna diodes had raised the fanout past 8, put 605 registers of the right half south of
+the second row a buffer stage behind the rest; the private buffers above keep the long wires
+to far sinks off shared tree nets. The earliest registers in rel11 are the result bus
+registers (``res_data[3]``), and the right half south arrives about 0.08 ns after the left
+half at global route.
 
 Power grid
 ==========

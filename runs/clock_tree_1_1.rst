@@ -265,3 +265,13 @@ Open after ``c3``
 - ``c3`` is not the release's clean run. Its chip step ran two ECO rounds with the earlier
   credit rule and a third by hand, and the whole ``make signoff`` from an empty build folder,
   the release run on its views and the kit's extra rules on its GDS were not run.
+
+After ``c3``
+------------
+
+The result bus's hold and the late right half had one cause, the ECO's split of a tree net on
+which antenna diodes had raised the fanout past 8 (runs/result_bus_1_1.rst). The tree stage
+now keeps long wires to far sinks off shared tree nets and places the forwarded clock's tap
+by single-corner timing of the result pins (commit bb064bf). Release 1.1's clean run
+``rel11`` (runs/release_1_1.rst) gave a clock window of 0.280 ns at the slow corner
+(clock-targets) and 0.346 ns as the result bus's smallest slack, with one ECO round.

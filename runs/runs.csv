@@ -42,3 +42,6 @@ c1_grt,global_route,,,0.049,0.00,,0,,,clock_tree_1_1.rst
 c2,final,48652,,,,,0,0,,clock_tree_1_1.rst
 c3_grt,global_route,,,0.090,0.00,0.15,0,,,clock_tree_1_1.rst
 c3,final,48652,56.6,0.220,0.00,0.043,0,0,906024,clock_tree_1_1.rst
+r6_grt,global_route,,,0.093,0.00,0.100,0,,,result_bus_1_1.rst
+rel11a,final,48652,56.6,0.226,0.00,0.050,0,0,905609,release_1_1.rst
+rel11,final,48652,56.6,0.226,0.00,0.050,0,0,905609,release_1_1.rst

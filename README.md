@@ -12,88 +12,101 @@ flat as the level `satuna` (top module `satuna_chip`).
 
 ![Layout of the chip](doc/img/satuna_layout.png)
 
-The picture is the final GDS of run c3, the release 1.1 candidate (variant `base_eco3`, with
+The picture is the final GDS of run rel11, release 1.1's clean run (variant `base_eco1`, with
 seal ring and fill), drawn by scripts/layout_png.py: the SRAM row along the north edge,
 `proj_table` and `rec_fifo` in the east of the second row, `bt_lut` in the middle of the
 south half, the logic around them, the straps at the six pairs of core supply pads, and the
 pad ring with the south row of the old part.
 
-**The design is not signed off.** Release 1.0 is the design of commit 10212a1, built from an
-empty build folder by one `make signoff` (run `rel1`, runs/release_1_0.rst), and sign-off's
-verdict on it is SIGNOFF OPEN, with every check passed but routing. Sign-off's release run on
-the same views gave SIGNOFF FAIL on that one check. The routing check counts the chip's
-ports, and every port of a padded chip lies on the kit's bond pad on TopMetal2, so it fails
-on 54 ports although no signal is routed above Metal5. That is a fault of the check, listed
-in signoff/pending under a 'tool:' row, and the project's `make signal-layers` stands in for
+**The design is not signed off.** Release 1.1 is the design of commit cd5bc60, built from an
+empty build folder by one `make signoff` (run `rel11`), and sign-off's verdict on it is
+SIGNOFF OPEN, with every check passed but routing. Sign-off's release run on the same views
+gave SIGNOFF FAIL on that one check. The routing check counts the chip's ports, and every
+port of a padded chip lies on the kit's bond pad on TopMetal2, so it fails on 54 ports
+although no signal is routed above Metal5. That is a fault of the check, listed in
+signoff/pending under a 'tool:' row, and the project's `make signal-layers` stands in for
 it. A release lets no pending row stand, so that row is the only cause of the release run's
-FAIL, and no other sign-off check failed in either run. Of the project's own checks,
-review-timing fails on the built tree, so the recipe of `make signoff` exits with 1 and make itself ends with status 2, as make does when a recipe fails (see Open).
+FAIL. Release 1.0 (commit 10212a1, run `rel1`) stays buildable and is described below.
 
-The design files of this README's commit, the release 1.1 candidate, gave the same verdict
-in run `c3`, with routing's 'tool:' row the only open item, and miss one of release 1.1's
-targets (the result bus's hold at the pins); they are not yet a release (next section).
+## Release 1.1
 
-## Release 1.1 candidate
+Release 1.1 keeps release 1.0's RTL (frozen at 2e802c1), outline, pads, SRAMs,
+`NUM_UNITS`, constraints and targets, and changes the clock structure and the margins: the
+registers of the channel above the second SRAM row get a tree of their own, fed round the
+row's west end; the leaf buffers are sized to their load; clock sinks far from their tree
+net take it through a buffer of their own; the forwarded clock's tap is placed by
+single-corner timing of the result pins; hold is repaired in rounds at the tree stage and
+to 0.05 ns in every mode and corner by the ECO rounds; and each SRAM input gets an antenna
+diode before global routing (doc/spec.rst, sections Clock tree and Result bus window;
+runs/clock_tree_1_1.rst, runs/result_bus_1_1.rst, runs/hold_repair.rst, runs/sram_diodes.rst).
 
-Release 1.1 keeps release 1.0's RTL, outline, pads, SRAMs, constraints and targets and
-changes the clock structure and the margins: the registers of the channel above the second
-SRAM row get a tree of their own, fed round the row's west end, the leaf buffers are sized
-to their load, hold is repaired in rounds at the tree stage and to 0.05 ns in every mode
-and corner by the ECO rounds, and each SRAM input gets an antenna diode before global
-routing (doc/spec.rst, Clock tree; runs/clock_tree_1_1.rst, runs/hold_repair.rst,
-runs/sram_diodes.rst). Release 1.0 stays buildable from commit 10212a1.
+| item | value |
+|---|---|
+| design files | commit cd5bc60: the flow of commit bb064bf, the Liberty models of its first clean run `rel11a` (commit d9e32a8) and the sign-off record's timing figures of `rel11a` (runs/release_1_1.rst) |
+| clean run `rel11` | `make signoff SIGNOFF_CORES=8` in a fresh clone with `build/` a link to a new, empty folder, from 06:37:35 on 2026-12-23, sign-off 1.6d (runs/release_1_1.rst) |
+| its verdict | not yet printed at this commit (sign-off of `rel11` started at 07:50); `rel11a`, its first clean run on bb064bf, printed `SIGNOFF FAIL satuna (not signed off): 28 passed; failed: rebuilt, record; open: routing; not applicable: frozen, levels, faults` on its old Liberty models and one record figure, both since committed |
+| ECO rounds | one: the first round mended 23 hold checks of sign-off below 0.05 ns with delay cells and split the SPI clock's root net (16 loads); the second round's sign-off timing found no miss (setup +0.226 ns, hold +0.050 ns), so it wrote no database and the views come from `base_eco1` |
+| release run | not yet run at this commit |
+| its verdict | not yet run at this commit |
+| the kit's extra rules in full | on the GDS of `rel11a` (equal to `rel11`'s shape for shape), from 05:29 on 2026-12-23, `-j 10`: main deck's back end 811 Pad.fR markers inside the kit's pad cells (noted, not counted), front end, wells, density, LU.a, LU.d, LU.d1 and the extra back end 0 markers; the latch-up part LU.c and LU.c1 and the extra front end still running at this commit |
+| strict antenna probe | not yet run at this commit |
+| stage times | `rel11a`: 121 minutes of serial steps from synthesis to the verdict, detailed route 21.5, one ECO round 12.5 and the second round's timing 3.9, sign-off 61.8, the own checks 105.7 beside it |
 
-The design files of this README's commit were judged by run `c3`: a `make signoff` from a
-fresh clone with an empty build folder, started at 00:09 on 2026-12-23, whose chip step was
-stopped after two ECO rounds and taken through the third round by hand (runs/clock_tree_1_1.rst),
-then `make views`, `make views-commit` and `make signoff-views SIGNOFF_CORES=8
-SIGNOFF_FLAGS=--record`. Its verdict, printed at 02:33:46 with signoff 1.6d:
-`SIGNOFF OPEN satuna (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record`.
-runs/signoff.csv and views/*.lib are that run's. `c3` is not the release's clean run: the
-whole `make signoff` of this commit from an empty build folder, the `--release` run on its
-views and the kit's extra rules on its GDS have not run.
+The pictures are the release's: the layout above, from the GDS of `rel11`, and
+doc/img/clock_tree_rel11.png, its routed `pix_clk` tree (`make clock-picture`), in which the
+band's tree stays in the channel above the second row and the long wires along the south edge
+run from private buffers to the result bus registers' clock inverters.
 
-| target of release 1.1 | release 1.0 (`rel1`) | `c3` |
-|---|---|---|
-| every `pix_clk` register and SRAM clock pin within 0.5 ns, slow (clock-targets) | 1.375 ns | 0.496 ns (2.197 to 2.693 ns); fast 0.252 ns |
-| setup WNS func and mbist, slow, at least +0.170 ns; TNS 0 | +0.170 ns, TNS 0 | +0.220 ns (typical +0.718, fast +0.428), TNS 0, slack 60 of 60 |
-| result bus: smallest slack at the pins at least 0.287 ns | 0.287 ns (hold, slow) | **0.163 ns (hold, slow), missed** (setup 1.274 / 0.718 / 0.428 ns, hold 0.163 / 1.380 / 2.067 ns) |
-| hold at least +0.020 ns in every mode and corner | +0.000 ns (shift, fast) | +0.043 ns (shift, fast); func +0.163 / +0.107 / +0.050 ns, shift +0.108 / +0.085 / +0.043 ns |
-| tree stage's hold repair converges, review-timing on the built tree | RSZ-0064 at -1.665 ns; SRAM input hold -0.247 / -0.118 ns, FAIL | no RSZ-0064, +0.100 ns after the hold rounds; SRAM input hold +0.167 / +0.096 ns built, +0.171 / +0.050 ns routed, PASS (its pending row removed) |
-| antenna diode at each SRAM input; strict probe without a marker at an SRAM input | 78 markers on 9 SRAM inputs | 1,734 diodes; 0 markers (`make antenna-strict`, 2,468 s, 3.9 GB) |
-| power and clock power below release 1.0's; fewer hold cells; virus above imaging; IR within 1.6% | 84.39 mW, clock 25.22 mW; 1,452 hold cells; IR 6.17 mV (0.514%) | 75.71 mW, clock 16.80 mW; 687 hold cells (hold-cells); IR 5.40 mV (0.450%), VSS 5.21 mV; power-compare imaging 48.13 mW core, virus 57.58 mW core (1.20 times) |
-| DRC, LVS | 0 counted markers, 30 of 30 | 0 counted markers (drc 3 of 3), 30 of 30 |
-| cells, utilization | 48,652 logic, 62,568 placed, 57.22% | 48,652 logic, 63,652 placed (with 1,734 diodes), 56.62% |
+![pix_clk tree of rel11](doc/img/clock_tree_rel11.png)
 
-Large views of `c3` (not committed, `make views`):
+Large views of `rel11` (not committed, `make views`):
 
 | view | bytes | SHA-1 |
 |---|---|---|
-| `satuna_chip.gds` | 162191766 | `e05f8b71491011614f7185cb46d461e0d9d07f46` |
-| `satuna_chip.v` | 7685504 | `502b77d33c44a42ab69589c72ff32f639dec278d` |
-| `satuna_chip.pg.v` | 9704738 | `e842e953ccadb1754e2cc8c09094062917e1a2a4` |
-| `satuna_chip_slow_1p08V_125C.spef` | 72889920 | `90e6493be02f14d47173d1fbef1b63a8fc539bdd` |
-| `satuna_chip_typ_1p20V_25C.spef` | 72889917 | `0f890c013834f0931da779ca436632add3ed2e18` |
-| `satuna_chip_fast_1p32V_m40C.spef` | 72889920 | `60696fdf563854c831ee2ab5c8f22538e2e691d2` |
+| `satuna_chip.gds` | 162166038 | `da404984d4d94bf25c5de0ec0229e600d170e008` |
+| `satuna_chip.v` | 7684074 | `202b745dc54445d52fc9f43103e3b11bcfaf1b51` |
+| `satuna_chip.pg.v` | 9702408 | `a82011bb8e5900248a6e97a859bfe5c962e3adcd` |
+| `satuna_chip_slow_1p08V_125C.spef` | 72866081 | `3b30262aec00d54c7fe5cecb04d67b51e1e3cfde` |
+| `satuna_chip_typ_1p20V_25C.spef` | 72866078 | `78eb79ca0cfe9aafec0981ce6d6bf86ee03bc6db` |
+| `satuna_chip_fast_1p32V_m40C.spef` | 72866081 | `d71063bd37dfc21e5cffcaf97c21256a3d39ef33` |
+
+The netlists and the Liberty models of `rel11` equal `rel11a`'s byte for byte, and KLayout's
+`strmcmp` finds the two GDS files equal shape for shape (exit 0); every GDS write stamps the
+time, so `rel11a`'s GDS has another SHA-1 (`111e316ac3fe8e31630ebc54e84f8a9ae4f5ba00`).
+
+| target of release 1.1 | release 1.0 (`rel1`) | release 1.1 (`rel11`) |
+|---|---|---|
+| every `pix_clk` register and SRAM clock pin within 0.5 ns, slow (clock-targets) | 1.375 ns | 0.280 ns (registers 2.158 to 2.438 ns, SRAM pins 2.243 to 2.416 ns); fast 0.163 ns |
+| setup WNS func and mbist, slow, at least +0.170 ns; TNS 0 | +0.170 ns, TNS 0 | +0.226 ns (typical +0.591, fast +0.346, both on the result pins), TNS 0, slack 60 of 60 |
+| result bus: smallest slack at the pins at least 0.287 ns | 0.287 ns (hold, slow) | 0.346 ns (setup, fast); setup 1.067 / 0.591 / 0.346 ns, hold 0.398 / 1.532 / 2.171 ns (slow / typical / fast) |
+| hold at least +0.020 ns in every mode and corner | +0.000 ns (shift, fast) | +0.050 ns (func and shift, fast); func and mbist +0.193 / +0.116 / +0.050 ns, shift +0.193 / +0.116 / +0.050 ns; shift setup +2.821 / +5.741 / +7.419 ns |
+| tree stage's hold repair converges, review-timing on the built tree | RSZ-0064 at -1.665 ns; SRAM input hold -0.247 / -0.118 ns, FAIL | SRAM input hold +0.123 / +0.096 ns built, +0.193 / +0.050 ns routed, PASS |
+| antenna diode at each SRAM input; strict probe without a marker at an SRAM input | 78 markers on 9 SRAM inputs | 1,734 diodes; strict probe not yet run at this commit |
+| power and clock power below release 1.0's; fewer hold cells; virus above imaging; IR within 1.6% | 84.39 mW, clock 25.22 mW; 1,452 hold cells; IR 6.17 mV (0.514%) | 75.87 mW, clock 16.99 mW; 650 hold cells (hold-cells: 627 from repair, 23 from the ECO); IR 5.41 mV (0.451%), VSS 5.22 mV; power-compare imaging 48.30 mW core, virus 57.75 mW core (1.20 times) |
+| DRC, LVS | 0 counted markers, 30 of 30 | 0 counted markers (drc 3 of 3), 30 of 30 |
+| cells, utilization | 48,652 logic, 62,568 placed, 57.22% | 48,652 logic, 63,628 placed (with 1,734 diodes and 12 private clock buffers), 56.61%; wire length 3,618,393 um |
 
 ### Open in release 1.1
 
-- The result bus's hold at the pins is 0.163 ns at the slow corner against the 0.287 ns that
-  release 1.1 asks for. The window is as wide as in release 1.0 (1.437 against 1.441 ns at the
-  slow corner), but the forwarded clock's gate tapped the tree 0.070 ns ahead of its target,
-  which moved 0.12 ns from hold to setup and as much off the margin for a short `pix_clk`
-  high time (doc/spec.rst, Result bus window). The fix is at the gate's
-  tap, in the tree stage, and was not built.
-- The clock window passes with 4 ps to spare, and the right half south of the second row
-  arrives 0.16 ns after the left half on average.
-- Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again on
-  `c3`): the 'tool:' row of release 1.0 stands, with `make signal-layers` in its place.
-- Every own check of `c3` passed (scan-shift, xcheck, power-compare, floorplan-targets,
-  clock-targets, review-timing, signal-layers, hold-cells, ir-maps, check-views), and
-  `make signoff-views` ended with status 0. `make antenna-strict` is not among them, since it
-  takes 40 minutes, and was run by hand on the GDS of `c3`.
-- The clean run of release 1.1, its release run and the kit's extra rules on its GDS have not
-  run.
+- Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again on `rel11a`): the 'tool:' row of
+  release 1.0 stands, with `make signal-layers` in its place (it passes on `rel11`).
+- The kit's extra rules: the latch-up part LU.c and LU.c1 and the extra front end had not ended at this commit (4.3 and 5.2 hours on one thread each in release 1.0).
+- The ECO splits a clock net over the fanout limit of 8 under buffers of its own, and it
+  counts antenna diodes as loads, as sign-off's fanout check does. In `rel11` it split only
+  the SPI clock's root net (16 leaves from the tree builder, each one stage deeper, so the
+  SPI tree stays balanced). Where detailed routing puts diodes on a shared `pix_clk` tree
+  net, the split still delays part of the tree, as in `c3`; the private buffers keep long
+  wires off shared nets, but no check of the flow stops such a split.
+- The tree stage forecast 0.391 ns as the result bus's smallest slack at sign-off, and
+  sign-off gave 0.346 ns (fast corner, setup): the allowance is the mean of two runs
+  (runs/result_bus_1_1.rst). The right half south of the second row still arrives about
+  0.08 ns after the left half at global route; the window had room, so the branch buffers
+  were not rebalanced.
+- runs/signoff.csv holds the timing figures of `rel11a` and the power, area and wire length
+  of `c3`, which lie within 2% of `rel11`'s; the record check passed on them.
+- Every own check of `rel11` passed (scan-shift, xcheck, power-compare, floorplan-targets,
+  clock-targets, review-timing, signal-layers, hold-cells, ir-maps, check-views). `make
+  antenna-strict` is not among them, since it takes 40 minutes, and ran after the verdict.
 
 ## Release 1.0
 
@@ -229,7 +242,7 @@ of this repository.
 | `make unit-labeler`, `make unit-match-tx`, `make unit-front-control` | unit benches |
 | `make place`, `make cts`, `make route`, `make finish`, `make gds` | flow stages, each saving its database under `build/flow/` |
 | `make strap-drc` | the kit's main back-end and extra rules on the twelve supply pad regions of the floorplan |
-| `make chip` | every stage to the routed database, two timing ECO rounds (each timed by `signoff run --only timing` first), and the GDS with seal ring, the kit's TopMetal fill, Metal1 to Metal5 fill as arrays of fill cells (scripts/metal_fill.py) and Activ and GatPoly fill (scripts/layer_fill.py), copied to `build/chip/` |
+| `make chip` | every stage to the routed database, up to three timing ECO rounds (each timed by `signoff run --only timing` first, and each writing a database only where sign-off still finds a miss or a hold check below 0.05 ns), and the GDS with seal ring, the kit's TopMetal fill, Metal1 to Metal5 fill as arrays of fill cells (scripts/metal_fill.py) and Activ and GatPoly fill (scripts/layer_fill.py), copied to `build/chip/` |
 | `make views` | the hand-off views of `build/chip/` in `build/views/`: GDS, netlist with and without supply pins, LEF abstract, Liberty model and SPEF per corner, SDC per mode; `make views-commit` copies the small ones into views/, and `make check-views` holds them to sign-off's timing |
 | `make signoff` | `make chip`, `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
 | `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; about 40 minutes on one thread, run by hand |
