@@ -44,13 +44,13 @@ runs/clock_tree_1_1.rst, runs/result_bus_1_1.rst, runs/hold_repair.rst, runs/sra
 |---|---|
 | design files | commit cd5bc60: the flow of commit bb064bf, the Liberty models of its first clean run `rel11a` (commit d9e32a8) and the sign-off record's timing figures of `rel11a` (runs/release_1_1.rst) |
 | clean run `rel11` | `make signoff SIGNOFF_CORES=8` in a fresh clone with `build/` a link to a new, empty folder, from 06:37:35 on 2026-12-23, sign-off 1.6d (runs/release_1_1.rst) |
-| its verdict | not yet printed at this commit (sign-off of `rel11` started at 07:50); `rel11a`, its first clean run on bb064bf, printed `SIGNOFF FAIL satuna (not signed off): 28 passed; failed: rebuilt, record; open: routing; not applicable: frozen, levels, faults` on its old Liberty models and one record figure, both since committed |
+| its verdict | `SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults`, printed at 08:41:28, with rebuilt 7 of 7 and record 20 of 20; its first clean run `rel11a` (bb064bf) failed rebuilt and record on the old Liberty models and one record figure, both since committed (runs/release_1_1.rst) |
 | ECO rounds | one: the first round mended 23 hold checks of sign-off below 0.05 ns with delay cells and split the SPI clock's root net (16 loads); the second round's sign-off timing found no miss (setup +0.226 ns, hold +0.050 ns), so it wrote no database and the views come from `base_eco1` |
-| release run | not yet run at this commit |
-| its verdict | not yet run at this commit |
-| the kit's extra rules in full | on the GDS of `rel11a` (equal to `rel11`'s shape for shape), from 05:29 on 2026-12-23, `-j 10`: main deck's back end 811 Pad.fR markers inside the kit's pad cells (noted, not counted), front end, wells, density, LU.a, LU.d, LU.d1 and the extra back end 0 markers; the latch-up part LU.c and LU.c1 and the extra front end still running at this commit |
-| strict antenna probe | not yet run at this commit |
-| stage times | `rel11a`: 121 minutes of serial steps from synthesis to the verdict, detailed route 21.5, one ECO round 12.5 and the second round's timing 3.9, sign-off 61.8, the own checks 105.7 beside it |
+| release run | `signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8` on the views of `rel11`, 08:41:33 to 09:33:11 on 2026-12-23 (3,097 s, 23.8 GB), with the views held to the SHA-1 sums below first |
+| its verdict | `SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, on the 'tool:' row of the bond-pad ports alone; record passed |
+| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 10` on the GDS of `rel11a` (`111e316ac3fe`, equal to `rel11`'s shape for shape), from 05:29 on 2026-12-23: main deck's back end 811 Pad.fR markers inside the kit's pad cells (noted, not counted, as in release 1.0), front end, wells, density, LU.a, LU.d, LU.d1 and the extra back end 0 markers; the latch-up part LU.c and LU.c1 and the extra front end, on one thread each since 05:53, had not ended when this README was written (see Open) |
+| strict antenna probe | `make antenna-strict` on the GDS of `rel11`, 08:41 to 09:23: `antenna-strict: 0 markers at 0 gates`, PASS (2,502 s, 3.9 GB, one thread) |
+| stage times | 123.5 minutes of serial steps from synthesis to the verdict on 8 threads, detailed route 27.9, the ECO round 17.2 and the second round's timing 3.8, sign-off 51.4, the own checks 91.4 beside it; `make signoff` ended at 09:24:07 with status 0 (runs/stage_times_rel11.txt) |
 
 The pictures are the release's: the layout above, from the GDS of `rel11`, and
 doc/img/clock_tree_rel11.png, its routed `pix_clk` tree (`make clock-picture`), in which the
@@ -81,16 +81,16 @@ time, so `rel11a`'s GDS has another SHA-1 (`111e316ac3fe8e31630ebc54e84f8a9ae4f5
 | result bus: smallest slack at the pins at least 0.287 ns | 0.287 ns (hold, slow) | 0.346 ns (setup, fast); setup 1.067 / 0.591 / 0.346 ns, hold 0.398 / 1.532 / 2.171 ns (slow / typical / fast) |
 | hold at least +0.020 ns in every mode and corner | +0.000 ns (shift, fast) | +0.050 ns (func and shift, fast); func and mbist +0.193 / +0.116 / +0.050 ns, shift +0.193 / +0.116 / +0.050 ns; shift setup +2.821 / +5.741 / +7.419 ns |
 | tree stage's hold repair converges, review-timing on the built tree | RSZ-0064 at -1.665 ns; SRAM input hold -0.247 / -0.118 ns, FAIL | SRAM input hold +0.123 / +0.096 ns built, +0.193 / +0.050 ns routed, PASS |
-| antenna diode at each SRAM input; strict probe without a marker at an SRAM input | 78 markers on 9 SRAM inputs | 1,734 diodes; strict probe not yet run at this commit |
+| antenna diode at each SRAM input; strict probe without a marker at an SRAM input | 78 markers on 9 SRAM inputs | 1,734 diodes; 0 markers (`make antenna-strict` on the GDS of `rel11`, 2,502 s, 3.9 GB) |
 | power and clock power below release 1.0's; fewer hold cells; virus above imaging; IR within 1.6% | 84.39 mW, clock 25.22 mW; 1,452 hold cells; IR 6.17 mV (0.514%) | 75.87 mW, clock 16.99 mW; 650 hold cells (hold-cells: 627 from repair, 23 from the ECO); IR 5.41 mV (0.451%), VSS 5.22 mV; power-compare imaging 48.30 mW core, virus 57.75 mW core (1.20 times) |
 | DRC, LVS | 0 counted markers, 30 of 30 | 0 counted markers (drc 3 of 3), 30 of 30 |
 | cells, utilization | 48,652 logic, 62,568 placed, 57.22% | 48,652 logic, 63,628 placed (with 1,734 diodes and 12 private clock buffers), 56.61%; wire length 3,618,393 um |
 
 ### Open in release 1.1
 
-- Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again on `rel11a`): the 'tool:' row of
+- Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again on `rel11a` and `rel11`): the 'tool:' row of
   release 1.0 stands, with `make signal-layers` in its place (it passes on `rel11`).
-- The kit's extra rules: the latch-up part LU.c and LU.c1 and the extra front end had not ended at this commit (4.3 and 5.2 hours on one thread each in release 1.0).
+- The kit's extra rules: the latch-up part LU.c and LU.c1 and the extra front end, started at 05:53 on the GDS of `rel11a`, had not ended when this README was written (4.3 and 5.2 hours on one thread each in release 1.0). They go on in `rel11a`'s build folder, to be read with the GDS held to its SHA-1, or run again on a rebuild of cd5bc60.
 - The ECO splits a clock net over the fanout limit of 8 under buffers of its own, and it
   counts antenna diodes as loads, as sign-off's fanout check does. In `rel11` it split only
   the SPI clock's root net (16 leaves from the tree builder, each one stage deeper, so the
@@ -105,8 +105,9 @@ time, so `rel11a`'s GDS has another SHA-1 (`111e316ac3fe8e31630ebc54e84f8a9ae4f5
 - runs/signoff.csv holds the timing figures of `rel11a` and the power, area and wire length
   of `c3`, which lie within 2% of `rel11`'s; the record check passed on them.
 - Every own check of `rel11` passed (scan-shift, xcheck, power-compare, floorplan-targets,
-  clock-targets, review-timing, signal-layers, hold-cells, ir-maps, check-views). `make
-  antenna-strict` is not among them, since it takes 40 minutes, and ran after the verdict.
+  clock-targets, review-timing, signal-layers, hold-cells, ir-maps, check-views), and `make
+  signoff` ended with status 0. `make antenna-strict` is not among them, since it takes 40
+  minutes, and ran after the verdict (0 markers).
 
 ## Release 1.0
 
