@@ -289,7 +289,17 @@ Match record: bits 27:16 hold the cloud id and bits 15:4 the shadow id of the sa
 Frame summary, sent at each frame marker for the frame that ended (the first frame marker
 after a reset of the pixel domain ends no frame and brings no summary): word 0 holds the type,
 the frame number in bits 27:16 and the sticky status bits 7:0 in bits 15:8. Word 1 holds in
-bits 31:16 the number of records dropped in that frame, saturating at 65,535.
+bits 31:16 the number of records dropped in that frame, saturating at 65,535. Since ECO 1,
+word 1 holds in bits 15:0 the frame's cloud cover: the number of the frame's pixels whose
+class mask has the cloud bit set, divided by 64 and rounded down, saturating at 65,535. A
+frame's pixels run from its frame marker, whose own pixel is the first, up to the next
+frame marker. A reset of the pixel domain (``rst_n`` or SOFT_RESET) clears the count, so
+the pixels ahead of the first frame marker after it belong to no frame, and a frame cut by
+it brings no summary. Where further frame markers come before a summary's first word has
+been written, the summary carries the frame number and the cover of the frame that the last
+of them ended. Both words of a summary always describe the same frame. A frame marker that
+arrives without a line start (MARKER_ERROR) starts a frame like any other. Release 1.1 sends
+0 in these bits.
 
 A record that does not fit whole in the 512-word record FIFO is dropped and counted, and
 RECORD_DROP is set. Its id is used all the same. A component record that the shadow match

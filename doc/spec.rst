@@ -1031,3 +1031,109 @@ finish on them.
      - The flag is read only together with ``step_cyc1``. Cycle 0 of every step has
        ``step_open`` high, so the flag is loaded from its decision on the edge between
        cycles 0 and 1, after any reset, in the mutant as in the design.
+
+ECO 1: frame cloud cover
+========================
+
+ECO 1 puts the frame's cloud cover into bits 15:0 of word 1 of the frame summary (Satuna-CSE
+interface, Records). It is made on release 1.1's routed database, so release 1.1's RTL, flow,
+constraints and testbench stay as they are, and make rebuilds that release first. The RTL,
+model, testbench and case changes are patches in eco/eco1, which make applies to a copy under
+build/eco1/src.
+
+Logic
+-----
+
+``res_tx`` gets three registers. ``cloud_pixels`` (22 bits) counts the cloud pixels of the
+mask stream. At each frame marker it loads the marker pixel's own cloud bit, and this load
+takes priority over the hold. Otherwise it holds at 4,194,303 (64 x 65,535 + 63), so that its
+bits 21:6 are the cover with its saturation. The pixel domain's reset (``rst_n`` or
+SOFT_RESET) clears it, together with the summary's first-marker and pending flags.
+``summary_cover`` (16 bits, no reset) loads bits 21:6 at each frame marker, beside
+``summary_number``. ``written_cover`` (16 bits, no reset) takes ``summary_cover`` when the
+summary's first word is written, and is written as bits 15:0 of its second word two cycles
+later. Without it, a frame marker between the two writes would reload ``summary_cover`` and
+give the second word the next frame's cover. An all-cloud frame reaches the saturation after
+2,048 lines (125.8 ms at one pixel every 30 ns), half of the longest frame, so the count
+needs 22 bits.
+
+Two cones change. The first is the fan-in of the 54 new registers, which reaches
+``msk_valid``, ``msk_cloud`` and ``msk_frame_start`` at the mask stream's registers and the
+summary's slot logic. The
+second is the fan-in of ``rec_fifo``'s data inputs 15:0, which also holds the record words'
+multiplexer from ``match_records`` and the summary's slot logic. Both are copied whole from a
+synthesis of the patched RTL with release 1.1's settings, since the synthesized netlist of a
+changed RTL has new gate and net names, and only register names match.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Source
+   * - scan flip-flops (``sg13g2_sdfrbpq_1``)
+     - 54
+     - the new registers, as the flow's scan replacement maps them
+   * - gates of the two cones
+     - 386
+     - the patched synthesis, with the synthesis buffers left out, as the flow removes them
+   * - tie cells
+     - 32
+     - ``summary_cover`` and ``written_cover`` have no reset, and each of their flip-flops
+       gets its own tie cell
+   * - clock leaf buffers
+     - 8
+     - ``sg13g2_buf_4``, as the tree's leaves, one for each group of at most seven new registers
+   * - hold and repair cells of the timing rounds
+     - about 50
+     - estimate from the 23 delay cells of release 1.1's first round and the 16 new paths into
+       ``rec_fifo``
+
+The estimate is therefore 530 cells added. The stage also removes the release's gates of the
+old ``rec_fifo`` input cone that no load reads any more, together with their repair buffers
+and hold cells (about 180). A gate that the old cone shares with other logic stays.
+
+Placement, clock and scan
+-------------------------
+
+Each new cell is placed at the mean of the pins that it connects, in a few passes from the
+release's fixed pins, and then legalized into free sites with every cell of the release
+locked, so that no cell of the release moves. The fill cells are removed first and placed
+again after routing.
+
+Every leaf of the ``pix_clk`` tree carries up to eight loads, and most carry exactly seven
+registers and a diode or buffer, so that a leaf has no room for the new registers. The new
+registers are therefore grouped by sevens, nearest first, and each group gets a leaf buffer
+of the tree's size on the nearest net above the leaves that has room, so that the new
+registers sit as deep in the tree as the release's. The timing rounds split a clock net over
+the fanout limit of 8 under buffers of their own, which delayed part of the tree in run c3,
+so the stage stops with a message where a clock net would carry more than eight loads, after
+placement and again after antenna repair, and eco/clock_loads.tcl checks it again ahead of
+every timing round.
+
+Each new register is stitched into the scan chain after the nearest rising-edge scan
+flip-flop whose output drives the next scan input directly. A chain therefore never ends on
+a new register, and never on a synchronizer's first stage, which has no scan twin. The two
+chains grow by 54 flip-flops between them.
+
+Timing at the FIFO inputs
+-------------------------
+
+The data inputs of ``rec_fifo`` are timed against the macro's clock pin, which the tree
+places at the registers' arrival. In release 1.1 these paths had hold cells at the macro
+pins, which the stage sweeps with the old cone. The new cone is sized as synthesized, so its
+paths are shorter than the release's and hold at the macro pins is the likely miss. The
+timing rounds of the release's flow repair it with delay cells, and setup into the macro
+keeps the release's margin, since the cone has the same depth.
+
+Frozen items
+------------
+
+Sign-off's ``frozen`` check compares the ECO's final database with release 1.1's. It keeps
+ports, pins, pin order, outline and placement. Placement lists under its exceptions the
+release's gates that the sweep removes, by name, since frozen placement counts a removed cell
+as moved. The clock tree is kept with the new registers and the new leaf buffers as
+exceptions. Netlist and logic are left out, since a functional change alters both.
