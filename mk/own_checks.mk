@@ -26,6 +26,7 @@ REVIEW_SPEF ?= build/signoff/satuna/parasitics/%.spef
 
 # Settings
 POWER_RUNS ?= workload virus
+POWER_PLUSARGS ?=
 POWER_PARASITICS ?= extracted
 IR_SUPPLY_V ?= 1.2
 IR_LIMIT_PCT ?= 1.6
@@ -128,13 +129,13 @@ power-compare: $(OWN_DIR)/power/obj/power_trace
 		log=$(OWN_DIR)/power/$$run; \
 		rm -f $$log.result $$log.saif; \
 		echo "power-compare: running $$run on $(POWER_NETLIST)"; \
-		$(call own_limited,1800,$(OWN_DIR)/power/obj/power_trace +test=$$run +period_ns=10,$$log.log,power-compare); \
+		$(call own_limited,1800,$(OWN_DIR)/power/obj/power_trace +test=$$run +period_ns=10 $(POWER_PLUSARGS),$$log.log,power-compare); \
 		grep -v '^- \|^exit ' $$log.log | tail -1 > $$log.verdict; \
 		from=$$(sed -n 's/^FIGURE imaging_start_ns \([0-9]*\)$$/\1/p' $$log.log | head -1); \
 		to=$$(sed -n 's/^FIGURE imaging_end_ns \([0-9]*\)$$/\1/p' $$log.log | head -1); \
 		echo "power-compare: $$run: $$(cat $$log.verdict), imaging from $${from:-?} to $${to:-?} ns"; \
 		if [ -z "$$from" ] || [ -z "$$to" ]; then echo "power-compare: FAIL $$run gives no imaging window"; exit 1; fi; \
-		$(call own_limited,3600,$(OWN_DIR)/power/obj/power_trace +test=$$run +period_ns=10 \
+		$(call own_limited,3600,$(OWN_DIR)/power/obj/power_trace +test=$$run +period_ns=10 $(POWER_PLUSARGS) \
 			+trace_file=$$log.saif +trace_from_ns=$$from +trace_to_ns=$$to,$$log.trace.log,power-compare); \
 		grep '^power_trace' $$log.trace.log; \
 		grep -q '^power_trace: recorded' $$log.trace.log || { echo "power-compare: FAIL no activity for $$run"; exit 1; }; \

@@ -1,0 +1,546 @@
+# ECO 1: frame cloud cover
+
+package require json
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set views [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+
+# Read both corners, the release's routed database and its constraints
+define_corners slow fast
+foreach corner {slow fast} {
+  lassign [dict get $views $corner] cells pads srams
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  read_liberty -corner $corner $platform/lib/$pads.lib
+  foreach lib [glob $sram_lib/RM_IHPSG13_1P_*_$srams.lib] { read_liberty -corner $corner $lib }
+}
+puts "eco1: reading $::env(ECO1_IN)"
+read_db $::env(ECO1_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc $::env(ECO1_SDC)
+set_propagated_clock [all_clocks]
+source flow/layer_rc.tcl
+source flow/scan_cells.tcl
+
+set file [open flow/config.mk]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+foreach key {DONT_USE_CELLS FILL_CELLS} {
+  if {![regexp -line "^export $key\\s*\\??=\\s*(.*)$" $text -> value]} { utl::error FLW 960 "no $key in flow/config.mk" }
+  set setting($key) [string trim $value]
+}
+set_dont_use $setting(DONT_USE_CELLS)
+
+set file [open $::env(ECO1_CONE)]
+set cone [json::json2dict [read $file]]
+close $file
+puts "eco1: [dict size [dict get $cone gates]] gates and [dict size [dict get $cone added]] registers from $::env(ECO1_CONE)"
+
+# Most loads a clock net may carry, the fanout limit of the kit's Liberty
+set clock_limit [expr {[info exists ::env(ECO1_CLOCK_LIMIT)] ? $::env(ECO1_CLOCK_LIMIT) : 8}]
+
+# Name in the database of a name in the gate netlist
+proc odb_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst [odb_name $name]]
+  if {$inst eq "NULL"} { utl::error FLW 961 "no instance $name in the database" }
+  return $inst
+}
+
+proc is_constant {net} {
+  return [regexp {^1'[bh][01]$} $net]
+}
+
+# Record every net's pins and every cell's place and master
+proc snapshot {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    dict set pins [$net getName] [lsort $names]
+  }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return [list $pins $cells]
+}
+
+remove_fillers
+lassign [snapshot] pins_before cells_before
+source flow/fastroute.tcl
+global_route -start_incremental
+
+set release_cells [$block getInsts]
+
+# Map the cone's boundary nets to the release's nets, at the same register or macro pin
+set net_map {}
+dict for {net driver} [dict get $cone boundary] {
+  if {$driver eq "null" || $driver eq ""} {
+    if {![is_constant $net]} { utl::error FLW 962 "cone net $net has no driver" }
+    continue
+  }
+  lassign $driver name pin
+  set iterm [[find_instance $name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 963 "no net on $name/$pin in the database" }
+  dict set net_map $net [$iterm getNet]
+}
+puts "eco1: [dict size $net_map] boundary nets found in the database"
+
+# Give a cone net a database net of its own
+set created_nets {}
+proc cone_net {net} {
+  global net_map created_nets block
+  if {[dict exists $net_map $net]} { return [dict get $net_map $net] }
+  set name [odb_name $net]
+  if {[$block findNet $name] ne "NULL"} { set name "eco1.$name" }
+  set db_net [odb::dbNet_create $block $name]
+  dict set net_map $net $db_net
+  dict set created_nets $net $db_net
+  return $db_net
+}
+
+# Tie a constant input to a tie cell of its own
+set ties 0
+proc tie_net {value} {
+  global block db ties
+  set master [expr {[string index $value end] eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set pin [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+  global new_cells
+  set inst [odb::dbInst_create $block [$db findMaster $master] "eco1.tie_$ties"]
+  lappend new_cells $inst
+  set net [odb::dbNet_create $block "eco1.tie_$ties"]
+  odb::dbITerm_connect [$inst findITerm $pin] $net
+  incr ties
+  return $net
+}
+
+# Create the cone's gates
+set new_cells {}
+dict for {name gate} [dict get $cone gates] {
+  set master [$db findMaster [dict get $gate master]]
+  if {$master eq "NULL"} { utl::error FLW 964 "no master [dict get $gate master]" }
+  set inst [odb::dbInst_create $block $master "eco1.$name"]
+  lappend new_cells $inst
+  dict for {pin net} [dict get $gate pins] {
+    set db_net [expr {[is_constant $net] ? [tie_net $net] : [cone_net $net]}]
+    odb::dbITerm_connect [$inst findITerm $pin] $db_net
+  }
+}
+
+# Create the new registers as scan flops, on the scan enable of their reference register
+set new_registers {}
+dict for {name register} [dict get $cone added] {
+  set synth_master [dict get $register master]
+  if {![dict exists $::scan_twin $synth_master]} { utl::error FLW 965 "no scan twin of $synth_master" }
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $::scan_twin $synth_master]] [odb_name $name]]
+  lappend new_cells $inst
+  lappend new_registers $inst
+  set reference [find_instance [dict get $cone references $name]]
+  odb::dbITerm_connect [$inst findITerm SCE] [[$reference findITerm SCE] getNet]
+  dict for {pin net} [dict get $register pins] {
+    if {$pin eq "CLK"} continue
+    if {$pin eq "RESET_B"} {
+      set reset [[$reference findITerm RESET_B] getNet]
+      set driver [$reset getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set reset [tie_net 1'b1]
+      }
+      odb::dbITerm_connect [$inst findITerm RESET_B] $reset
+      continue
+    }
+    set db_net [expr {[is_constant $net] ? [tie_net $net] : [cone_net $net]}]
+    odb::dbITerm_connect [$inst findITerm $pin] $db_net
+  }
+}
+puts "eco1: [llength $new_cells] cells created, $ties tie cells, [dict size $created_nets] nets"
+
+# Move the changed macro inputs to the new cones
+set changed_nets {}
+foreach endpoint [dict get $cone endpoints] {
+  lassign $endpoint name pin
+  if {[dict exists $cone added $name]} continue
+  set iterm [[find_instance $name] findITerm $pin]
+  set old [$iterm getNet]
+  set new_net [cone_net [dict get [dict get $cone endpoint_nets] "$name/$pin"]]
+  $iterm disconnect
+  odb::dbITerm_connect $iterm $new_net
+
+  # Keep the macro input's antenna diode on the pin's net
+  foreach other [$old getITerms] {
+    if {![string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} continue
+    $other disconnect
+    odb::dbITerm_connect $other $new_net
+  }
+  lappend changed_nets $old
+}
+
+# Sweep the gates left without a load
+proc has_load {net} {
+  if {[llength [$net getBTerms]] > 0} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 1 }
+  }
+  return 0
+}
+set swept {}
+set queue $changed_nets
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[has_load $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [regexp {sg13g2_s?df|sg13g2_dl[lh]} [$master getName]]} continue
+  set dead 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_load [$iterm getNet]]} { set dead 0 }
+  }
+  if {!$dead} continue
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {$input eq "NULL" || [$input getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} { lappend queue $input }
+  }
+  lappend swept [list [$inst getName] [$master getName]]
+  odb::dbInst_destroy $inst
+}
+set destroyed_nets 0
+foreach net $changed_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr destroyed_nets
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr destroyed_nets
+  }
+}
+puts "eco1: [llength $swept] gates swept, $destroyed_nets nets left empty and removed"
+set created {}
+foreach inst $new_cells { dict set created [$inst getName] 1 }
+set release_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $created [$inst getName]]} { lappend release_cells $inst }
+}
+set file [open $::env(ECO1_SWEPT) w]
+foreach entry [lsort -index 0 $swept] { puts $file [join $entry "\t"] }
+close $file
+
+# Give the new nets the netlist's names where the sweep freed them
+foreach {net db_net} $created_nets {
+  set name [odb_name $net]
+  if {[$db_net getName] ne $name && [$block findNet $name] eq "NULL"} { $db_net rename $name }
+}
+
+# Place each new cell at the mean of the pins that it joins, a few passes from the fixed pins
+proc pin_place {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set placed {}
+foreach inst $new_cells { dict set placed [$inst getName] 0 }
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach inst $new_cells {
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[dict exists $placed [$other_inst getName]] && ![dict get $placed [$other_inst getName]]} continue
+        lassign [pin_place $other] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {round($sx / double($count))}] [expr {round($sy / double($count))}]
+    dict set placed [$inst getName] 1
+  }
+}
+set unplaced 0
+foreach inst $new_cells {
+  if {![dict get $placed [$inst getName]]} { incr unplaced }
+  $inst setPlacementStatus PLACED
+}
+if {$unplaced > 0} { utl::error FLW 966 "$unplaced new cells joined no placed pin" }
+
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+  return $loads
+}
+set tree_nets {}
+set queue [list [lindex [pad_core_net pix_clk] 0]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $tree_nets [$net getName]]} continue
+  dict set tree_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isPad] || [regexp {sg13g2_s?df|sg13g2_dl} [$master getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
+
+# Group the new registers by sevens, nearest first, and give each group a leaf buffer of its own on
+# the pix_clk net above the leaves with room nearest the group, so that the new registers sit as
+# deep in the tree as the release's
+set groups {}
+set free $new_registers
+while {[llength $free] > 0} {
+  set free [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $free]
+  set first [lindex $free 0]
+  lassign [$first getLocation] fx fy
+  set ranked {}
+  foreach inst $free {
+    lassign [$inst getLocation] x y
+    lappend ranked [list $inst [expr {abs($x - $fx) + abs($y - $fy)}]]
+  }
+  set ranked [lsort -integer -index 1 $ranked]
+  set group {}
+  foreach entry [lrange $ranked 0 6] { lappend group [lindex $entry 0] }
+  lappend groups $group
+  set rest {}
+  foreach inst $free { if {$inst ni $group} { lappend rest $inst } }
+  set free $rest
+}
+set parents {}
+dict for {name net} $tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf_master ""
+  set places {}
+  set only_leaves 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set output [$load findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match clknet_leaf_* [[$output getNet] getName]]} {
+      if {![string match sg13g2_antenna* [[$load getMaster] getName]]} { set only_leaves 0 }
+      continue
+    }
+    set leaf_master [[$load getMaster] getName]
+    lappend places [$load getLocation]
+  }
+  if {!$only_leaves || $leaf_master eq ""} continue
+  lappend parents [list $net $leaf_master $places]
+}
+puts "eco1: [llength $parents] pix_clk nets above the leaves"
+set leaf_count 0
+foreach group $groups {
+  set sx 0
+  set sy 0
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $group]}]
+  set cy [expr {$sy / [llength $group]}]
+  set best ""
+  set best_distance 0
+  foreach parent $parents {
+    lassign $parent net leaf_master places
+    if {[clock_loads $net] >= $clock_limit} continue
+    foreach place $places {
+      set distance [expr {abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $parent
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { utl::error FLW 967 "no pix_clk net above the leaves with room for a leaf buffer" }
+  lassign $best net leaf_master
+  set buffer [odb::dbInst_create $block [$db findMaster $leaf_master] "eco1.clock_leaf_$leaf_count"]
+  set leaf [odb::dbNet_create $block "eco1.clknet_leaf_$leaf_count"]
+  $leaf setSigType CLOCK
+  odb::dbITerm_connect [$buffer findITerm A] $net
+  odb::dbITerm_connect [$buffer findITerm X] $leaf
+  $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  foreach inst $group { odb::dbITerm_connect [$inst findITerm CLK] $leaf }
+  puts [format "eco1: leaf buffer %s (%s) on %s for %d registers, %.0f um from a sibling, %d loads there" \
+    [$buffer getName] $leaf_master [$net getName] [llength $group] [expr {$best_distance / double($dbu)}] [clock_loads $net]]
+  incr leaf_count
+}
+
+# Stitch each new register into the chain after the nearest rising-edge scan flop of the release
+set scan_masters [dict values $::scan_twin]
+set scan_flops {}
+foreach inst $release_cells {
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  set scd [$inst findITerm SCD]
+  if {[$scd getNet] eq "NULL"} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set driver [$clock getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} continue
+  set hop_next 0
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { set hop_next 1 }
+  }
+  if {!$hop_next} continue
+  lappend scan_flops [list $inst {*}[$inst getLocation]]
+}
+foreach inst $new_registers {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach entry $scan_flops {
+    lassign $entry flop fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  set hop [[$best findITerm Q] getNet]
+  set next ""
+  foreach iterm [$hop getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $inst} { set next $iterm }
+  }
+  if {$next eq ""} { utl::error FLW 968 "[$best getName] drives no scan input" }
+  $next disconnect
+  odb::dbITerm_connect $next [[$inst findITerm Q] getNet]
+  odb::dbITerm_connect [$inst findITerm SCD] $hop
+  lappend scan_flops [list $inst $x $y]
+  puts [format "eco1: %s stitched after %s (%.0f um), before %s" [$inst getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}] [[$next getInst] getName]]
+}
+
+# Trace both chains from their scan_in pads, through buffers and hold cells on the scan hops
+proc scan_hop {net end} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $end} { return done }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend queue $output }
+    }
+  }
+  return ""
+}
+foreach chain {0 1} {
+  set net [lindex [pad_core_net "scan_in\[$chain\]"] 0]
+  set end [lindex [pad_core_net "scan_out\[$chain\]"] 1]
+  set flops 0
+  while {1} {
+    set hop [scan_hop $net $end]
+    if {$hop eq "done"} break
+    if {$hop eq ""} { utl::error FLW 975 "scan chain $chain ends at net [$net getName]" }
+    incr flops
+    if {$flops > 100000} { utl::error FLW 974 "scan chain $chain does not reach its scan_out pad" }
+    set net [[$hop findITerm Q] getNet]
+  }
+  puts "Scan: chain $chain holds $flops flops"
+}
+
+# Supplies, then legalize the new cells with every cell of the release locked
+global_connect
+foreach inst $release_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set moved 0
+foreach inst $release_cells {
+  set name [$inst getName]
+  if {[lrange [dict get $cells_before $name] 0 1] ne [$inst getLocation]} { incr moved }
+}
+if {$moved > 0} { utl::error FLW 969 "$moved cells of the release moved in legalization" }
+
+# Stop where a pix_clk net shared by registers would need a split: the timing rounds split clock
+# nets over the fanout limit under buffers of their own, which delayed part of the tree in run c3
+proc check_clock_loads {when} {
+  set crowded {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set loads [clock_loads $net]
+    if {$loads > 8} { lappend crowded "[$net getName] ($loads loads)" }
+  }
+  if {[llength $crowded] > 0} {
+    utl::error FLW 970 "clock nets over the fanout limit of 8 $when, which a timing round would split: [join $crowded {, }]"
+  }
+}
+check_clock_loads "after placement"
+
+# Drop the wiring of every net whose pins changed or moved, and route those again
+lassign [snapshot] pins_after cells_after
+set touched {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
+}
+dict for {name cell} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+}
+set dropped 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+set added 0
+set resized 0
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} { incr added } elseif {[lindex [dict get $cells_before $name] 2] ne [lindex $cell 2]} { incr resized }
+}
+puts "eco1: $added cells added, [llength $swept] removed, $resized resized; [dict size $touched] nets touched, wiring of $dropped dropped"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO1_REPORTS)/eco1_route_drc.rpt -verbose 1
+repair_antennas
+detailed_route -output_drc $::env(ECO1_REPORTS)/eco1_route_drc.rpt -verbose 1
+
+# Check the clock loads again, with the antenna diodes
+check_clock_loads "after antenna repair"
+
+# Fill the rows again and tie every new cell to the supplies
+filler_placement $setting(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO1_OUT)
+write_sdc $::env(ECO1_OUT_SDC)
+puts "eco1: wrote $::env(ECO1_OUT)"
