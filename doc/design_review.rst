@@ -287,3 +287,74 @@ showed no fault. Each fault found is below.
      - minor
      - Missing classes count as zero.
      - reading of flow/cts_post.tcl; not exercised, since both classes occur
+
+ECO 1 review
+------------
+
+The cloud cover change was reviewed from the change request, the Satuna-CSE interface and the
+ECO 1 section of the specification alone, by working cases through them. The review read no
+RTL, model or testbench. Six findings follow. The cases that showed no fault were the first
+frame after reset, ``rst_n`` in mid-frame, a summary dropped on a full FIFO under
+``rec_hold``, the saturation at 64 x 65,535 - 1, 64 x 65,535 and 64 x 65,535 + 1 cloud pixels,
+the frame marker's own pixel, a frame without cloud and a pixel that is both cloud and
+shadow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A soft reset in mid-frame. The interface did not say whether SOFT_RESET counts as a
+       reset of the pixel domain for the summary, so the next frame marker could bring no
+       summary, a summary with the cover of the pixels before the reset, or one with cover 0.
+     - serious
+     - SOFT_RESET resets ``res_tx`` with the rest of the pipeline, as in release 1.1. The
+       interface (Records) now says that either reset clears the count and that a frame cut
+       by it brings no summary, and the specification names the resets.
+     - top-level run ``cover`` (a soft reset and an ``rst_n`` in mid-frame, then the first
+       frames), unit run ``reset``
+   * - E2
+     - The summary's two words are written two cycles apart. A frame marker on the edge of
+       the first write, or between the two, reloaded ``summary_cover``, so the second word
+       carried the next frame's cover: number of frame A with the cover of frame B.
+     - serious
+     - ``written_cover`` takes the cover when the first word is written, and the second word
+       carries it. The interface says that both words always describe one frame.
+     - unit run ``marker_between``, which fails on the RTL without ``written_cover``
+       (``summary 4009a500 00000001, expected 4009a500 00000000``)
+   * - E3
+     - With three frame markers before a summary's first write, "the frame that the second
+       marker ended" named frame B, while the logic sends frame C.
+     - minor
+     - The interface names the frame that the last of the markers ended, as release 1.1
+       does for the frame number.
+     - unit run ``close_markers``
+   * - E4
+     - The specification gave 1.1 hours of lines to the saturation. 64 x 65,535 pixels take
+       2,048 lines, 125.8 ms at one pixel every 30 ns.
+     - editorial
+     - Corrected. The review also noted that the cover of a 4,096-line frame saturates at half
+       cloud, so it cannot tell half cloud from full cloud there. The divisor of 64 is the
+       change request's, so it stays, and the note is passed on with the release.
+     - unit run ``saturation``
+   * - E5
+     - An ``smp_frame`` without ``smp_line`` sets MARKER_ERROR. The interface did not say
+       whether it starts a frame, and the two readings give one summary or two.
+     - minor
+     - It starts no frame (``smp_rx`` takes a frame marker only with ``smp_line``), and the
+       interface now says that the count goes on across it.
+     - top-level run ``markers``
+   * - E6
+     - The specification did not order the frame marker's load of ``cloud_pixels`` against
+       the hold at saturation. After a saturated frame, the next frame's cover would be 0 or
+       65,535.
+     - editorial
+     - The load takes priority, as the RTL has it, and the specification says so.
+     - the RTL's order (the load is the first branch); unit run ``saturation`` checks the
+       hold at 64 x 65,541 pixels, but no run checks the summary of a frame that follows a
+       held count, which stays open

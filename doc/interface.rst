@@ -297,9 +297,9 @@ frame marker. A reset of the pixel domain (``rst_n`` or SOFT_RESET) clears the c
 the pixels ahead of the first frame marker after it belong to no frame, and a frame cut by
 it brings no summary. Where further frame markers come before a summary's first word has
 been written, the summary carries the frame number and the cover of the frame that the last
-of them ended. Both words of a summary always describe the same frame. A frame marker that
-arrives without a line start (MARKER_ERROR) starts a frame like any other. Release 1.1 sends
-0 in these bits.
+of them ended. Both words of a summary always describe the same frame. An ``smp_frame``
+without ``smp_line`` is a marker error, which starts no frame, so the count goes on across
+it, without the pixels that the receiver drops. Release 1.1 sends 0 in these bits.
 
 A record that does not fit whole in the 512-word record FIFO is dropped and counted, and
 RECORD_DROP is set. Its id is used all the same. A component record that the shadow match
