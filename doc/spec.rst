@@ -1085,14 +1085,15 @@ Cells
      - ``summary_cover`` and ``written_cover`` have no reset, and each of their flip-flops
        gets its own tie cell
    * - clock leaf buffers
-     - 8
-     - ``sg13g2_buf_4``, as the tree's leaves, one for each group of at most seven new registers
+     - 14
+     - the tree's leaf size (``sg13g2_buf_4`` or ``_8``), one for each group of at most seven new
+       registers within 80 um
    * - hold and repair cells of the timing rounds
      - about 50
      - estimate from the 23 delay cells of release 1.1's first round and the 16 new paths into
        ``rec_fifo``
 
-The estimate is therefore 530 cells added. The stage also removes the release's gates of the
+The estimate is therefore 536 cells added. The stage also removes the release's gates of the
 old ``rec_fifo`` input cone that no load reads any more, together with their repair buffers
 and hold cells (about 180). A gate that the old cone shares with other logic stays.
 
@@ -1106,9 +1107,12 @@ again after routing.
 
 Every leaf of the ``pix_clk`` tree carries up to eight loads, and most carry exactly seven
 registers and a diode or buffer, so that a leaf has no room for the new registers. The new
-registers are therefore grouped by sevens, nearest first, and each group gets a leaf buffer
-of the tree's size on the nearest net above the leaves that has room, so that the new
-registers sit as deep in the tree as the release's. The timing rounds split a clock net over
+registers are therefore legalized first and then grouped by sevens within 80 um, each group
+started at the register farthest from the rest, and each group gets a leaf buffer of the
+tree's size on the nearest net above the leaves that has room, so that the new registers sit
+as deep in the tree as the release's. Trial run eco1a grouped them before legalization, by
+their order in x: three groups spread over 150 to 480 um, and the first timing round gave
+nine of their registers a clock buffer of their own. The timing rounds split a clock net over
 the fanout limit of 8 under buffers of their own, which delayed part of the tree in run c3,
 so the stage stops with a message where a clock net would carry more than eight loads, after
 placement and again after antenna repair, and eco/clock_loads.tcl checks it again ahead of

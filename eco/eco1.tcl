@@ -283,6 +283,30 @@ foreach inst $new_cells {
 }
 if {$unplaced > 0} { utl::error FLW 966 "$unplaced new cells joined no placed pin" }
 
+# Legalize the new cells with every cell of the release locked, and any others given
+proc legalize {release_cells held} {
+  global cells_before
+  set locked {}
+  foreach inst [concat $release_cells $held] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set moved 0
+  foreach inst $release_cells {
+    if {[lrange [dict get $cells_before [$inst getName]] 0 1] ne [$inst getLocation]} { incr moved }
+  }
+  if {$moved > 0} { utl::error FLW 969 "$moved cells of the release moved in legalization" }
+}
+
+# Supplies, then the new gates and registers into free sites, ahead of the clock, which follows
+# their legal places
+global_connect
+legalize $release_cells {}
+
 proc clock_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
@@ -305,14 +329,34 @@ while {[llength $queue] > 0} {
   }
 }
 
-# Group the new registers by sevens, nearest first, and give each group a leaf buffer of its own on
+# Group the new registers by sevens within 80 um, nearest first, and give each group a leaf buffer of its own on
 # the pix_clk net above the leaves with room nearest the group, so that the new registers sit as
 # deep in the tree as the release's
+set group_reach 80
 set groups {}
 set free $new_registers
 while {[llength $free] > 0} {
-  set free [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $free]
-  set first [lindex $free 0]
+
+  # Start each group at the register farthest from the others, so that no group spans two clusters
+  set sx 0
+  set sy 0
+  foreach inst $free {
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set mx [expr {$sx / double([llength $free])}]
+  set my [expr {$sy / double([llength $free])}]
+  set first ""
+  set farthest -1
+  foreach inst $free {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set first $inst
+    }
+  }
   lassign [$first getLocation] fx fy
   set ranked {}
   foreach inst $free {
@@ -321,7 +365,9 @@ while {[llength $free] > 0} {
   }
   set ranked [lsort -integer -index 1 $ranked]
   set group {}
-  foreach entry [lrange $ranked 0 6] { lappend group [lindex $entry 0] }
+  foreach entry [lrange $ranked 0 6] {
+    if {[lindex $entry 1] <= $group_reach * $dbu} { lappend group [lindex $entry 0] }
+  }
   lappend groups $group
   set rest {}
   foreach inst $free { if {$inst ni $group} { lappend rest $inst } }
@@ -384,10 +430,23 @@ foreach group $groups {
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   foreach inst $group { odb::dbITerm_connect [$inst findITerm CLK] $leaf }
-  puts [format "eco1: leaf buffer %s (%s) on %s for %d registers, %.0f um from a sibling, %d loads there" \
-    [$buffer getName] $leaf_master [$net getName] [llength $group] [expr {$best_distance / double($dbu)}] [clock_loads $net]]
+  set spread 0
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
+  }
+  puts [format "eco1: leaf buffer %s (%s) on %s for %d registers within %.0f um, %.0f um from a sibling, %d loads there" \
+    [$buffer getName] $leaf_master [$net getName] [llength $group] [expr {$spread / double($dbu)}] \
+    [expr {$best_distance / double($dbu)}] [clock_loads $net]]
   incr leaf_count
 }
+
+# Legalize the leaf buffers, with the new gates and registers held where they are
+set held {}
+foreach inst $new_cells {
+  if {![string match eco1.clock_leaf_* [$inst getName]]} { lappend held $inst }
+}
+legalize $release_cells $held
 
 # Stitch each new register into the chain after the nearest rising-edge scan flop of the release
 set scan_masters [dict values $::scan_twin]
@@ -469,23 +528,6 @@ foreach chain {0 1} {
   }
   puts "Scan: chain $chain holds $flops flops"
 }
-
-# Supplies, then legalize the new cells with every cell of the release locked
-global_connect
-foreach inst $release_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-set moved 0
-foreach inst $release_cells {
-  set name [$inst getName]
-  if {[lrange [dict get $cells_before $name] 0 1] ne [$inst getLocation]} { incr moved }
-}
-if {$moved > 0} { utl::error FLW 969 "$moved cells of the release moved in legalization" }
 
 # Stop where a pix_clk net shared by registers would need a split: the timing rounds split clock
 # nets over the fanout limit under buffers of their own, which delayed part of the tree in run c3
