@@ -117,7 +117,7 @@ proc tie_net {value} {
   global new_cells
   set inst [odb::dbInst_create $block [$db findMaster $master] "eco1.tie_$ties"]
   lappend new_cells $inst
-  set net [odb::dbNet_create $block "eco1.tie_$ties"]
+  set net [odb::dbNet_create $block "eco1.tie_net_$ties"]
   odb::dbITerm_connect [$inst findITerm $pin] $net
   incr ties
   return $net
@@ -441,10 +441,19 @@ foreach group $groups {
   incr leaf_count
 }
 
-# Legalize the leaf buffers, with the new gates and registers held where they are
+# Put each tie cell beside its register, then legalize the ties and the leaf buffers, with the
+# new gates and registers held where they are
 set held {}
 foreach inst $new_cells {
-  if {![string match eco1.clock_leaf_* [$inst getName]]} { lappend held $inst }
+  set name [$inst getName]
+  if {[string match eco1.tie_* $name]} {
+    set output [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} { $inst setLocation {*}[[$iterm getInst] getLocation] }
+    }
+    continue
+  }
+  if {![string match eco1.clock_leaf_* $name]} { lappend held $inst }
 }
 legalize $release_cells $held
 
