@@ -166,12 +166,40 @@ from_ns = "imaging_start_ns"
 to_ns = "imaging_end_ns"
 corner = "typ_1p20V_25C"
 
-# Release 1.1's final database, as make chip copied it, against the ECO's
+# Release 1.1's final database, as make chip copied it, against the ECO's. The new registers
+# and their leaf buffers join the clock tree; the gates after them are the release's gates of
+# rec_fifo's old data input cone that eco/eco1.tcl sweeps (build/eco1/swept.tsv), which frozen
+# placement counts as removed
 [frozen]
 start = "build/chip/satuna_chip.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["core.transmitter.cloud_pixels*", "core.transmitter.summary_cover*", "core.transmitter.written_cover*", "eco1.clock_leaf_*"]
-reason = "the new registers and their leaf buffers join the clock tree"
+except = [
+  "core.transmitter.cloud_pixels*", "core.transmitter.summary_cover*", "core.transmitter.written_cover*", "eco1.clock_leaf_*",
+  "_135674_", "_135676_", "_135679_", "_135687_", "_135692_", "_135697_", "_135702_", "_135705_",
+  "_135708_", "_135709_", "_135714_", "_135720_", "_135722_", "_135725_", "_135726_", "_135729_",
+  "_135732_", "_135734_", "_135736_", "_135738_", "_135739_", "_135741_", "_135744_", "_135746_",
+  "_135748_", "_135750_", "_135751_", "_135756_", "_135758_", "_135760_", "_135761_", "_135764_",
+  "_135768_", "_135771_", "_135773_", "_135774_", "_135778_", "_135781_", "_135783_", "_135784_",
+  "_135787_", "_135791_", "_135793_", "_135795_", "_135796_", "_135800_", "_135802_", "_135804_",
+  "_135805_", "_135808_", "_135814_", "_135816_", "_135818_", "_135819_", "_135825_", "_135827_",
+  "_135829_", "_135830_", "_135833_", "_135837_", "_135839_", "_135841_", "_135843_", "_135850_",
+  "_135854_", "_135856_", "_135859_", "_135862_", "_135863_", "_135865_", "_135867_", "_135875_",
+  "_135877_", "_135881_", "_135885_", "_135887_", "_135889_", "_135894_", "_135897_", "_135899_",
+  "_135900_", "_135905_", "_135908_", "_135909_", "_135911_", "_135914_", "_135916_", "_135918_",
+  "_135919_", "_135924_", "_135926_", "_135927_", "_135929_", "_135932_", "_135934_", "_135936_",
+  "_135937_", "_135942_", "_135944_", "_135945_", "_135947_", "_135952_", "_135955_", "_135958_",
+  "_135959_", "_135961_", "_135966_", "_135968_", "_135970_", "_135973_", "_135976_", "_135978_",
+  "_135979_", "_135981_", "_135986_", "_135989_", "_135992_", "_135995_", "_135997_", "_135999_",
+  "_136000_", "_136002_", "_136006_", "_136008_", "_136010_", "_136013_", "_136015_", "_136017_",
+  "_136018_", "_136020_", "_136024_", "_136026_", "_136028_", "fanout5686", "fanout7458",
+  "fanout8492", "hold11271", "hold11272", "hold11278", "hold11279", "hold11286", "hold11316",
+  "hold11348", "hold11350", "hold11354", "hold11966", "load_slew7296", "load_slew8317",
+  "wire11919", "wire3036", "wire3037", "wire3038", "wire3039", "wire3145", "wire3146", "wire3147",
+  "wire3148", "wire3149", "wire3150", "wire3151", "wire3152", "wire3153", "wire3185", "wire3186",
+  "wire3187", "wire3188", "wire3189", "wire3190", "wire5017", "wire5018", "wire5019", "wire5020",
+  "wire5021", "wire5022", "wire5023", "wire5024"
+]
+reason = "the ECO adds 54 registers on leaf buffers of their own to the pix_clk tree, and removes the 176 gates of rec_fifo's old data input cone that no load reads any more"
 
 # Targets of the ECO
 [[goal]]
