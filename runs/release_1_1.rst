@@ -212,8 +212,64 @@ shape). Parts that ended (deck time, markers counted with klayout.rdb from each 
      - 811 Pad.fR (M2 437, M3 70, M4 70, M5 70, TM1 70, TM2 94), inside the kit's pad cells, which sign-off notes and does not count, as in release 1.0
 
 The latch-up part extra4 (LU.c, LU.c1) and the extra front end extra0 started at 05:53:11 on
-one thread each and had not ended when this record was written (release 1.0: 4.3 and 5.2
-hours). They go on in ``rel11a``'s build folder (/var/cache/satuna-rel11).
+one thread each and had not ended when the session that started them ended, which stopped
+them. Their folder holds no report of either.
+
+They ran again in full in the next session, on ``rel11``'s own GDS in its returned build
+folder (/var/cache/satuna-rel11b), in a checkout of 77fa7d0, with the GDS held to its SHA-1
+first (da404984d4d94bf25c5de0ec0229e600d170e008)::
+
+   signoff run signoff/satuna_extra_rules.toml --only drc --out build/signoff/satuna-extra-rules -j 10
+
+from 10:39:46. Every part ran again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - started
+     - ended
+     - markers
+   * - extra1 (LU.a)
+     - 11:01:24
+     - 11:12:38
+     - 0
+   * - extra2 (LU.d)
+     - 11:01:24
+     - 11:12:22
+     - 0
+   * - extra3 (LU.d1)
+     - 11:12:23
+     - 11:22:39
+     - 0
+   * - extra5 (extra back end)
+     - 11:12:39
+     - 11:19:38
+     - 0
+   * - density
+     - 11:01:23
+     - 11:21:04
+     - 0
+   * - wells
+     - 11:19:40
+     - 11:26:38
+     - 0
+   * - front
+     - 11:22:40
+     - 11:27:45
+     - 0
+   * - back
+     - 11:26:40
+     - 11:33:12
+     - 811 Pad.fR (M2 437, M3 70, M4 70, M5 70, TM1 70, TM2 94), the same as on ``rel11a``'s GDS, inside the kit's pad cells
+   * - extra4 (LU.c, LU.c1)
+     - 11:01:24
+     - 14:30:01, 12,516 s in the deck (``Rule LU.c1: 0 error(s)``)
+     - 0
+   * - extra0 (extra front end)
+     - 11:01:24
+     - not ended when this record was written
+     - not read
 
 Strict antenna probe
 --------------------

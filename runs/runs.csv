@@ -45,3 +45,4 @@ c3,final,48652,56.6,0.220,0.00,0.043,0,0,906024,clock_tree_1_1.rst
 r6_grt,global_route,,,0.093,0.00,0.100,0,,,result_bus_1_1.rst
 rel11a,final,48652,56.6,0.226,0.00,0.050,0,0,905609,release_1_1.rst
 rel11,final,48652,56.6,0.226,0.00,0.050,0,0,905609,release_1_1.rst
+eco1a,final,,,0.118,0.00,0.050,0,,,eco1.rst

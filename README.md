@@ -28,6 +28,59 @@ signoff/pending under a 'tool:' row, and the project's `make signal-layers` stan
 it. A release lets no pending row stand, so that row is the only cause of the release run's
 FAIL. Release 1.0 (commit 10212a1, run `rel1`) stays buildable and is described below.
 
+## Release 1.2 (ECO 1), in progress
+
+ECO 1 adds the frame's cloud cover to bits 15:0 of the frame summary's second word (Satuna-CSE
+interface, section Records) as a functional ECO on release 1.1's routed database. Release
+1.1's RTL, flow, constraints, testbench and cases stay as they are, and make rebuilds that
+release first. The change lives in eco/: the RTL, model, testbench and case patches in
+eco/eco1, which `make eco1-src` applies to a copy under build/eco1/src; eco/cone.py, which
+takes the changed cones from a synthesis of that copy with release 1.1's settings;
+eco/eco1.tcl, the stage on the routed database; and eco/clock_loads.tcl, which stops ahead of
+every timing round where a clock net carries more than 8 loads (`make eco1-stop-check` shows
+it stop on a database with a leaf of nine). The ECO's sign-off configuration is
+signoff/satuna_eco1.toml, with the locked limits, a frozen table against release 1.1's final
+database and the ECO's goals (cells_moved 0, cells_added at most 1,060, twice the estimate).
+`make signoff` now also runs `make eco1-signoff` once release 1.1's chip is built (the stage,
+the release's timing rounds, the GDS, sign-off of `satuna_eco1` and the own checks on the
+ECO's views).
+
+**ECO 1 is not signed off, and its clean run has not been made.** What stands:
+
+| item | state |
+|---|---|
+| specification and review | doc/spec.rst section ECO 1: frame cloud cover (cones, 536 cells estimated, placement, clock, scan, timing at the FIFO inputs, frozen items); doc/design_review.rst section ECO 1 review, six findings, two of them serious (soft reset in mid-frame, a frame marker between the summary's two writes), each fixed with the run that covers it, one (load against hold) without a run |
+| testbench | `make eco1-bench`: 12 top-level runs (a new run `cover`) and 7 unit runs of `res_tx` pass, saturation at 64 x 65,535 in the unit bench; each planted fault (unpatched RTL, frame-start pixel in the wrong frame or lost, a wrapping count, the RTL without `written_cover`) fails it |
+| function sign-off on the patched copy | `signoff run signoff/satuna_eco1.toml --only design,bench`, `--only coverage`, `--only mutants` (-j 4): design 14 of 14, bench 16 of 16, coverage 3 of 3 (lines 98.59%, branches 97.82%), mutants 2 of 2 with the three survivors of release 1.1 and none in the new logic |
+| trial run `eco1a` | on `rel11`'s returned build folder (runs/eco1.rst): 480 cells added and 176 removed by the stage, 0 moved, three timing rounds; its sign-off was killed by the kernel at 24.9 GB before the decks ended; setup +0.118 ns (slow, the new count's carry chain), hold +0.193 / +0.116 / +0.050 ns, slack 60 of 60; clock window 0.744 ns; equiv, rtl, frozen, gatesim, power, ir, scan-shift, xcheck and power-compare could not read the netlist (a tie cell and its net of one name) |
+| fixes since `eco1a` | tie nets named apart and ties placed beside their registers (56a6412); new registers legalized before the clock and grouped within 80 um (255c9bf) |
+| trial run `eco1b` | `make eco1-signoff FLOW_CORES=6 SIGNOFF_CORES=6` in a checkout of 09fee16 (started from 56a6412, whose signoff/ files it took before its sign-off), on a copy of `rel11`'s final database and synthesis (/var/cache/satuna-eco1b), started 15:14 on 2026-12-23; it had not ended when this README was written |
+| release 1.1's extra rules | ended in every part but the extra front end, with no counted marker (section Release 1.1) |
+
+Open in ECO 1:
+
+- Setup in the new logic: the cones are copied area-mapped, and the release's timing rounds
+  stop once sign-off finds no violation, so `eco1a` kept +0.118 ns against release 1.1's
+  target of +0.170 ns. `repair_timing` with the release's cells held made no move, since it
+  stopped on a release path. The stage needs a sizing step limited to the paths into the new
+  registers and `rec_fifo`'s inputs.
+- Every target of release 1.1 on the ECO's database (result bus, clock window, IR, DRC, LVS,
+  power against release 1.1, strict antenna probe) is unmeasured until a run ends with a
+  readable netlist, and so are the frozen figures (cells added, removed, resized, moved, nets
+  rerouted) and equiv.
+- The clean run, the release run on the ECO's views, the strict antenna probe and the extra
+  rules on the ECO's GDS are not made.
+- All 54 new registers went into scan chain 1 (2,942 flops against 2,888).
+- The top-level bench reaches covers up to 1,023 only; bits 10 to 15 and the saturation are
+  checked in the unit bench, which sign-off's mutants do not run. No run checks the summary
+  of a frame that follows a held count.
+- A note from the review for the payload side: with a divisor of 64, the cover of a 4,096-line
+  frame saturates at half cloud.
+
+The documents describe release 1.1, except the sections named ECO 1 in doc/spec.rst and
+doc/design_review.rst and the cover field in the interface's Records, which describe ECO 1
+(release 1.1 sends 0 in that field).
+
 ## Release 1.1
 
 Release 1.1 keeps release 1.0's RTL (frozen at 2e802c1), outline, pads, SRAMs,
@@ -48,7 +101,7 @@ runs/clock_tree_1_1.rst, runs/result_bus_1_1.rst, runs/hold_repair.rst, runs/sra
 | ECO rounds | one: the first round mended 23 hold checks of sign-off below 0.05 ns with delay cells and split the SPI clock's root net (16 loads); the second round's sign-off timing found no miss (setup +0.226 ns, hold +0.050 ns), so it wrote no database and the views come from `base_eco1` |
 | release run | `signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8` on the views of `rel11`, 08:41:33 to 09:33:11 on 2026-12-23 (3,097 s, 23.8 GB), with the views held to the SHA-1 sums below first |
 | its verdict | `SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, on the 'tool:' row of the bond-pad ports alone; record passed |
-| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 10` on the GDS of `rel11a` (`111e316ac3fe`, equal to `rel11`'s shape for shape), from 05:29 on 2026-12-23: main deck's back end 811 Pad.fR markers inside the kit's pad cells (noted, not counted, as in release 1.0), front end, wells, density, LU.a, LU.d, LU.d1 and the extra back end 0 markers; the latch-up part LU.c and LU.c1 and the extra front end, on one thread each since 05:53, had not ended when this README was written (see Open) |
+| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 10` on the GDS of `rel11` itself (held first to SHA-1 `da404984`), from 10:39:46 on 2026-12-23 (runs/release_1_1.rst): main deck's back end 811 Pad.fR markers inside the kit's pad cells (noted, not counted, as in release 1.0); front end, wells, density, LU.a, LU.d, LU.d1, the extra back end and the latch-up part LU.c and LU.c1 (12,516 s, ended 14:30:01) 0 markers; the extra front end, on one thread since 11:01:24, had not ended when this README was written (5.2 hours in release 1.0) |
 | strict antenna probe | `make antenna-strict` on the GDS of `rel11`, 08:41 to 09:23: `antenna-strict: 0 markers at 0 gates`, PASS (2,502 s, 3.9 GB, one thread) |
 | stage times | 123.5 minutes of serial steps from synthesis to the verdict on 8 threads, detailed route 27.9, the ECO round 17.2 and the second round's timing 3.8, sign-off 51.4, the own checks 91.4 beside it; `make signoff` ended at 09:24:07 with status 0 (runs/stage_times_rel11.txt) |
 
@@ -88,9 +141,9 @@ time, so `rel11a`'s GDS has another SHA-1 (`111e316ac3fe8e31630ebc54e84f8a9ae4f5
 
 ### Open in release 1.1
 
-- Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again on `rel11a` and `rel11`): the 'tool:' row of
+- Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again on `rel11a` and `rel11`, and on `rel11`'s views in a run of its own on 2026-12-23): the 'tool:' row of
   release 1.0 stands, with `make signal-layers` in its place (it passes on `rel11`).
-- The kit's extra rules: the latch-up part LU.c and LU.c1 and the extra front end, started at 05:53 on the GDS of `rel11a`, had not ended when this README was written (4.3 and 5.2 hours on one thread each in release 1.0). They go on in `rel11a`'s build folder, to be read with the GDS held to its SHA-1, or run again on a rebuild of cd5bc60.
+- The kit's extra rules: the extra front end (extra0), started at 11:01:24 on `rel11`'s GDS in its build folder (/var/cache/satuna-rel11b), had not ended when this README was written. Every other part has ended, with no counted marker. It is to be read there, with the GDS held to its SHA-1.
 - The ECO splits a clock net over the fanout limit of 8 under buffers of its own, and it
   counts antenna diodes as loads, as sign-off's fanout check does. In `rel11` it split only
   the SPI clock's root net (16 leaves from the tree builder, each one stage deeper, so the
@@ -245,7 +298,9 @@ of this repository.
 | `make strap-drc` | the kit's main back-end and extra rules on the twelve supply pad regions of the floorplan |
 | `make chip` | every stage to the routed database, up to three timing ECO rounds (each timed by `signoff run --only timing` first, and each writing a database only where sign-off still finds a miss or a hold check below 0.05 ns), and the GDS with seal ring, the kit's TopMetal fill, Metal1 to Metal5 fill as arrays of fill cells (scripts/metal_fill.py) and Activ and GatPoly fill (scripts/layer_fill.py), copied to `build/chip/` |
 | `make views` | the hand-off views of `build/chip/` in `build/views/`: GDS, netlist with and without supply pins, LEF abstract, Liberty model and SPEF per corner, SDC per mode; `make views-commit` copies the small ones into views/, and `make check-views` holds them to sign-off's timing |
-| `make signoff` | `make chip`, `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
+| `make signoff` | `make chip`, ECO 1 (`make eco1-signoff`), `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
+| `make eco1-src`, `make eco1-bench`, `make eco1-cases-check` | ECO 1's patched copy under build/eco1/src, its testbench (12 top-level and 7 unit runs) and its cases against the patched model |
+| `make eco1-chip`, `make eco1-signoff`, `make eco1-stop-check` | ECO 1 on `build/chip/`'s database: synthesis of the copy, the cones, the stage, the release's timing rounds and the GDS in `build/eco1/chip/`; then `signoff run signoff/satuna_eco1.toml` beside the own checks on the ECO's views; and the clock load check seen to stop on a bad database |
 | `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; about 40 minutes on one thread, run by hand |
 | `make hold-cells`, `make clock-picture` | the hold cells of the routed database by origin; a picture of the routed `pix_clk` tree (`CLOCK_PICTURE_ODB`, `CLOCK_PICTURE_PNG`) |
 
