@@ -268,8 +268,14 @@ from 10:39:46. Every part ran again:
      - 0
    * - extra0 (extra front end)
      - 11:01:24
-     - not ended when this record was written
-     - not read
+     - 15:30:56, 16,171 s in the deck (``Number of DRC errors for maximum rule set: 0``)
+     - 0
+
+The run ended at 15:31:01 (17,475 s, 6.5 GB peak) with exit status 0::
+
+   PASS  drc          3 of 3 items passed, 17472 s
+           note: not counted: 811 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   SIGNOFF PARTIAL satuna (not signed off): 1 passed; not run: lock, design, ...
 
 Strict antenna probe
 --------------------

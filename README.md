@@ -55,7 +55,7 @@ ECO's views).
 | trial run `eco1a` | on `rel11`'s returned build folder (runs/eco1.rst): 480 cells added and 176 removed by the stage, 0 moved, three timing rounds; its sign-off was killed by the kernel at 24.9 GB before the decks ended; setup +0.118 ns (slow, the new count's carry chain), hold +0.193 / +0.116 / +0.050 ns, slack 60 of 60; clock window 0.744 ns; equiv, rtl, frozen, gatesim, power, ir, scan-shift, xcheck and power-compare could not read the netlist (a tie cell and its net of one name) |
 | fixes since `eco1a` | tie nets named apart and ties placed beside their registers (56a6412); new registers legalized before the clock and grouped within 80 um (255c9bf) |
 | trial run `eco1b` | `make eco1-signoff FLOW_CORES=6 SIGNOFF_CORES=6` in a checkout of 09fee16 (started from 56a6412, whose signoff/ files it took before its sign-off), on a copy of `rel11`'s final database and synthesis (/var/cache/satuna-eco1b), started 15:14 on 2026-12-23; it had not ended when this README was written |
-| release 1.1's extra rules | ended in every part but the extra front end, with no counted marker (section Release 1.1) |
+| release 1.1's extra rules | ended in every part on `rel11`'s GDS, drc 3 of 3 passed, no counted marker (section Release 1.1) |
 
 Open in ECO 1:
 
@@ -101,7 +101,7 @@ runs/clock_tree_1_1.rst, runs/result_bus_1_1.rst, runs/hold_repair.rst, runs/sra
 | ECO rounds | one: the first round mended 23 hold checks of sign-off below 0.05 ns with delay cells and split the SPI clock's root net (16 loads); the second round's sign-off timing found no miss (setup +0.226 ns, hold +0.050 ns), so it wrote no database and the views come from `base_eco1` |
 | release run | `signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8` on the views of `rel11`, 08:41:33 to 09:33:11 on 2026-12-23 (3,097 s, 23.8 GB), with the views held to the SHA-1 sums below first |
 | its verdict | `SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, on the 'tool:' row of the bond-pad ports alone; record passed |
-| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 10` on the GDS of `rel11` itself (held first to SHA-1 `da404984`), from 10:39:46 on 2026-12-23 (runs/release_1_1.rst): main deck's back end 811 Pad.fR markers inside the kit's pad cells (noted, not counted, as in release 1.0); front end, wells, density, LU.a, LU.d, LU.d1, the extra back end and the latch-up part LU.c and LU.c1 (12,516 s, ended 14:30:01) 0 markers; the extra front end, on one thread since 11:01:24, had not ended when this README was written (5.2 hours in release 1.0) |
+| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc -j 10` on the GDS of `rel11` itself (held first to SHA-1 `da404984`), from 10:39:46 on 2026-12-23 (runs/release_1_1.rst): main deck's back end 811 Pad.fR markers inside the kit's pad cells (noted, not counted, as in release 1.0); front end, wells, density, LU.a, LU.d, LU.d1, the extra back end and the latch-up part LU.c and LU.c1 (12,516 s, ended 14:30:01) 0 markers; the extra front end (16,171 s, ended 15:30:56) 0 markers; verdict `PASS  drc          3 of 3 items passed, 17472 s` and `SIGNOFF PARTIAL`, exit 0, at 15:31:01 |
 | strict antenna probe | `make antenna-strict` on the GDS of `rel11`, 08:41 to 09:23: `antenna-strict: 0 markers at 0 gates`, PASS (2,502 s, 3.9 GB, one thread) |
 | stage times | 123.5 minutes of serial steps from synthesis to the verdict on 8 threads, detailed route 27.9, the ECO round 17.2 and the second round's timing 3.8, sign-off 51.4, the own checks 91.4 beside it; `make signoff` ended at 09:24:07 with status 0 (runs/stage_times_rel11.txt) |
 
@@ -143,7 +143,6 @@ time, so `rel11a`'s GDS has another SHA-1 (`111e316ac3fe8e31630ebc54e84f8a9ae4f5
 
 - Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again on `rel11a` and `rel11`, and on `rel11`'s views in a run of its own on 2026-12-23): the 'tool:' row of
   release 1.0 stands, with `make signal-layers` in its place (it passes on `rel11`).
-- The kit's extra rules: the extra front end (extra0), started at 11:01:24 on `rel11`'s GDS in its build folder (/var/cache/satuna-rel11b), had not ended when this README was written. Every other part has ended, with no counted marker. It is to be read there, with the GDS held to its SHA-1.
 - The ECO splits a clock net over the fanout limit of 8 under buffers of its own, and it
   counts antenna diodes as loads, as sign-off's fanout check does. In `rel11` it split only
   the SPI clock's root net (16 leaves from the tree builder, each one stage deeper, so the
