@@ -246,30 +246,51 @@ foreach {net db_net} $created_nets {
   if {[$db_net getName] ne $name && [$block findNet $name] eq "NULL"} { $db_net rename $name }
 }
 
-# Place each new cell at the mean of the pins that it joins, a few passes from the fixed pins
+# Place each new cell at the mean of its nets, a few passes from the fixed pins. A net counts
+# once: a release net by its driver, since its new loads go behind a buffer of their own where
+# they overload it, and a new net by the mean of its other placed pins. Nets of more than 16 pins
+# (reset, scan enable) are left out: in run eco1b they pulled the cone 360 um off its registers.
 proc pin_place {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set placed {}
 foreach inst $new_cells { dict set placed [$inst getName] 0 }
-for {set pass 0} {$pass < 30} {incr pass} {
+for {set pass 0} {$pass < 31} {incr pass} {
+
+  # Take the wide nets too in the last pass, for a cell that joins no other
+  set wide [expr {$pass == 30}]
   foreach inst $new_cells {
+    if {$wide && [dict get $placed [$inst getName]]} continue
     set sx 0
     set sy 0
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} continue
-        if {[dict exists $placed [$other_inst getName]] && ![dict get $placed [$other_inst getName]]} continue
-        lassign [pin_place $other] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-        incr count
+      if {[llength [$net getITerms]] > 16 && !$wide} continue
+      set points {}
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![dict exists $placed [[$driver getInst] getName]] && $driver ne $iterm} {
+        lappend points [pin_place $driver]
+      } else {
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} continue
+          if {[dict exists $placed [$other_inst getName]] && ![dict get $placed [$other_inst getName]]} continue
+          lappend points [pin_place $other]
+        }
       }
+      if {[llength $points] == 0} continue
+      set px 0
+      set py 0
+      foreach point $points {
+        set px [expr {$px + [lindex $point 0]}]
+        set py [expr {$py + [lindex $point 1]}]
+      }
+      set sx [expr {$sx + $px / double([llength $points])}]
+      set sy [expr {$sy + $py / double([llength $points])}]
+      incr count
     }
     if {$count == 0} continue
     $inst setLocation [expr {round($sx / double($count))}] [expr {round($sy / double($count))}]
@@ -536,6 +557,205 @@ foreach chain {0 1} {
     set net [[$hop findITerm Q] getNet]
   }
   puts "Scan: chain $chain holds $flops flops"
+}
+
+# Repair the new logic at placement, with every cell and net of the release held
+estimate_parasitics -placement
+set new_names {}
+foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+proc is_new {inst} {
+  global new_names
+  return [dict exists $new_names [$inst getName]]
+}
+set new_endpoints {}
+foreach inst $new_registers { lappend new_endpoints [sta::find_pin [$inst getName]/D] }
+foreach endpoint [dict get $cone endpoints] {
+  lassign $endpoint name pin
+  if {![dict exists $cone added $name]} { lappend new_endpoints [sta::find_pin "$name/$pin"] }
+}
+proc new_path_slack {} {
+  global new_endpoints
+  return [get_property [lindex [find_timing_paths -to $new_endpoints -path_delay max] 0] slack]
+}
+puts [format "eco1: worst setup slack into the new logic at placement, as placed: %.3f ns" [new_path_slack]]
+
+# Put the new loads of a release net that they overload behind a buffer of their own, beside them,
+# so that the release's driver keeps its load
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set text [sta::redirect_string_end]
+set overloaded {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  dict set overloaded [[$iterm getNet] getName] 1
+}
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [is_new [$driver getInst]]} continue
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_new [$iterm getInst]]} { lappend new_loads $iterm }
+  }
+  if {[llength $new_loads] == 0} continue
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads <= 8 && ![dict exists $overloaded [$net getName]]} continue
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach iterm $new_loads {
+    lassign [pin_place $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set x [expr {$sx / double([llength $new_loads]) / $dbu}]
+  set y [expr {$sy / double([llength $new_loads]) / $dbu}]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -load_pins $pins \
+    -buffer_name eco1.split -net_name eco1.split_net -location [list $x $y]]
+  set inst [sta::sta_to_db_inst $buffer]
+  lappend new_cells $inst
+  dict set new_names [$inst getName] 1
+  puts [format "eco1: %d new loads of %s (%d loads) behind %s" [llength $new_loads] [$net getName] $loads [$inst getName]]
+  incr isolated
+}
+
+# Repair slew, capacitance and fanout on the new nets alone
+set held_cells {}
+foreach inst $release_cells {
+
+  # Leave the macros and the antenna diodes free, since repair may put a buffer ahead of a macro
+  # input together with its diode
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+  $inst setDoNotTouch 1
+  lappend held_cells $inst
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [is_new [$driver getInst]]} continue
+  if {[string match eco1.* [$net getName]] || [$net isDoNotTouch]} continue
+  lappend held_nets $net
+  $net setDoNotTouch 1
+}
+set count_before [llength [$block getInsts]]
+repair_design -slew_margin 10 -cap_margin 10
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && ![is_new $inst]} {
+    lappend new_cells $inst
+    dict set new_names [$inst getName] 1
+  }
+}
+puts "eco1: repair_design added [expr {[llength [$block getInsts]] - $count_before}] buffers on the new nets"
+puts [format "eco1: worst setup slack into the new logic after repair_design: %.3f ns" [new_path_slack]]
+
+# Upsize the new cells along the paths into the new logic, one cell at a time while it gains
+# slack, since repair_timing stops on the release's own worst path (run eco1a)
+proc stronger_masters {master} {
+  global db
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base drive]} { return {} }
+  set stronger {}
+  foreach candidate {2 4 8 16} {
+    if {$candidate <= $drive} continue
+    set name ${base}_$candidate
+    if {[$db findMaster $name] ne "NULL" && [llength [get_lib_cells -quiet */$name]] > 0} { lappend stronger $name }
+  }
+  return $stronger
+}
+proc upsize_new_paths {target} {
+  global new_endpoints db
+  set resized 0
+  set done {}
+  for {set round 0} {$round < 400} {incr round} {
+    set worst ""
+    foreach path [find_timing_paths -to $new_endpoints -path_delay max -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {![dict exists $done $endpoint]} { set worst $path; break }
+    }
+    if {$worst eq ""} break
+    set endpoint [get_property $worst endpoint]
+    set slack [get_property $worst slack]
+    set gained 0
+    foreach point [get_property $worst points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {[llength $inst] != 1 || [$pin is_top_level_port]} continue
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {![is_new $db_inst] || [[$db_inst getMaster] isBlock]} continue
+      set master [[$db_inst getMaster] getName]
+      foreach stronger [stronger_masters $master] {
+        replace_cell $inst $stronger
+        set new_slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+        if {$new_slack > $slack + 0.002} {
+          set slack $new_slack
+          set master $stronger
+          set gained 1
+          incr resized
+        } else {
+          replace_cell $inst $master
+          break
+        }
+      }
+    }
+    if {!$gained} { dict set done [get_full_name $endpoint] 1 }
+  }
+  return $resized
+}
+set resized_new [upsize_new_paths 0.40]
+puts "eco1: $resized_new new cells upsized"
+
+# Give each new endpoint below 0.1 ns of hold a chain of delay cells at its pin, with the pin's
+# antenna diodes behind it. A delay cell gives about 0.25 ns at the fast corner and up to 1 ns
+# at the slow one, and the release's timing rounds would otherwise mend it with every cell free.
+set delay_cells 0
+foreach pin $new_endpoints {
+  set paths [find_timing_paths -to $pin -path_delay min]
+  if {[llength $paths] == 0} continue
+  set slack [get_property [lindex $paths 0] slack]
+  if {$slack >= 0.1} continue
+  set cells [expr {int(ceil((0.1 - $slack) / 0.25))}]
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  if {$setup < $cells * 1.0 + 0.4} {
+    puts [format "eco1: %s left at %.3f ns hold, its setup slack %.3f ns can't carry %d delay cells" [get_full_name $pin] $slack $setup $cells]
+    continue
+  }
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set loads [list $pin]
+    foreach other [[$iterm getNet] getITerms] {
+      if {[string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} {
+        lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
+      }
+    }
+    lassign [pin_place $iterm] x y
+    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [sta::find_net [[$iterm getNet] getName]] -load_pins $loads \
+      -buffer_name eco1.hold -net_name eco1.hold_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set inst [sta::sta_to_db_inst $buffer]
+    lappend new_cells $inst
+    dict set new_names [$inst getName] 1
+    incr delay_cells
+  }
+  puts [format "eco1: %s at %.3f ns hold, %d delay cells" [get_full_name $pin] $slack $cells]
+}
+puts "eco1: $delay_cells delay cells on the new endpoints' hold"
+legalize $release_cells {}
+estimate_parasitics -placement
+puts [format "eco1: worst setup slack into the new logic at placement, repaired and legal: %.3f ns" [new_path_slack]]
+report_checks -to $new_endpoints -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $::env(ECO1_REPORTS)/eco1_placement_setup.rpt
+report_checks -to $new_endpoints -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 3 > $::env(ECO1_REPORTS)/eco1_placement_hold.rpt
+puts [format "eco1: worst hold slack into the new logic at placement: %.3f ns" \
+  [get_property [lindex [find_timing_paths -to $new_endpoints -path_delay min] 0] slack]]
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+if {[info exists ::env(ECO1_STOP_AT_PLACEMENT)]} {
+  write_db $::env(ECO1_OUT)
+  puts "eco1: stopped at placement, wrote $::env(ECO1_OUT)"
+  exit 0
 }
 
 # Stop where a pix_clk net shared by registers would need a split: the timing rounds split clock

@@ -45,6 +45,7 @@ eco1-stage: eco1-cone
 	  openroad -exit -no_init -threads $(FLOW_CORES) eco/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 \
 	  || { grep -E '^eco1|ERROR' $(ECO1_LOGS)/eco1.log | tail -20; exit 1; }
 	grep '^eco1:' $(ECO1_LOGS)/eco1.log | grep -v 'stitched after'
+	python3 eco/eco1/frozen_except.py $(ECO1_DIR)/swept.tsv signoff/satuna_eco1.toml --check
 	cp $(ECO1_SYNTH) $(ECO1_RESULTS)/1_2_yosys.v
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report
 
