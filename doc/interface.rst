@@ -293,11 +293,13 @@ bits 31:16 the number of records dropped in that frame, saturating at 65,535. Si
 word 1 holds in bits 15:0 the frame's cloud cover: the number of the frame's pixels whose
 class mask has the cloud bit set, divided by 64 and rounded down, saturating at 65,535. A
 frame's pixels run from its frame marker, whose own pixel is the first, up to the next
-frame marker. A reset of the pixel domain (``rst_n`` or SOFT_RESET) clears the count, so
-the pixels ahead of the first frame marker after it belong to no frame, and a frame cut by
-it brings no summary. Where further frame markers come before a summary's first word has
-been written, the summary carries the frame number and the cover of the frame that the last
-of them ended. Both words of a summary always describe the same frame. An ``smp_frame``
+frame marker. A frame marker that arrives while the count is held at saturation restarts
+the count with the marker pixel's own cloud bit, and the hold does not keep it. A reset of
+the pixel domain (``rst_n`` or SOFT_RESET) clears the count, so the pixels ahead of the
+first frame marker after it belong to no frame, and a frame cut by it brings no summary.
+Where further frame markers come before a summary's first word has been written, the
+summary carries the frame number and the cover of the frame that the last of them ended.
+Both words of a summary always describe the same frame. An ``smp_frame``
 without ``smp_line`` is a marker error, which starts no frame, so the count goes on across
 it, without the pixels that the receiver drops. Release 1.1 sends 0 in these bits.
 

@@ -1141,3 +1141,71 @@ ports, pins, pin order, outline and placement. Placement lists under its excepti
 release's gates that the sweep removes, by name, since frozen placement counts a removed cell
 as moved. The clock tree is kept with the new registers and the new leaf buffers as
 exceptions. Netlist and logic are left out, since a functional change alters both.
+
+Verification
+------------
+
+The top-level run ``cover`` checks covers up to 1,023, so it sets bits 9:0 only. Bits 15:10
+and the saturation are checked by the unit bench of ``res_tx`` alone (eco/eco1/unit, run by
+``make eco1-bench``), because a frame that reaches them does not fit in the top-level bench.
+Bit 15 needs 2,097,152 cloud pixels (1,024 full lines) and the saturation 4,194,303 (2,048
+lines). The top-level bench runs a line of 2,048 cloud pixels in about 38 ms (a frame of 16
+such lines took 0.93 s and one of 64 lines 2.76 s), so the saturated frame alone would take
+about 80 s. That is twice what sign-off asks for all runs of the bench together (40 s), and
+sign-off's gate-level check repeats every run on two netlists from four starts. The bench
+also has twelve runs already, the most that sign-off accepts, and the model would take about
+8 minutes to write the case, whose files would hold about 18 MB.
+
+Sign-off's bench, coverage, mutants and gatesim checks run only the runs of the top-level
+bench that design.json lists. The ECO's sign-off configuration names no other bench, and an
+extra bench in sign-off must have the same top as the design, so sign-off's mutants never
+run the unit bench. A fault in bits 21:16 of ``cloud_pixels`` (cover bits 15:10) or in its
+hold is caught by ``make eco1-bench`` only, which neither CI nor ``make signoff`` runs.
+
+The unit runs on the saturation each begin with a frame of 64 cloud pixels (cover 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames that follow (cloud pixels)
+     - Covers expected
+   * - ``saturation``
+     - 64 x 65,535, 64 x 65,535 + 1, 64 x 65,535 - 1, 64 x 65,541
+     - 65,535, 65,535, 65,534, 65,535
+   * - ``after_saturation``
+     - 64 x 65,541, then 64 x 300 + 17
+     - 65,535, then 300
+   * - ``marker_held``
+     - 64 x 65,535 + 63 (every pixel but the marker pixel), then 64 from a cloud marker
+       pixel, 64 x 65,536, then 63 after a clear marker pixel
+     - 65,535, 1, 65,535, 0
+
+In ``marker_held`` each frame marker after a saturated frame arrives while the count is held.
+The first saturated frame reaches the hold on its last pixel, and the second on the pixel
+before its last.
+
+Each fault below was planted in a copy of the patched ``res_tx`` and run through every unit
+run. None of the other seven unit runs fails on any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Runs that fail
+     - Error of the first run that fails
+   * - the hold takes priority over the frame marker's load
+     - ``after_saturation``, ``marker_held``
+     - ``summary 4003a500 0000ffff, expected 4003a500 0000012c``
+   * - the hold takes priority over the load when the marker pixel is cloud
+     - ``after_saturation``, ``marker_held``
+     - ``summary 4003a500 0000ffff, expected 4003a500 0000012c``
+   * - the hold takes priority over the load when the marker pixel is clear
+     - ``marker_held``
+     - ``summary 4005a500 0000ffff, expected 4005a500 00000000``
+   * - a marker on a held count loads 0, losing its pixel
+     - ``marker_held``
+     - ``summary 4003a500 00000000, expected 4003a500 00000001``
+   * - the count never restarts after saturation (a sticky flag that only reset clears)
+     - ``after_saturation``, ``marker_held``
+     - ``summary 4003a500 00000000, expected 4003a500 0000012c``

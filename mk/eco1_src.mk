@@ -9,7 +9,7 @@ ECO1_BASE = rtl tb model tests design.json
 ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch eco/eco1/cases.patch
 ECO1_BINARY = $(ECO1_BENCH_DIR)/obj/Vsatuna_tb
 ECO1_UNIT_BINARY = $(ECO1_UNIT_DIR)/obj/Vcover_tb
-ECO1_UNIT_RUNS = saturation start_pixel first_frame close_markers marker_between reset dropped
+ECO1_UNIT_RUNS = saturation after_saturation marker_held start_pixel first_frame close_markers marker_between reset dropped
 ECO1_UNIT_RTL = res_tx tx_mask_pack tx_arbiter wrap_sram_512x32 wrap_sync2 wrap_clock_forward
 ECO1_UNIT_MODELS = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

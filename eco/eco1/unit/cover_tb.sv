@@ -382,6 +382,35 @@ module cover_tb;
                 line(8, 1'b1, 0, 7);
                 wait_drained(2000);
             end
+            "after_saturation": begin
+                // A frame held at saturation, then one of 64 x 300 + 17 cloud pixels, whose cover
+                // is 300. The held count carried over gives 65,535, and its low six bits 301.
+                line(64, 1'b1, 0, 63);
+                frame(64 * 65536 + 64 * 5, 2049);
+                $display("cover_tb: frame of 64 x 65,541 cloud pixels sent at cycle %0d", cycle);
+                frame(64 * 300 + 17, 10);
+                $display("cover_tb: frame of 64 x 300 + 17 cloud pixels sent at cycle %0d", cycle);
+                line(8, 1'b1, 0, 7);
+                wait_drained(2000);
+            end
+            "marker_held": begin
+                // The frame's last pixel takes the count to 64 x 65,535 + 63, so that the next
+                // frame marker arrives exactly while the count is held. The marker pixel is cloud.
+                line(64, 1'b1, 0, 63);
+                line(LINE_PIXELS, 1'b1, 1, LINE_PIXELS - 1);
+                for (int y = 1; y < 2048; y++) line(LINE_PIXELS, 1'b0, 0, LINE_PIXELS - 1);
+                $display("cover_tb: frame of 64 x 65,535 + 63 cloud pixels sent at cycle %0d", cycle);
+                line(64, 1'b1, 0, 63);
+                $display("cover_tb: frame of 64 cloud pixels from a cloud marker pixel sent at cycle %0d", cycle);
+
+                // held again, then a marker pixel that is not cloud and 63 cloud pixels
+                frame(64 * 65536, 2048);
+                $display("cover_tb: frame of 64 x 65,536 cloud pixels sent at cycle %0d", cycle);
+                line(64, 1'b1, 1, 63);
+                $display("cover_tb: frame of 63 cloud pixels after a clear marker pixel sent at cycle %0d", cycle);
+                line(8, 1'b1, 0, 7);
+                wait_drained(2000);
+            end
             "start_pixel": begin
                 // covers on both sides of a multiple of 64 around each frame start
                 line(64, 1'b1, 0, -1);
