@@ -354,7 +354,8 @@ shadow.
        the hold at saturation. After a saturated frame, the next frame's cover would be 0 or
        65,535.
      - editorial
-     - The load takes priority, as the RTL has it, and the specification says so.
-     - the RTL's order (the load is the first branch); unit run ``saturation`` checks the
-       hold at 64 x 65,541 pixels, but no run checks the summary of a frame that follows a
-       held count, which stays open
+     - The load takes priority, as the RTL has it, and the specification and the interface
+       say so.
+     - unit runs ``after_saturation`` (the frame after a held count gives its own cover) and
+       ``marker_held`` (a marker on the held count, with its pixel cloud and clear); each
+       fails on an RTL where the hold wins

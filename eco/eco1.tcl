@@ -579,8 +579,11 @@ proc new_path_slack {} {
 }
 puts [format "eco1: worst setup slack into the new logic at placement, as placed: %.3f ns" [new_path_slack]]
 
-# Put the new loads of a release net that they overload behind a buffer of their own, beside them,
-# so that the release's driver keeps its load
+# Put the new loads of a release net behind a buffer of their own where they overload it or lie
+# over 100 um from its driver, so that the release's driver keeps its load. The buffer hangs at
+# the driver, or higher up the release's buffer tree where the net has no room for a ninth load,
+# and repair below sizes the long net that it drives (run eco1c: a release buffer drove 314 fF
+# to a split buffer placed among the new loads, and two split nets carried nine loads).
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set text [sta::redirect_string_end]
@@ -593,48 +596,60 @@ foreach line [split $text "\n"] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   dict set overloaded [[$iterm getNet] getName] 1
 }
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return $loads
+}
 set isolated 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [is_new [$driver getInst]]} continue
   set new_loads {}
+  set far 0
+  lassign [pin_place $driver] dx dy
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_new [$iterm getInst]]} { lappend new_loads $iterm }
+    if {![$iterm isInputSignal] || ![is_new [$iterm getInst]]} continue
+    lappend new_loads $iterm
+    lassign [pin_place $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > 100 * $dbu} { set far 1 }
   }
   if {[llength $new_loads] == 0} continue
-  set loads [expr {[llength [$net getITerms]] - 1}]
-  if {$loads <= 8 && ![dict exists $overloaded [$net getName]]} continue
-  set sx 0
-  set sy 0
-  set pins {}
-  foreach iterm $new_loads {
-    lassign [pin_place $iterm] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set loads [load_count $net]
+  if {$loads <= 8 && !$far && ![dict exists $overloaded [$net getName]]} continue
+
+  # Find the net to hang the buffer on
+  set attach $net
+  set release_loads [expr {$loads - [llength $new_loads]}]
+  while {$release_loads + 1 > 8} {
+    set source [[$attach getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+      utl::error FLW 976 "no room for a buffer on [$net getName] or above it"
+    }
+    set attach [[$source findITerm A] getNet]
+    set release_loads [load_count $attach]
   }
-  set x [expr {$sx / double([llength $new_loads]) / $dbu}]
-  set y [expr {$sy / double([llength $new_loads]) / $dbu}]
+  set pins {}
+  foreach iterm $new_loads { lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+  lassign [pin_place [$attach getFirstOutput]] x y
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -load_pins $pins \
-    -buffer_name eco1.split -net_name eco1.split_net -location [list $x $y]]
+    -buffer_name eco1.split -net_name eco1.split_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
   set inst [sta::sta_to_db_inst $buffer]
+  if {$attach ne $net} {
+    set input [$inst findITerm A]
+    $input disconnect
+    odb::dbITerm_connect $input $attach
+  }
   lappend new_cells $inst
   dict set new_names [$inst getName] 1
-  puts [format "eco1: %d new loads of %s (%d loads) behind %s" [llength $new_loads] [$net getName] $loads [$inst getName]]
+  puts [format "eco1: %d new loads of %s (%d loads) behind %s on %s" [llength $new_loads] [$net getName] $loads [$inst getName] [$attach getName]]
   incr isolated
 }
 
-# Repair slew, capacitance and fanout on the new nets alone
-set held_cells {}
-foreach inst $release_cells {
-
-  # Leave the macros and the antenna diodes free, since repair may put a buffer ahead of a macro
-  # input together with its diode
-  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
-  $inst setDoNotTouch 1
-  lappend held_cells $inst
-}
+# Repair slew, capacitance and fanout on the new nets alone. The release's nets are held, and
+# its cells stay free, since a new net may end on a release pin (a scan input) that repair
+# puts behind a buffer; a release cell that changes its master stops the stage below.
 set held_nets {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -644,7 +659,10 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
 }
 set count_before [llength [$block getInsts]]
-repair_design -slew_margin 10 -cap_margin 10
+# Give new nets over 200 um repeaters. In run eco1c two nets of 260 and 380 um on the count's
+# path read 58 and 84 fF at placement and 103 and 142 fF routed, which cost 1.76 ns of setup.
+# A limit of 100 um took 412 buffers, and 200 um takes the 31 longest of the 487 new nets.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]] && ![is_new $inst]} {
     lappend new_cells $inst
@@ -750,7 +768,6 @@ report_checks -to $new_endpoints -path_delay max -group_path_count 3 -endpoint_p
 report_checks -to $new_endpoints -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 3 > $::env(ECO1_REPORTS)/eco1_placement_hold.rpt
 puts [format "eco1: worst hold slack into the new logic at placement: %.3f ns" \
   [get_property [lindex [find_timing_paths -to $new_endpoints -path_delay min] 0] slack]]
-foreach inst $held_cells { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 if {[info exists ::env(ECO1_STOP_AT_PLACEMENT)]} {
   write_db $::env(ECO1_OUT)
@@ -799,6 +816,7 @@ set resized 0
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name]} { incr added } elseif {[lindex [dict get $cells_before $name] 2] ne [lindex $cell 2]} { incr resized }
 }
+if {$resized > 0} { utl::error FLW 977 "$resized cells of the release changed their master" }
 puts "eco1: $added cells added, [llength $swept] removed, $resized resized; [dict size $touched] nets touched, wiring of $dropped dropped"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO1_REPORTS)/eco1_route_drc.rpt -verbose 1

@@ -14,7 +14,7 @@ ECO1_UNIT_RTL = res_tx tx_mask_pack tx_arbiter wrap_sram_512x32 wrap_sync2 wrap_
 ECO1_UNIT_MODELS = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: eco1-src eco1-bench eco1-unit eco1-cases-check
+.PHONY: eco1-src eco1-bench eco1-cases-check
 
 # Copy the committed sources and apply the patches. The copy is made again whenever the
 # committed sources, a patch or the design file's generator change in content.
