@@ -239,6 +239,9 @@ foreach inst [$block getInsts] {
 set file [open $::env(ECO1_SWEPT) w]
 foreach entry [lsort -index 0 $swept] { puts $file [join $entry "\t"] }
 close $file
+set file [open $::env(ECO1_RELEASE_CELLS) w]
+foreach inst $release_cells { puts $file "[$inst getName]\t[[$inst getMaster] getName]" }
+close $file
 
 # Give the new nets the netlist's names where the sweep freed them
 foreach {net db_net} $created_nets {

@@ -10,10 +10,11 @@ ECO1_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/satuna/$(ECO1_VARIANT)
 ECO1_CHIP = $(ECO1_DIR)/chip
 ECO1_SIGNOFF = build/signoff/satuna_eco1
 ECO1_ROUNDS = 3
+ECO1_RELEASE_CELLS = $(ECO1_DIR)/release_cells.tsv
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-.PHONY: eco1-synth eco1-cone eco1-stage eco1-chip eco1-signoff eco1-stop-check
+.PHONY: eco1-synth eco1-cone eco1-stage eco1-round eco1-chip eco1-signoff eco1-stop-check
 
 # Synthesize the patched RTL with the release's synthesis settings
 eco1-synth: eco1-src
@@ -41,7 +42,7 @@ eco1-stage: eco1-cone
 	echo "eco1: release database from variant $$release"; \
 	$(call timed,eco1 stage) env ECO1_IN=$(CHIP_DIR)/satuna_chip.odb ECO1_SDC=$(call RESULTS_OF,$$release)/6_1_fill.sdc \
 	  ECO1_CONE=$(ECO1_DIR)/cone.json ECO1_OUT=$(ECO1_RESULTS)/6_1_fill.odb ECO1_OUT_SDC=$(ECO1_RESULTS)/6_1_fill.sdc \
-	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_SWEPT=$(ECO1_DIR)/swept.tsv \
+	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_SWEPT=$(ECO1_DIR)/swept.tsv ECO1_RELEASE_CELLS=$(ECO1_RELEASE_CELLS) \
 	  openroad -exit -no_init -threads $(FLOW_CORES) eco/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 \
 	  || { grep -E '^eco1|ERROR' $(ECO1_LOGS)/eco1.log | tail -20; exit 1; }
 	grep '^eco1:' $(ECO1_LOGS)/eco1.log | grep -v 'stitched after'
@@ -55,7 +56,7 @@ eco1-chip: eco1-stage
 	for round in $$(seq 1 $(ECO1_ROUNDS)); do \
 	  env ECO1_IN=$(call RESULTS_OF,$$from)/6_final.odb openroad -exit -no_init eco/clock_loads.tcl \
 	    > $(ECO1_LOGS)/clock_loads_$$round.log 2>&1 || { tail -3 $(ECO1_LOGS)/clock_loads_$$round.log; exit 1; }; \
-	  $(MAKE) --no-print-directory eco ECO_FROM_VARIANT=$$from ECO_VARIANT=$(ECO1_VARIANT)_t$$round || exit 1; \
+	  $(MAKE) --no-print-directory eco1-round ECO_FROM_VARIANT=$$from ECO_VARIANT=$(ECO1_VARIANT)_t$$round || exit 1; \
 	  if [ -e $(call RESULTS_OF,$(ECO1_VARIANT)_t$$round)/6_final.odb ]; then from=$(ECO1_VARIANT)_t$$round; else break; fi; \
 	done; \
 	echo "eco1: final database from variant $$from"; \
@@ -66,6 +67,28 @@ eco1-chip: eco1-stage
 	cp $(call RESULTS_OF,$$from)/satuna_chip.gds $(ECO1_CHIP)/satuna_chip.gds; \
 	cp $(call RESULTS_OF,$$from)/6_final.v $(ECO1_CHIP)/satuna_chip.v; \
 	cp $(ECO1_SYNTH) $(ECO1_CHIP)/satuna_chip_synth.v
+
+# One timing round: the release's round (make eco) with the release's cells held in place
+eco1-round:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_VIEWS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/satuna_chip.gds
+	cp $(ECO_FROM)/6_final.odb $(ECO_VIEWS)/satuna_chip.odb
+	cp $(ECO_FROM)/6_final.v $(ECO_VIEWS)/satuna_chip.v
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_VIEWS)/satuna_chip_synth.v
+	$(call timed,$(ECO_VARIANT) eco_signoff_timing) signoff run signoff/satuna.toml -D chip=$(ECO_VIEWS) --only timing --out $(ECO_SIGNOFF) \
+	  -j $(FLOW_CORES) > $(ECO_LOGS)/input_timing.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF' $(ECO_LOGS)/input_timing.log
+	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	$(call timed,$(ECO_VARIANT) eco_repair) env ECO_IN=$(ECO_FROM)/6_final.odb ECO_SDC=$(ECO_FROM)/6_1_fill.sdc \
+	  ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_TIMING=$(ECO_SIGNOFF)/timing ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO1_RELEASE_CELLS=$(ECO1_RELEASE_CELLS) \
+	  openroad -exit -no_init -threads $(FLOW_CORES) eco/eco1_round.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	grep -E '^eco1? ?round:|^eco:' $(ECO_LOGS)/eco.log
+	if [ -e $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report; \
+	fi
 
 # Sign-off of the ECO, then the own checks that read its parasitics and drop; the others run
 # beside it. Power runs the patched testbench on the ECO's netlist.
