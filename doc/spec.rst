@@ -1100,10 +1100,12 @@ and hold cells (about 180). A gate that the old cone shares with other logic sta
 Placement, clock and scan
 -------------------------
 
-Each new cell is placed at the mean of the pins that it connects, in a few passes from the
-release's fixed pins, and then legalized into free sites with every cell of the release
-locked, so that no cell of the release moves. The fill cells are removed first and placed
-again after routing.
+Each new cell is placed at the mean of its nets, in a few passes from the release's fixed
+pins. A release net counts at its driver and a new net at the mean of its other pins. Nets of
+more than 16 pins (reset, scan enable) are left out, because their pins cover the die and
+would pull the cones away from their registers. The cells are then legalized into free sites
+with every cell of the release locked, so that no cell of the release moves. The fill cells
+are removed first and placed again after routing.
 
 Every leaf of the ``pix_clk`` tree carries up to eight loads, and most carry exactly seven
 registers and a diode or buffer, so that a leaf has no room for the new registers. The new
@@ -1123,15 +1125,36 @@ flip-flop whose output drives the next scan input directly. A chain therefore ne
 a new register, and never on a synchronizer's first stage, which has no scan twin. The two
 chains grow by 54 flip-flops between them.
 
+Repair
+------
+
+The stage repairs the new logic itself, at placement and with every net of the release held,
+so that the timing rounds have little left to change. It:
+
+- puts the new loads of a release net behind a buffer of their own (``eco1.split*``) where
+  they break the net's slew, capacitance or fanout limit, take it over 8 loads or lie more
+  than 100 um from its driver. The buffer is placed at the driver, or on the input net of the
+  release buffer above it where the net already carries 8 loads;
+- runs ``repair_design`` on the new nets, with repeaters on new nets over 200 um;
+- upsizes new cells on the paths into the new registers and ``rec_fifo``'s data inputs while
+  they have less than 0.4 ns of setup slack and each step gains;
+- gives each of those endpoints with less than 0.1 ns of hold slack delay cells
+  (``eco1.hold*``) at its pin, with the pin's antenna diodes behind them.
+
+The stage stops if a release cell moves in legalization or changes its master. The timing
+rounds then read sign-off's timing of the routed ECO, as release 1.1's rounds do, and repair
+what is left. Each round holds every release cell in its place (eco/eco1_round.tcl): a
+release cell that a round resizes keeps the larger cell only where it fits without
+overlapping another cell of the release, and otherwise gets its own cell back.
+
 Timing at the FIFO inputs
 -------------------------
 
 The data inputs of ``rec_fifo`` are timed against the macro's clock pin, which the tree
 places at the registers' arrival. In release 1.1 these paths had hold cells at the macro
-pins, which the stage sweeps with the old cone. The new cone is sized as synthesized, so its
-paths are shorter than the release's and hold at the macro pins is the likely miss. The
-timing rounds of the release's flow repair it with delay cells, and setup into the macro
-keeps the release's margin, since the cone has the same depth.
+pins, which the stage sweeps with the old cone. The new cone's paths are shorter than the release's, so hold at the macro pins is the likely
+miss, and the stage's delay cells mend it. Setup into the macro keeps the release's margin,
+since the cone has the same depth.
 
 Frozen items
 ------------

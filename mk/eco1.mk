@@ -68,7 +68,8 @@ eco1-chip: eco1-stage
 	cp $(call RESULTS_OF,$$from)/6_final.v $(ECO1_CHIP)/satuna_chip.v; \
 	cp $(ECO1_SYNTH) $(ECO1_CHIP)/satuna_chip_synth.v
 
-# One timing round: the release's round (make eco) with the release's cells held in place
+# One timing round: the release's round with the release's cells held in place. It repeats the
+# recipe of make eco, which names flow/eco.tcl, since release 1.1's files stay as they are.
 eco1-round:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_VIEWS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/satuna_chip.gds

@@ -151,11 +151,160 @@ Causes and fixes
 Second trial
 ------------
 
-``eco1b`` runs ``make eco1-signoff FLOW_CORES=6 SIGNOFF_CORES=6`` in a checkout of 09fee16,
+``eco1b`` ran ``make eco1-signoff FLOW_CORES=6 SIGNOFF_CORES=6`` in a checkout of 09fee16,
 on a copy of ``rel11``'s final database, synthesis, floorplan and tree databases
-(/var/cache/satuna-eco1b), from 15:14 on 2026-12-23. Its stage printed 486 cells added, 176
-removed, 0 resized, and 14 leaf buffers, and its first round's sign-off timing passed the
-parasitics and clocks checks that ``eco1a`` failed, with setup and electrical misses for the
-round to repair. It had not ended when this record was written, and it carries the setup
-miss of the carry chain, for which the stage has no fix yet.
+(/var/cache/satuna-eco1b), from 15:14 on 2026-12-23. The stage (932 s) printed::
 
+   eco1: 486 cells added, 176 removed, 0 resized; 694 nets touched, wiring of 206 dropped
+   Scan: chain 0 holds 2888 flops
+   Scan: chain 1 holds 2942 flops
+
+Its 14 leaf buffers took the new registers, and no round buffered a clock pin (``eco1a``: 9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - sign-off timing of its input
+     - repair
+   * - ``eco1_t1``
+     - setup -1.274 ns (``cloud_pixels[1]`` to ``cloud_pixels[0]``, 20 endpoints), slew up to
+       2.147 ns at ``rec_fifo``'s ``A_DIN[5]`` against 0.595 ns, 409 fF on
+       ``msk_frame_start``'s output against 300 fF, fanout 35 and 33
+     - 198 nets touched (811 s)
+   * - ``eco1_t2``
+     - setup -0.078 ns (``cloud_pixels[0]`` to ``cloud_pixels[17]``)
+     - 16 nets touched (693 s)
+   * - ``eco1_t3``
+     - no miss, worst setup +0.022 ns in the round's view
+     - none, so the GDS came from ``eco1_t2``
+
+Sign-off started at 16:21 and was killed with the session at 16:46, after 1,472 s, so
+mutants, rtl, equiv, ir, drc and lvs never printed. What had printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, structure, crossings, placement, antenna, grid, parasitics,
+       electrical, slack, corners, coverage, clocks, constrained, exceptions, sdc, power,
+       gatesim, macros
+     - PASS (slack 60 of 60, bench 16 of 16)
+   * - frozen
+     - FAIL 6 of 7: placement, 3 changes, ``msk_cloud`` (resized to ``sg13g2_sdfrbpq_2`` and
+       moved 15 um), ``msk_frame_start`` (moved 0.5 um) and ``_140096_``
+   * - routing
+     - OPEN, the 'tool:' row on the 54 bond-pad ports
+
+Sign-off's worst setup was +0.022 ns in func and mbist at the slow corner, on
+``cloud_pixels[0]`` to itself, then +0.084 ns to ``cloud_pixels[17]``, against the target of
++0.170 ns. Typical and fast read +0.591 and +0.346 ns, shift +2.807 ns. Hold was +0.193,
++0.116 and +0.050 ns at slow, typical and fast in every mode, the release's own figures. Of
+the own checks, scan-shift passed through both chains (2,887 and 2,942 shifts) and xcheck
+passed; power-compare was running when the session ended.
+
+Setup in the new logic
+----------------------
+
+The path that ``eco1b`` missed on, read cell by cell in sign-off's slow table
+(func/slow_1p08V_125C/setup.rpt)::
+
+   2.8086 ^ core.transmitter.cloud_pixels[0]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+   3.3932 ^ core.transmitter.cloud_pixels[0]$_DFFE_PN0P_/Q
+     ... 17 NAND and NOR gates of drive 1 and 2, 18 to 33 fF each ...
+   9.8048 v eco1._175051_/Y (sg13g2_a21oi_2)         51.9 fF
+  10.8586 ^ eco1._175192_/Y (sg13g2_xnor2_1)         86.3 fF, slew 1.137
+  11.9017 v eco1._175196_/Y (sg13g2_a21oi_2)        121.5 fF, slew 0.796
+  11.9469 v core.transmitter.cloud_pixels[0]$_DFFE_PN0P_/D
+   0.0218   slack (MET)
+
+Both ends hang on the same new leaf buffer (``eco1.clock_leaf_11``), so the clock adds
+nothing. The chain of 20 gates is the count's all-ones detection and carry, which synthesis
+builds as a ripple at the release's settings, and it takes 6.4 ns. The last two gates take
+2.1 ns, because their wires are long: ``eco1._175196_`` stood 360 um from its register, and
+the chain's gates spread over 150 um in a zig-zag. The stage placed each new cell at the mean
+of every pin on its nets, so that the scan enable and reset nets, whose thousands of pins
+cover the die, pulled the registers and gates towards its middle. The cause is therefore the
+placement first and the logic depth second. Drive strength plays a small part, since most of
+the chain's cells have no stronger variant.
+
+The first attempt fixes it in the stage (commit 8539dc9):
+
+- each new cell goes to the mean of its nets, a release net counted at its driver and a new
+  net at the mean of its other pins, and nets over 16 pins are left out;
+- new loads that overload a release net go behind a buffer of their own beside them, so that
+  ``msk_frame_start``, ``msk_cloud`` and the record words keep their drivers, whose resizing
+  by the first timing round broke frozen placement in ``eco1b``;
+- ``repair_design`` runs on the new nets with every cell and net of the release held;
+- new cells on paths under 0.4 ns are upsized while each step gains slack;
+- new endpoints under 0.1 ns of hold get delay cells at their pins.
+
+At placement on ``rel11``'s database, with the flow's wire model (flow/layer_rc.tcl), the
+stage printed::
+
+   eco1: worst setup slack into the new logic at placement, as placed: 0.775 ns
+   eco1: repair_design added 75 buffers on the new nets
+   eco1: 0 new cells upsized
+   eco1: 9 delay cells on the new endpoints' hold
+   eco1: worst setup slack into the new logic at placement, repaired and legal: 1.485 ns
+   eco1: worst hold slack into the new logic at placement: 0.160 ns
+
+That is above the aim of +0.30 ns at placement, so the RTL and the cone's mapping were left
+as they are, and trial ``eco1c`` ran ``make eco1-signoff FLOW_CORES=8 SIGNOFF_CORES=10`` in
+a checkout of 8539dc9 on a copy of ``rel11``'s final database (/var/cache/satuna-eco1c).
+The stage added 575 cells and removed 176. Sign-off's timing of the routed stage, the input
+of the first round, read::
+
+   FAIL  electrical   22 of 28 items passed
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout11973/X 313.8 fF (at most 300)
+     fail fanout/shift/slow_1p08V_125C: 2 pins over; worst fanout10633/X 9 (at most 8), fanout10819/X 9 (at most 8)
+   FAIL  slack        58 of 60 items passed
+     fail setup/func/slow_1p08V_125C: -0.27719 ns (at least 0), core.transmitter.cloud_pixels[0]$_DFFE_PN0P_/Q
+       to core.transmitter.cloud_pixels[0]$_DFFE_PN0P_/D; 1 of 12586 endpoints miss
+
+The chain of 20 gates now took 4.9 ns, against 6.4 ns in ``eco1b``. The placement view was
+wrong by 1.76 ns on the last two nets, 260 and 380 um long:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - at placement
+     - routed, sign-off
+   * - ``eco1._175192_`` (``sg13g2_xnor2_1``) to ``eco1._175196_``
+     - 58 fF, 0.856 ns
+     - 103 fF, 1.330 ns
+   * - ``eco1._175196_`` (``sg13g2_a21oi_1``) to ``cloud_pixels[0]``
+     - 84 fF, 1.098 ns
+     - 142 fF, 1.845 ns
+
+The count's gates lie below the row of ``proj_table`` and ``rec_fifo`` (y 797.6 to 988.9
+um), beside the mask stream's registers, and its registers above it, so these nets cross the
+SRAM row and the router takes them round it. The split buffers, placed among the new loads,
+gave a release buffer 314 fF of wire, and two split buffers hung on nets that already had 8
+loads. The run was stopped in its first round.
+
+The second attempt (commit 6d8ea16) hangs each split buffer at the release driver, or on the
+input net of the release buffer above it where the net has 8 loads, splits loads over 100 um
+from their driver as well, and gives new nets over 200 um repeaters (a limit of 100 um took
+412 buffers in a probe at placement; 200 um takes the 31 longest of the 487 new nets). Trial
+``eco1d`` (the same command, the same folder) printed::
+
+   eco1: repair_design added 142 buffers on the new nets
+   eco1: worst setup slack into the new logic at placement, repaired and legal: 1.506 ns
+   eco1: worst hold slack into the new logic at placement: 0.220 ns
+   eco1: 658 cells added, 176 removed, 0 resized; 873 nets touched, wiring of 213 dropped
+
+Sign-off's timing of the routed stage passed slack. The worst setup was release 1.1's own
++0.226 ns (``parent_shadow.rdata[8]``), and the worst into the new logic +0.356 ns
+(``cloud_pixels[0]`` to itself, slow corner), above the target of +0.170 ns. Electrical
+failed on two nets, a new gate (``eco1._155821_``, 309 fF over 295 um across the SRAM row)
+and the release buffer ``fanout11973`` (311 fF, whose net the stage did not change). The
+release's first round mended both in 19 nets, and the second round's input passed slack and
+electrical. That round, however, had resized the release gate ``_135178_`` and its
+legalization had moved it by 3.8 um, which frozen placement fails. The run was stopped in its
+second round.
+
+Commit 6d2f982 therefore runs each round through eco/eco1_round.tcl, which holds every
+release cell in its place. Trial ``eco1e`` runs ``make eco1-signoff`` with it, from 19:18.

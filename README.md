@@ -299,7 +299,7 @@ of this repository.
 | `make views` | the hand-off views of `build/chip/` in `build/views/`: GDS, netlist with and without supply pins, LEF abstract, Liberty model and SPEF per corner, SDC per mode; `make views-commit` copies the small ones into views/, and `make check-views` holds them to sign-off's timing |
 | `make signoff` | `make chip`, ECO 1 (`make eco1-signoff`), `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
 | `make eco1-src`, `make eco1-bench`, `make eco1-cases-check` | ECO 1's patched copy under build/eco1/src, its testbench (12 top-level and 7 unit runs) and its cases against the patched model |
-| `make eco1-chip`, `make eco1-signoff`, `make eco1-stop-check` | ECO 1 on `build/chip/`'s database: synthesis of the copy, the cones, the stage, the release's timing rounds and the GDS in `build/eco1/chip/`; then `signoff run signoff/satuna_eco1.toml` beside the own checks on the ECO's views; and the clock load check seen to stop on a bad database |
+| `make eco1-chip`, `make eco1-signoff`, `make eco1-stop-check` | ECO 1 on `build/chip/`'s database: synthesis of the copy, the cones, the stage, the timing rounds (`make eco1-round`, the release's round with its cells held in place) and the GDS in `build/eco1/chip/`; then `signoff run signoff/satuna_eco1.toml` beside the own checks on the ECO's views; and the clock load check seen to stop on a bad database |
 | `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; about 40 minutes on one thread, run by hand |
 | `make hold-cells`, `make clock-picture` | the hold cells of the routed database by origin; a picture of the routed `pix_clk` tree (`CLOCK_PICTURE_ODB`, `CLOCK_PICTURE_PNG`) |
 
