@@ -1085,17 +1085,27 @@ Cells
      - ``summary_cover`` and ``written_cover`` have no reset, and each of their flip-flops
        gets its own tie cell
    * - clock leaf buffers
-     - 14
+     - 13
      - the tree's leaf size (``sg13g2_buf_4`` or ``_8``), one for each group of at most seven new
        registers within 80 um
-   * - hold and repair cells of the timing rounds
-     - about 50
-     - estimate from the 23 delay cells of release 1.1's first round and the 16 new paths into
-       ``rec_fifo``
+   * - split buffers
+     - 22
+     - ``sg13g2_buf_4`` ahead of the new loads of release nets (section Repair)
+   * - repair buffers
+     - 142
+     - ``repair_design`` on the new nets, repeaters on those over 200 um among them
+   * - hold delay cells
+     - 9
+     - at ``rec_fifo``'s data inputs
+   * - cells of the timing rounds
+     - 1
+     - the first round, which also resized two release buffers in place
 
-The estimate is therefore 536 cells added. The stage also removes the release's gates of the
+The first estimate was 536 cells, with about 50 repair and hold cells. Trial run eco1e added
+659, since the cones cross the SRAM row of ``proj_table`` and ``rec_fifo`` and their long
+nets need buffers. The stage also removes the release's gates of the
 old ``rec_fifo`` input cone that no load reads any more, together with their repair buffers
-and hold cells (about 180). A gate that the old cone shares with other logic stays.
+and hold cells (176). A gate that the old cone shares with other logic stays.
 
 Placement, clock and scan
 -------------------------

@@ -307,4 +307,78 @@ legalization had moved it by 3.8 um, which frozen placement fails. The run was s
 second round.
 
 Commit 6d2f982 therefore runs each round through eco/eco1_round.tcl, which holds every
-release cell in its place. Trial ``eco1e`` runs ``make eco1-signoff`` with it, from 19:18.
+release cell in its place.
+
+Full trial eco1e
+----------------
+
+``eco1e`` ran ``make eco1-signoff FLOW_CORES=8 SIGNOFF_CORES=10`` in a checkout of 6d2f982
+on the same copy of ``rel11``'s final database (/var/cache/satuna-eco1c), from 19:18 on
+2026-12-23, with nothing else beside its sign-off but its own checks. The stage (744 s, 6.0
+GB) printed the same figures as ``eco1d``, 658 cells added. The rounds printed::
+
+   eco1 round: _135178_ back to sg13g2_nor2_1, since sg13g2_nor2_2 overlaps a held cell
+   eco1 round: fanout5333 resized in place to sg13g2_buf_2
+   eco1 round: fanout11973 resized in place to sg13g2_buf_2
+   eco1 round: 3 release cells resized, 1 taken back
+   eco: 16 nets touched, wiring of 13 dropped
+   ...
+   eco: sign-off's timing checks that fail: none
+   eco: no violation, nothing to do
+   eco1: final database from variant eco1_t1
+
+Sign-off (3,501 s, 24.8 GB) printed::
+
+   PASS  frozen       11 of 11 items passed, 352 s
+   PASS  equiv        6 of 6 items passed, 1382 s
+   PASS  lvs          30 of 30 items passed, 2767 s
+   PASS  drc          3 of 3 items passed, 3491 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for satuna_eco1: run once with --record, and commit it
+   SIGNOFF FAIL satuna_eco1 (not signed off): 29 passed; failed: record; open: routing; not applicable: rebuilt, levels, faults
+
+Every other check passed, routing being the 'tool:' row. The record row was then written by
+``signoff run signoff/satuna_eco1.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions --out
+build/signoff/satuna_eco1-record -j 10`` on the same views (253 s) and committed, so the clean
+run's record check compares against ``eco1e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rel11`` (release 1.1)
+     - ``eco1e``
+   * - setup WNS func and mbist, slow / typical / fast
+     - +0.226 / +0.591 / +0.346 ns
+     - +0.226 / +0.592 / +0.347 ns, TNS 0 (release 1.1's own paths)
+   * - setup into the new logic, slow
+     - (none)
+     - +0.891 ns (+0.022 in ``eco1b``)
+   * - setup shift, slow / typical / fast
+     - +2.821 / +5.741 / +7.419 ns
+     - +2.527 / +5.508 / +7.226 ns
+   * - hold in every mode, slow / typical / fast
+     - +0.193 / +0.116 / +0.050 ns
+     - +0.193 / +0.116 / +0.050 ns
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - (none)
+     - 659, 176, 2, 0; 1,367
+   * - logic cells, placed cells, utilization
+     - 48,652, 63,628, 56.61%
+     - 48,726, 64,111, 56.79%
+   * - wire length
+     - 3,618,393 um
+     - 3,668,859 um
+   * - power (virus, typical), clock power
+     - 75.87 mW, 16.99 mW
+     - 76.28 mW, 17.15 mW
+   * - IR drop
+     - 5.41 mV (0.451%)
+     - 5.43 mV (0.453%)
+   * - DRC, LVS
+     - 0 counted markers, 30 of 30
+     - 0 counted markers (811 Pad.fR in the kit's pad cells not counted), 30 of 30
+   * - scan chains
+     - 2,888 and 2,888
+     - 2,888 and 2,942

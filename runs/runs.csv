@@ -46,3 +46,5 @@ r6_grt,global_route,,,0.093,0.00,0.100,0,,,result_bus_1_1.rst
 rel11a,final,48652,56.6,0.226,0.00,0.050,0,0,905609,release_1_1.rst
 rel11,final,48652,56.6,0.226,0.00,0.050,0,0,905609,release_1_1.rst
 eco1a,final,,,0.118,0.00,0.050,0,,,eco1.rst
+eco1b,final,,,0.022,0.00,0.050,0,,,eco1.rst
+eco1e,final,64111,56.79,0.226,0.00,0.050,0,0,912805,eco1.rst
