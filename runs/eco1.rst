@@ -382,3 +382,36 @@ run's record check compares against ``eco1e``.
    * - scan chains
      - 2,888 and 2,888
      - 2,888 and 2,942
+
+Views of ``eco1e`` (build/eco1/chip, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - SHA-1
+   * - ``satuna_chip.gds``
+     - 162711962
+     - ``25cdc1e31df68167a897545175e053f064392c9d``
+   * - ``satuna_chip.v``
+     - 7750809
+     - ``29ca2c9a521b21a106966d3fbef937c9c04c1e09``
+   * - ``satuna_chip.odb``
+     - 189720766
+     - ``7eb9f5a6bd26b8b13d89e407a6ef446fcdf2531e``
+   * - ``satuna_chip_synth.v``
+     - 11822265
+     - ``4c7ed83a0cb6ee0aa166d4a78b7a44324863c159``
+
+The own checks on the ECO's views all passed: scan-shift (chains of 2,888 and 2,942 flops,
+2,887 and 2,942 shifts), xcheck, power-compare (virus 1.19 times imaging), floorplan-targets,
+clock-targets (slow window 0.311 ns, fast 0.162 ns), signal-layers, hold-cells (640 in the
+release's names, besides the stage's 9 ``eco1.hold*``), review-timing and ir-maps.
+
+.. image:: ../doc/img/eco1e_layout.png
+
+The picture is ``eco1e``'s final GDS (SHA-1 ``25cdc1e31df68167a897545175e053f064392c9d``),
+drawn by ``klayout -zz -r scripts/layout_png.py``. The ECO's cells lie in the east half, round
+the row of ``proj_table`` and ``rec_fifo``, and at this scale the layout reads as release
+1.1's.
