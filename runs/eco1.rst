@@ -407,7 +407,14 @@ Views of ``eco1e`` (build/eco1/chip, not committed):
 The own checks on the ECO's views all passed: scan-shift (chains of 2,888 and 2,942 flops,
 2,887 and 2,942 shifts), xcheck, power-compare (virus 1.19 times imaging), floorplan-targets,
 clock-targets (slow window 0.311 ns, fast 0.162 ns), signal-layers, hold-cells (640 in the
-release's names, besides the stage's 9 ``eco1.hold*``), review-timing and ir-maps.
+release's names, besides the stage's 9 ``eco1.hold*``), review-timing and ir-maps. ``make antenna-strict CHIP_DIR=build/eco1/chip
+OWN_DIR=build/eco1/own_checks`` then ran on the same GDS, after sign-off::
+
+   antenna-strict: klayout took 2556.06 s 3897992 KB on /work/eco1c/build/eco1/chip/satuna_chip.gds 1798056056
+   antenna-strict: 0 markers at 0 gates ()
+   antenna-strict: PASS no marker at an SRAM input
+
+The release run, the kit's extra rules and the clean run were not made on ``eco1e``.
 
 .. image:: ../doc/img/eco1e_layout.png
 

@@ -73,13 +73,13 @@ satuna_eco1 in runs/signoff.csv, which a `--record` run on the same views has si
 | DRC, LVS | 0 counted markers, 30 of 30 | 0 counted markers (drc 3 of 3, without the extra rules), 30 of 30 |
 | scan chains, scan-shift, xcheck | 2,888 and 2,888 flops, pass | 2,888 and 2,942 flops, pass |
 | cells, utilization | 48,652 logic, 63,628 placed, 56.61% | 48,726 logic, 64,111 placed, 56.79%; wire length 3,668,859 um |
-| strict antenna probe | 0 markers | see below |
+| strict antenna probe | 0 markers | 0 markers at 0 gates, PASS (`make antenna-strict CHIP_DIR=build/eco1/chip OWN_DIR=build/eco1/own_checks` on `eco1e`'s GDS, 2,556 s, 3.9 GB) |
 
 Open in ECO 1:
 
 - The clean run (`make signoff` from a fresh clone into an empty build folder), the release
-  run on its views, the strict antenna probe and the kit's extra rules on its GDS are not
-  made. They take about 4.5 hours and the extra rules another 5, so they are left for a
+  run on its views, the strict antenna probe on its GDS and the kit's extra rules on that GDS
+  are not made. They take about 4.5 hours and the extra rules another 5, so they are left for a
   session of their own.
 - Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again in
   `eco1e`), so satuna_eco1 keeps the 'tool:' row of release 1.1 in signoff/pending, with
