@@ -150,3 +150,14 @@ eco1-extra-rules: eco1-hold
 	@status=0; $(call timed,eco1 extra_rules) signoff run signoff/satuna_eco1_extra_rules.toml --only drc \
 	  --out build/signoff/satuna_eco1-extra-rules -j $(SIGNOFF_CORES) > build/signoff_eco1_extra_rules.log 2>&1 || status=$$?; \
 	tail -n 3 build/signoff_eco1_extra_rules.log; exit $$status
+
+# Worst setup and hold into the new logic per mode and corner, timed from sign-off's own
+# timing folders of satuna_eco1 (a report: sign-off's slack check judges every endpoint)
+.PHONY: eco1-new-slack
+eco1-new-slack:
+	@for mode in func mbist; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  env ECO1_STA_DIR=$(ECO1_SIGNOFF)/timing/$$mode/$$corner openroad -exit -no_init eco/eco1/new_logic_slack.tcl \
+	    > $(ECO1_DIR)/new_logic_slack_$${mode}_$$corner.log 2>&1 \
+	    || { tail -3 $(ECO1_DIR)/new_logic_slack_$${mode}_$$corner.log; echo "eco1-new-slack: FAIL $$mode $$corner"; exit 1; }; \
+	  grep '^eco1 slack: worst' $(ECO1_DIR)/new_logic_slack_$${mode}_$$corner.log | sed "s/^eco1 slack:/eco1 slack: $$mode $$corner:/"; \
+	done; done
