@@ -161,3 +161,17 @@ eco1-new-slack:
 	    || { tail -3 $(ECO1_DIR)/new_logic_slack_$${mode}_$$corner.log; echo "eco1-new-slack: FAIL $$mode $$corner"; exit 1; }; \
 	  grep '^eco1 slack: worst' $(ECO1_DIR)/new_logic_slack_$${mode}_$$corner.log | sed "s/^eco1 slack:/eco1 slack: $$mode $$corner:/"; \
 	done; done
+
+# Picture of the ECO's cells and nets on its final database (eco/eco1/cells_png.tcl and .py)
+ECO1_PICTURE_PNG ?= doc/img/eco1_cells.png
+ECO1_PICTURE_TITLE ?= ECO 1 cells
+.PHONY: eco1-picture
+eco1-picture:
+	@mkdir -p $(ECO1_DIR)/picture
+	@PICTURE_ODB=$(ECO1_CHIP)/satuna_chip.odb PICTURE_RELEASE=$(ECO1_RELEASE_CELLS) PICTURE_TEXT=$(ECO1_DIR)/picture/cells.txt \
+	  timeout 900 openroad -exit -no_init -no_splash -threads 1 eco/eco1/cells_png.tcl > $(ECO1_DIR)/picture/cells.log 2>&1; \
+	  status=$$?; grep '^eco1-picture' $(ECO1_DIR)/picture/cells.log; \
+	  test $$status -eq 0 && ! grep -q '^eco1-picture: FAIL' $(ECO1_DIR)/picture/cells.log \
+	  || { echo "eco1-picture: FAIL geometry, see $(ECO1_DIR)/picture/cells.log"; exit 1; }
+	@klayout -zz -r eco/eco1/cells_png.py -rd text=$(ECO1_DIR)/picture/cells.txt -rd png=$(ECO1_PICTURE_PNG) \
+	  -rd title="$(ECO1_PICTURE_TITLE)"
