@@ -1,6 +1,9 @@
 # Picture of ECO 1's cells and nets, from the geometry that eco/eco1/cells_png.tcl writes
 #
 # klayout -zz -r eco/eco1/cells_png.py -rd text=TEXT -rd png=PNG [-rd title=TEXT] [-rd width=PIXELS]
+#
+# The argument reading and the rendering repeat scripts/clock_tree_png.py: that script is one
+# of release 1.1's files, which ECO 1 leaves as they are, so the two are not folded together.
 import os
 import sys
 
