@@ -1101,7 +1101,7 @@ Cells
      - 1
      - the first round, which also resized two release buffers in place
 
-The first estimate was 536 cells, with about 50 repair and hold cells. Trial run eco1e added
+The first estimate was 536 cells, with about 50 repair and hold cells. Trial run eco1e and the clean run rel12 added
 659, since the cones cross the SRAM row of ``proj_table`` and ``rec_fifo`` and their long
 nets need buffers. The stage also removes the release's gates of the
 old ``rec_fifo`` input cone that no load reads any more, together with their repair buffers
@@ -1193,7 +1193,7 @@ Sign-off's bench, coverage, mutants and gatesim checks run only the runs of the 
 bench that design.json lists. The ECO's sign-off configuration names no other bench, and an
 extra bench in sign-off must have the same top as the design, so sign-off's mutants never
 run the unit bench. A fault in bits 21:16 of ``cloud_pixels`` (cover bits 15:10) or in its
-hold is caught by ``make eco1-bench`` only, which neither CI nor ``make signoff`` runs.
+hold is caught by ``make eco1-bench`` only, which CI runs (``make ci``) and ``make signoff`` does not.
 
 The unit runs on the saturation each begin with a frame of 64 cloud pixels (cover 1):
 

@@ -1,5 +1,5 @@
-ECO 1: trial runs
-=================
+ECO 1: trial runs and the clean run
+===================================
 
 ECO 1 (Satuna-CSE specification, section ECO 1: frame cloud cover) was first run on the
 returned build folder of release 1.1's clean run ``rel11`` (/var/cache/satuna-rel11b), whose
@@ -15,8 +15,8 @@ one::
 
 ``eco1a`` is a trial. Its sign-off was killed by the kernel's out-of-memory killer before
 its decks ended, it failed several checks for two faults of the stage that it showed, and
-its figures are not the ECO's. The clean run (``make signoff`` from a fresh clone) has not
-been made.
+its figures are not the ECO's. The clean run of both levels is ``rel12`` (section Clean run
+rel12).
 
 Stage and timing rounds
 -----------------------
@@ -414,7 +414,8 @@ OWN_DIR=build/eco1/own_checks`` then ran on the same GDS, after sign-off::
    antenna-strict: 0 markers at 0 gates ()
    antenna-strict: PASS no marker at an SRAM input
 
-The release run, the kit's extra rules and the clean run were not made on ``eco1e``.
+The release run, the kit's extra rules and the clean run were not made on ``eco1e``; the
+clean run is ``rel12`` (next section).
 
 .. image:: ../doc/img/eco1e_layout.png
 
@@ -422,3 +423,219 @@ The picture is ``eco1e``'s final GDS (SHA-1 ``25cdc1e31df68167a897545175e053f064
 drawn by ``klayout -zz -r scripts/layout_png.py``. The ECO's cells lie in the east half, round
 the row of ``proj_table`` and ``rec_fifo``, and at this scale the layout reads as release
 1.1's.
+
+Clean run rel12
+---------------
+
+``rel12`` is the clean run of both levels: ``make signoff SIGNOFF_CORES=8`` (8 flow threads)
+in a fresh clone of 01428d9 (/work/clean), with ``build/`` a link to a new, empty folder
+(/var/cache/satuna-rel12), from 22:48:40 on 2026-12-23, sign-off 1.6d, with nothing else
+beside it. ``make signoff`` builds release 1.1's chip, then runs ``make eco1-signoff`` (the
+patched synthesis, the cone, the stage, the timing rounds, the GDS, sign-off of
+``satuna_eco1`` and the ECO's own checks), and then release 1.1's views, sign-off and own
+checks. No step was made by hand.
+
+The run, from its logs and build/stage_times.log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - time
+   * - release 1.1's flow from synthesis to its views in build/chip (two ECO rounds, the
+       second without a miss)
+     - 23:48:35
+     - 60 minutes
+   * - ECO 1: patched synthesis and cone (``eco1 cone`` 7 s), stage (``eco1 stage`` 628 s,
+       6.3 GB), two timing rounds and the GDS, to its views in build/eco1/chip
+     - 00:24:04
+     - 35.5 minutes
+   * - sign-off of ``satuna_eco1`` (``eco1 signoff_run`` 3,183 s, 25.2 GB), own checks beside
+       and after it (``eco1 own_checks`` 5,421 s)
+     - 01:55
+     - 91 minutes
+   * - release 1.1's views (97 s), sign-off (``signoff_run`` 3,084 s, 24.6 GB) and own checks
+     - verdict 02:48:12
+     - 53 minutes to the verdict
+
+The ECO therefore takes 35.5 minutes from release 1.1's routed database to its views, against
+60 minutes for release 1.1's whole flow from an empty folder on the same 8 threads, and its
+sign-off takes as long as the release's.
+
+The stage printed the same cells as in ``eco1e`` (472 created, 32 ties, 176 swept, 13 leaf
+buffers, 658 added), and the rounds the same lines::
+
+   eco1 round: 63745 cells of the release held in place
+   eco: worst setup slack 0.226 ns, worst hold slack 0.050 ns
+   eco1 round: _135178_ back to sg13g2_nor2_1, since sg13g2_nor2_2 overlaps a held cell
+   eco1 round: fanout5333 resized in place to sg13g2_buf_2
+   eco1 round: fanout11973 resized in place to sg13g2_buf_2
+   eco1 round: 3 release cells resized, 1 taken back
+   eco: 16 nets touched, wiring of 13 dropped
+
+The second round found nothing to mend (``eco1_t2 eco_repair`` 29 s), so the views come
+from ``eco1_t1``. The final database and netlist equal ``eco1e``'s byte for byte
+(``satuna_chip.odb`` 7eb9f5a6, ``satuna_chip.v`` 29ca2c9a). The GDS differs from
+``eco1e``'s only by the date that each stream writes (the same 162,711,962 bytes), and the
+synthesized netlist by the build folder's name in its source attributes (the same
+11,822,265 bytes).
+
+Both verdicts, as printed::
+
+   SIGNOFF OPEN satuna_eco1 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults
+
+In both runs the only open item is routing's 'tool:' row (``top_layer``: 54 nets above
+Metal5, the bond-pad ports), which was tried again here with signoff 1.6d and gave the same
+result. Record passed in both (20 of 20), so both runs' figures lie within the record's
+tolerances of the committed rows of runs/signoff.csv (``eco1e``'s for ``satuna_eco1``). Release 1.1's rebuilt check passed 7 of 7, its
+netlist equals ``rel11``'s (``satuna_chip.v`` 202b745d), and its GDS has ``rel11``'s size
+(162,166,038 bytes) with another date.
+
+ECO 1's sign-off printed, besides the checks above::
+
+   PASS  frozen       11 of 11 items passed, 298 s
+           note: placement: frozen.except allows 176 changes
+           note: clock_tree: frozen.except allows 67 changes
+   PASS  equiv        6 of 6 items passed, 1970 s
+   PASS  rtl          7 of 7 items passed, 2063 s
+   PASS  lvs          30 of 30 items passed, 2460 s
+   PASS  drc          3 of 3 items passed, 3172 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: not counted: 811 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+
+``make eco1-new-slack`` (eco/eco1/new_logic_slack.tcl) then timed the paths into the new
+logic from sign-off's own timing folders of ``satuna_eco1``: setup +0.891 / +4.560 / +6.573
+ns and hold +0.545 / +0.292 / +0.157 ns (slow / typical / fast, func and mbist alike). The
+worst setup path runs from ``cloud_pixels[0]`` to ``cloud_pixels[7]`` through 21 cells of the
+count's all-ones detect and carry (20 gates and one repair buffer, all of size 1), with the
+last gate's net (55 fF, 0.97 ns) the only slow stage::
+
+     6    0.058    0.570    0.577    8.985 v eco1._175051_/Y (sg13g2_a21oi_1)
+     3    0.016    0.233    0.310    9.295 ^ eco1._175053_/Y (sg13g2_inv_1)
+     8    0.067    0.427    0.475    9.770 ^ fanout12119/X (sg13g2_buf_1)
+     2    0.019    0.205    0.289   10.059 v eco1._175142_/Y (sg13g2_nor2_1)
+     1    0.055    1.092    0.972   11.031 ^ eco1._175153_/Y (sg13g2_nor3_1)
+                   1.092    0.012   11.043 ^ core.transmitter.cloud_pixels[7]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+                                    11.934   data required time
+                                     0.891   slack (MET)
+
+Before and after, ``rel11`` (release 1.1's clean run) against ``rel12``'s ECO; ``rel12``'s
+release 1.1 gave ``rel11``'s figures in every row (report.json of build/signoff/satuna):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rel11`` (release 1.1)
+     - ``rel12``, ECO 1
+   * - setup WNS func and mbist, slow / typical / fast
+     - +0.226 / +0.591 / +0.346 ns, TNS 0
+     - +0.226 / +0.592 / +0.347 ns, TNS 0 (release 1.1's own path, ``parent_shadow.rdata[8]``)
+   * - setup into the new logic, slow / typical / fast
+     - (none)
+     - +0.891 / +4.560 / +6.573 ns
+   * - setup shift, slow / typical / fast
+     - +2.821 / +5.741 / +7.419 ns
+     - +2.527 / +5.508 / +7.226 ns
+   * - hold, every mode, slow / typical / fast
+     - +0.193 / +0.116 / +0.050 ns
+     - +0.193 / +0.116 / +0.050 ns; into the new logic +0.545 / +0.292 / +0.157 ns
+   * - result bus at the pins, setup and hold, slow / typical / fast
+     - 1.067 / 0.591 / 0.346 ns and 0.398 / 1.532 / 2.171 ns
+     - 1.069 / 0.592 / 0.347 ns and 0.397 / 1.531 / 2.170 ns
+   * - clock window, ``pix_clk`` registers and SRAM clock pins (clock-targets)
+     - slow 0.280 ns, fast 0.163 ns
+     - slow 0.311 ns (registers 2.162 to 2.473 ns, 5,761 pins with the 54 new ones; SRAM pins
+       2.243 to 2.426 ns), fast 0.162 ns
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - (none)
+     - 659, 176, 2, 0; 1,367
+   * - logic cells, placed cells, utilization, cell area
+     - 48,652, 63,628, 56.61%, 905,609 um2
+     - 48,726, 64,111, 56.79%, 912,805 um2
+   * - registers, scan chains
+     - 5,781; 2,888 and 2,888 flops
+     - 5,835; 2,888 and 2,942 flops (2,887 and 2,942 shifts)
+   * - wire length, vias
+     - 3,618,393 um, 452,999
+     - 3,668,859 um, 458,600
+   * - power (virus, typical), clock power
+     - 75.87 mW, 16.99 mW
+     - 76.28 mW, 17.15 mW; power-compare imaging 48.70 mW core, virus 58.15 mW (1.19 times)
+   * - IR drop, VDD and VSS
+     - 5.41 mV (0.451%), VSS 5.22 mV
+     - 5.43 mV (0.45%), VSS 5.24 mV (0.44%)
+   * - throughput: most table cycles a line
+     - 5,512 (virus)
+     - 5,512 (virus)
+   * - DRC, LVS
+     - 0 counted markers, 30 of 30
+     - 0 counted markers (811 Pad.fR in the kit's pad cells not counted; without the extra
+       rules), 30 of 30
+
+The ECO's own checks all passed: scan-shift, xcheck, power-compare, floorplan-targets,
+clock-targets, signal-layers (every routed signal and clock wire on Metal5 or below),
+hold-cells, review-timing and ir-maps.
+
+Views of ``rel12``'s ECO (build/eco1/chip, not committed; their sums are in
+runs/eco1_views.sha1, written by ``make eco1-sums``, which ``make eco1-hold`` checks ahead of
+the release run and the extra rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - SHA-1
+   * - ``satuna_chip.gds``
+     - 162711962
+     - ``cbd78c623c9326fe8d8999b6730691237d90eaee``
+   * - ``satuna_chip.v``
+     - 7750809
+     - ``29ca2c9a521b21a106966d3fbef937c9c04c1e09``
+   * - ``satuna_chip.odb``
+     - 189720766
+     - ``7eb9f5a6bd26b8b13d89e407a6ef446fcdf2531e``
+   * - ``satuna_chip_synth.v``
+     - 11822265
+     - ``d4adff4828222ca8dc920c9ea485575a13974fec``
+
+.. image:: ../doc/img/eco1_cells.png
+
+The picture (``make eco1-picture`` on ``rel12``'s final database) shows the ECO's 659 cells
+and every net with a new cell on it, from driver to loads. The 54 registers, the 13 leaf
+buffers, the 32 ties and 382 of the 386 gates lie in the channel between the north SRAM row
+and ``proj_table`` and ``rec_fifo``; 4 gates and 21 buffers lie south of that row, at the
+release's drivers there, so their nets cross the row.
+
+Once release 1.1's verdict had printed, the ECO's views were held to runs/eco1_views.sha1
+(``sha1sum -c --strict``, all four OK) and two runs started beside release 1.1's last own
+checks, in the clean checkout, as ``make eco1-release`` and ``make antenna-strict`` give them:
+
+- ``signoff run signoff/satuna_eco1.toml --release --out build/signoff/satuna_eco1-release
+  -j 8``, 02:51:29 to 03:47:03 (3,343 s, 25.5 GB)::
+
+     FAIL  routing      4 of 5 items passed, 1711 s
+             fail top_layer: 54 nets above Metal5: mbist_done on TopMetal2 at 105.000 1417.000 um, ...
+     PASS  record       20 of 20 items passed, 0 s
+     SIGNOFF FAIL satuna_eco1 (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+
+  A release run lets no pending row stand, so routing's 'tool:' row fails it; every other
+  check passed, and every figure of its report equals the clean run's but the RTL
+  simulation's time (15.5 s in the clean run).
+- ``make antenna-strict CHIP_DIR=build/eco1/chip OWN_DIR=build/eco1/own_checks``, 02:51:32 to
+  03:34::
+
+     antenna-strict: klayout took 2546.06 s 3895852 KB on /work/clean/build/eco1/chip/satuna_chip.gds 1798071844
+     antenna-strict: 0 markers at 0 gates ()
+     antenna-strict: PASS no marker at an SRAM input
+
+The kit's extra rules in full (``make eco1-extra-rules``, signoff/satuna_eco1_extra_rules.toml)
+were not run on the ECO's GDS. They took 17,475 s on ``rel11``'s GDS, their latch-up and
+extra front-end parts on one thread each, and may run beside no sign-off, so started after
+the release run they could not have ended before the session did. They are left for a
+session of their own on ``rel12``'s build folder, its GDS held first by ``make eco1-hold``.
