@@ -175,3 +175,12 @@ eco1-picture:
 	  || { echo "eco1-picture: FAIL geometry, see $(ECO1_DIR)/picture/cells.log"; exit 1; }
 	@klayout -zz -r eco/eco1/cells_png.py -rd text=$(ECO1_DIR)/picture/cells.txt -rd png=$(ECO1_PICTURE_PNG) \
 	  -rd title="$(ECO1_PICTURE_TITLE)"
+
+# Layout picture of the ECO's final GDS (scripts/layout_png.py, as the README's picture of
+# release 1.1); the clean run's GDS is held to runs/eco1_views.sha1 first
+ECO1_LAYOUT_PNG ?= doc/img/eco1_layout.png
+.PHONY: eco1-layout-picture
+eco1-layout-picture: eco1-hold
+	rm -f $(ECO1_LAYOUT_PNG)
+	klayout -zz -r scripts/layout_png.py -rd gds=$(ECO1_CHIP)/satuna_chip.gds -rd png=$(ECO1_LAYOUT_PNG)
+	@test -s $(ECO1_LAYOUT_PNG) || { echo "eco1-layout-picture: FAIL no picture at $(ECO1_LAYOUT_PNG)"; exit 1; }

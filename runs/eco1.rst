@@ -16,7 +16,8 @@ one::
 ``eco1a`` is a trial. Its sign-off was killed by the kernel's out-of-memory killer before
 its decks ended, it failed several checks for two faults of the stage that it showed, and
 its figures are not the ECO's. The clean run of both levels is ``rel12`` (section Clean run
-rel12).
+rel12), and the kit's extra rules on its GDS ran in the next session (section The kit's extra
+rules).
 
 Stage and timing rounds
 -----------------------
@@ -417,10 +418,11 @@ OWN_DIR=build/eco1/own_checks`` then ran on the same GDS, after sign-off::
 The release run, the kit's extra rules and the clean run were not made on ``eco1e``; the
 clean run is ``rel12`` (next section).
 
-.. image:: ../doc/img/eco1e_layout.png
+.. image:: ../doc/img/eco1_layout.png
 
 The picture is ``eco1e``'s final GDS (SHA-1 ``25cdc1e31df68167a897545175e053f064392c9d``),
-drawn by ``klayout -zz -r scripts/layout_png.py``. The ECO's cells lie in the east half, round
+drawn by ``klayout -zz -r scripts/layout_png.py``; ``make eco1-layout-picture`` on
+``rel12``'s GDS later drew the same bytes, and the file now carries that target's name. The ECO's cells lie in the east half, round
 the row of ``proj_table`` and ``rec_fifo``, and at this scale the layout reads as release
 1.1's.
 
@@ -634,8 +636,91 @@ checks, in the clean checkout, as ``make eco1-release`` and ``make antenna-stric
      antenna-strict: 0 markers at 0 gates ()
      antenna-strict: PASS no marker at an SRAM input
 
-The kit's extra rules in full (``make eco1-extra-rules``, signoff/satuna_eco1_extra_rules.toml)
-were not run on the ECO's GDS. They took 17,475 s on ``rel11``'s GDS, their latch-up and
-extra front-end parts on one thread each, and may run beside no sign-off, so started after
-the release run they could not have ended before the session did. They are left for a
-session of their own on ``rel12``'s build folder, its GDS held first by ``make eco1-hold``.
+The kit's extra rules
+---------------------
+
+The next session found ``rel12``'s build folder (/var/cache/satuna-rel12) returned and ran
+the kit's extra rules in full on the ECO's GDS, alone on the machine, in a checkout of
+6a62a9f with ``build/`` a link to that folder. ``make eco1-hold`` held the four views to
+runs/eco1_views.sha1 first (``sha1sum -c --strict``, all four OK), and then
+``make eco1-extra-rules SIGNOFF_CORES=10`` ran::
+
+   signoff run signoff/satuna_eco1_extra_rules.toml --only drc --out build/signoff/satuna_eco1-extra-rules -j 10
+
+from 04:09:34 on 2026-12-24. Every part ran (start and end from each part's log, deck time as
+the log prints it, markers counted with klayout.rdb from each part's report, or from the
+log's own count for the two parts that write no report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - started
+     - ended
+     - deck time
+     - markers
+   * - extra1 (LU.a)
+     - 04:33:50
+     - 04:46:19
+     - 748.87 s
+     - 0 (``Rule LU.a: 0 error(s)``)
+   * - extra2 (LU.d)
+     - 04:33:50
+     - 04:46:11
+     - 740.63 s
+     - 0 (``Rule LU.d: 0 error(s)``)
+   * - extra3 (LU.d1)
+     - 04:46:13
+     - 04:58:41
+     - 748.12 s
+     - 0 (``Rule LU.d1: 0 error(s)``)
+   * - extra5 (extra back end)
+     - 04:46:22
+     - 04:54:31
+     - 489.09 s
+     - 0
+   * - density
+     - 04:33:51
+     - 04:56:11
+     - 1,340.69 s
+     - 0
+   * - wells
+     - 04:54:34
+     - 05:03:35
+     - 541.29 s
+     - 0
+   * - front
+     - 04:58:45
+     - 05:05:21
+     - 396.81 s
+     - 0
+   * - back
+     - 05:03:40
+     - 05:12:06
+     - 506.19 s
+     - 811 Pad.fR (M2 437, M3 70, M4 70, M5 70, TM1 70, TM2 94), the same as on ``rel11``'s GDS, inside the kit's pad cells, which sign-off notes and does not count
+   * - extra4 (LU.c, LU.c1)
+     - 04:33:50
+     - 08:49:37
+     - 15,346.64 s
+     - 0 (``Rule LU.c: 0 error(s)``, ``Rule LU.c1: 0 error(s)``)
+   * - extra0 (extra front end)
+     - 04:33:50
+     - 10:09:49
+     - 20,158.49 s
+     - 0 (``Number of DRC errors for maximum rule set: 0``)
+
+The run ended at 10:09:55 (21,625 s, 6.5 GB peak, as ``/usr/bin/time`` wrote to
+build/stage_times.log) with exit status 0::
+
+   PASS  drc          3 of 3 items passed, 21623 s
+           note: not counted: 811 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   SIGNOFF PARTIAL satuna_eco1 (not signed off): 1 passed; not run: lock, design, ...
+
+Every part of the kit's extra rules ended on the ECO's GDS with 0 counted markers, as on
+``rel11``'s. The latch-up part took 15,347 s and the extra front end 20,158 s in the deck,
+against 12,516 s and 16,171 s on ``rel11``'s GDS in the same configuration; this run does
+not show the cause of the longer times.
+
+``make eco1-layout-picture`` then drew the held GDS with scripts/layout_png.py into
+doc/img/eco1_layout.png (17 s), the README's top picture.

@@ -10,28 +10,29 @@ stream of component records on an 8-bit result bus. The chip is built in IHP SG1
 the kit's standard cells, nine single-port SRAMs and a ring of 70 pads, and is implemented
 flat as the level `satuna` (top module `satuna_chip`).
 
-![Layout of the chip](doc/img/satuna_layout.png)
+![Layout of the chip](doc/img/eco1_layout.png)
 
-The picture is the final GDS of run rel11, release 1.1's clean run (variant `base_eco1`, with
-seal ring and fill), drawn by scripts/layout_png.py: the SRAM row along the north edge,
-`proj_table` and `rec_fifo` in the east of the second row, `bt_lut` in the middle of the
-south half, the logic around them, the straps at the six pairs of core supply pads, and the
-pad ring with the south row of the old part.
+The picture is the final GDS of ECO 1 in run rel12, release 1.2's clean run (with seal ring
+and fill), drawn by scripts/layout_png.py (`make eco1-layout-picture`): the SRAM row along
+the north edge, `proj_table` and `rec_fifo` in the east of the second row, `bt_lut` in the
+middle of the south half, the logic around them, the straps at the six pairs of core supply
+pads, and the pad ring with the south row of the old part. At this scale it reads as
+release 1.1's layout (doc/img/satuna_layout.png, run rel11); the ECO's own cells are drawn in
+section Release 1.2.
 
-**The design is not signed off.** Release 1.1 is the design of commit cd5bc60, built from an
-empty build folder by one `make signoff` (run `rel11`), and sign-off's verdict on it is
-SIGNOFF OPEN, with every check passed but routing. Sign-off's release run on the same views
-gave SIGNOFF FAIL on that one check. The routing check counts the chip's ports, and every
-port of a padded chip lies on the kit's bond pad on TopMetal2, so it fails on 54 ports
-although no signal is routed above Metal5. That is a fault of the check, listed in
-signoff/pending under a 'tool:' row, and the project's `make signal-layers` stands in for
-it. A release lets no pending row stand, so that row is the only cause of the release run's
-FAIL. Release 1.0 (commit 10212a1, run `rel1`) stays buildable and is described below.
-
-Release 1.2 adds ECO 1, the frame's cloud cover, on release 1.1's routed database (commit
-01428d9, clean run `rel12`, section Release 1.2). Both levels gave SIGNOFF OPEN on the same
-'tool:' row, but the kit's extra rules have not yet been run on the ECO's GDS, so release 1.1
-stays the released design. Each section below names the release that it describes.
+**The design is not signed off.** Release 1.2 is the released design: release 1.1 (commit
+cd5bc60) with ECO 1, the frame's cloud cover, on its routed database (commit 01428d9),
+built from an empty build folder by one `make signoff` (run `rel12`). Sign-off's verdict on
+both levels, `satuna_eco1` and `satuna`, is SIGNOFF OPEN, with every check passed but
+routing, and the kit's extra rules in full on the ECO's GDS ended with 0 counted markers.
+Sign-off's release run on the ECO's views gave SIGNOFF FAIL on that one check. The routing
+check counts the chip's ports, and every port of a padded chip lies on the kit's bond pad on
+TopMetal2, so it fails on 54 ports although no signal is routed above Metal5. That is a
+fault of the check, listed in signoff/pending under a 'tool:' row, and the project's `make
+signal-layers` stands in for it. A release lets no pending row stand, so that row is the
+only cause of the release run's FAIL. Release 1.1 (commit cd5bc60, run `rel11`), on which
+the ECO is made, and release 1.0 (commit 10212a1, run `rel1`) stay buildable and are
+described below. Each section below names the release that it describes.
 
 ## Release 1.2 (ECO 1)
 
@@ -51,11 +52,11 @@ database and the ECO's goals (cells_moved 0, cells_added at most 1,060, twice th
 stage, the timing rounds, the GDS, sign-off of `satuna_eco1` and the own checks on the ECO's
 views) and then signs off release 1.1.
 
-**ECO 1 is not signed off, and release 1.2 is not complete.** Its clean run `rel12` gave
-SIGNOFF OPEN for both levels, with routing's 'tool:' row of release 1.1 the only open item.
-Sign-off's release run on the ECO's views gave SIGNOFF FAIL on that row alone, since a release lets no pending row stand. The kit's extra rules have not been run on the ECO's GDS: they take about
-five hours and may run beside no sign-off, so they did not fit in the session of the clean
-run (open items below).
+**ECO 1 is not signed off.** Its clean run `rel12` gave SIGNOFF OPEN for both levels, with
+routing's 'tool:' row of release 1.1 the only open item. Sign-off's release run on the ECO's
+views gave SIGNOFF FAIL on that row alone, since a release lets no pending row stand. The
+kit's extra rules in full ran on the ECO's GDS in the next session, on `rel12`'s returned
+build folder, and every part ended with 0 counted markers (`PASS drc 3 of 3 items passed`).
 
 | item | value |
 |---|---|
@@ -67,7 +68,7 @@ run (open items below).
 | ECO time against a full rebuild | 35.5 minutes from release 1.1's routed database to the ECO's views (synthesis of the copy, cones, stage, two rounds, GDS), against 60 minutes for release 1.1's whole flow from an empty folder, on 8 threads; each level's sign-off about 52 minutes |
 | release run | `signoff run signoff/satuna_eco1.toml --release --out build/signoff/satuna_eco1-release -j 8` on the ECO's views of `rel12`, held first to runs/eco1_views.sha1 (`sha1sum -c`, all four OK), 02:51:29 to 03:47:03 on 2026-12-24 (3,343 s, 25.5 GB), beside release 1.1's last own checks and the strict antenna probe |
 | its verdict | `SIGNOFF FAIL satuna_eco1 (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults`, on the 'tool:' row of the bond-pad ports alone; frozen 11 of 11, record 20 of 20, and every figure equal to the clean run's but the RTL simulation's time |
-| the kit's extra rules in full | not run on the ECO's GDS (open items); `make eco1-extra-rules` runs them (`signoff run signoff/satuna_eco1_extra_rules.toml --only drc`) once `make eco1-hold` has held the views to runs/eco1_views.sha1 |
+| the kit's extra rules in full | `make eco1-hold` (all four views OK against runs/eco1_views.sha1), then `make eco1-extra-rules SIGNOFF_CORES=10` (`signoff run signoff/satuna_eco1_extra_rules.toml --only drc --out build/signoff/satuna_eco1-extra-rules -j 10`) on `rel12`'s returned build folder, alone on the machine, from 04:09:34 on 2026-12-24 (runs/eco1.rst, section The kit's extra rules): main deck's back end 811 Pad.fR markers inside the kit's pad cells (noted, not counted, as in releases 1.0 and 1.1); front end, wells, density, LU.a, LU.d, LU.d1 and the extra back end 0 markers (all ended by 05:12:06); the latch-up part LU.c and LU.c1 (15,347 s in the deck, ended 08:49:37) 0 markers; the extra front end (20,158 s in the deck, ended 10:09:49) 0 markers; verdict `PASS  drc          3 of 3 items passed, 21623 s` and `SIGNOFF PARTIAL satuna_eco1 (not signed off): 1 passed; not run: lock, design, ...`, exit 0, at 10:09:55 (21,625 s, 6.5 GB peak) |
 | strict antenna probe | `make antenna-strict CHIP_DIR=build/eco1/chip OWN_DIR=build/eco1/own_checks` on the ECO's GDS of `rel12`, 02:51:32 to 03:34: `antenna-strict: 0 markers at 0 gates`, PASS (2,546 s, 3.9 GB, one thread) |
 | specification and review | doc/spec.rst section ECO 1: frame cloud cover; doc/design_review.rst section ECO 1 review, six findings, two of them serious (soft reset in mid-frame, a frame marker between the summary's two writes), each with the run that covers it |
 | testbench | `make eco1-bench` (also run by CI): 12 top-level runs (a new run `cover`) and 9 unit runs of `res_tx`; saturation at 64 x 65,535, the frame after a held count and a marker on the held count are unit runs; every planted fault of the spec's table fails them |
@@ -77,9 +78,8 @@ run (open items below).
 
 The picture is `make eco1-picture` on `rel12`'s final database: the ECO's 659 cells and every
 net with a new cell on it, drawn from driver to loads, in the channel above `proj_table` and
-`rec_fifo`. The whole chip's layout reads as release 1.1's at the scale of the picture at the
-top (doc/img/eco1e_layout.png is the ECO's GDS of trial `eco1e`, equal to `rel12`'s but for
-the stream date).
+`rec_fifo`. The picture at the top is the whole GDS of `rel12`'s ECO; trial `eco1e`'s GDS,
+equal to it but for the stream date, draws to the same bytes.
 
 Large views of `rel12`'s ECO (build/eco1/chip, not committed; runs/eco1_views.sha1 holds their
 sums):
@@ -104,7 +104,7 @@ sign-off figure of `rel11`.
 | hold at least +0.020 ns in every mode and corner | +0.050 ns | +0.050 ns; func, mbist and shift +0.193 / +0.116 / +0.050 ns; into the new logic +0.545 / +0.292 / +0.157 ns; shift setup +2.527 / +5.508 / +7.226 ns |
 | power and clock power against release 1.1; virus above imaging; IR within 1.6% | 75.87 mW, clock 16.99 mW; IR 5.41 mV (0.451%), VSS 5.22 mV | 76.28 mW, clock 17.15 mW; IR VDD 5.43 mV (0.45%), VSS 5.24 mV (0.44%); power-compare imaging 48.70 mW core, virus 58.15 mW core (1.19 times) |
 | throughput: at most 6,144 table cycles a line | 4,135 (`workload`), 5,512 at most (`virus`) | 4,135 (`workload`), 5,512 at most (`virus`), 4,099 (`cover`) |
-| DRC, LVS | 0 counted markers, 30 of 30 | 0 counted markers (drc 3 of 3 without the extra rules; 811 Pad.fR inside the kit's pad cells not counted), 30 of 30 |
+| DRC, LVS | 0 counted markers, 30 of 30 | 0 counted markers (drc 3 of 3 without the extra rules in `rel12`; 811 Pad.fR inside the kit's pad cells not counted), 30 of 30; the kit's extra rules in full: every part 0 counted markers (drc 3 of 3) |
 | scan chains, scan-shift, xcheck | 2,888 and 2,888 flops, pass | 2,888 and 2,942 flops (2,887 and 2,942 shifts), pass |
 | cells, utilization | 48,652 logic, 63,628 placed, 56.61% | 48,726 logic, 64,111 placed, 56.79%; wire length 3,668,859 um |
 | strict antenna probe | 0 markers | 0 markers at 0 gates (`make antenna-strict` on the ECO's GDS, 2,546 s) |
@@ -112,12 +112,6 @@ sign-off figure of `rel11`.
 
 ### Open in release 1.2
 
-- The kit's extra rules in full on the ECO's GDS have not been run. Their latch-up and extra
-  front-end parts take about 4.5 hours on one thread each, and they may run beside no
-  sign-off, so they could not end in the session of the clean run. The next session runs
-  `make eco1-extra-rules` on `rel12`'s returned build folder; every GDS write stamps its
-  date, so a rebuilt folder fails `make eco1-hold` on the GDS, and its extra rules would then
-  stand for another stream of the same database (compare with KLayout's `strmcmp`).
 - Sign-off's routing check still counts the bond-pad ports (signoff 1.6d, tried again in
   `rel12` for both levels), so both levels keep the 'tool:' row in signoff/pending, with
   `make signal-layers` in its place (it passes on `rel12`'s ECO).
@@ -357,7 +351,7 @@ of this repository.
 | `make signoff` | `make chip`, ECO 1 (`make eco1-signoff`), `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
 | `make eco1-src`, `make eco1-bench`, `make eco1-cases-check` | ECO 1's patched copy under build/eco1/src, its testbench (12 top-level and 9 unit runs) and its cases against the patched model |
 | `make eco1-chip`, `make eco1-signoff`, `make eco1-stop-check` | ECO 1 on `build/chip/`'s database: synthesis of the copy, the cones, the stage, the timing rounds (`make eco1-round`, the release's round with its cells held in place) and the GDS in `build/eco1/chip/`; then `signoff run signoff/satuna_eco1.toml` beside the own checks on the ECO's views; and the clock load check seen to stop on a bad database |
-| `make eco1-sums`, `make eco1-hold`, `make eco1-release`, `make eco1-extra-rules` | the SHA-1 of the ECO's views into runs/eco1_views.sha1; the check of the views against it, which fails on any difference; and behind that check, sign-off's release run on the ECO's views and the kit's extra rules in full on its GDS (signoff/satuna_eco1_extra_rules.toml) |
+| `make eco1-sums`, `make eco1-hold`, `make eco1-release`, `make eco1-extra-rules`, `make eco1-layout-picture` | the SHA-1 of the ECO's views into runs/eco1_views.sha1; the check of the views against it, which fails on any difference; and behind that check, sign-off's release run on the ECO's views, the kit's extra rules in full on its GDS (signoff/satuna_eco1_extra_rules.toml) and the layout picture of its GDS (doc/img/eco1_layout.png, scripts/layout_png.py) |
 | `make eco1-new-slack`, `make eco1-picture` | the worst setup and hold into the ECO's new logic per mode and corner, timed from sign-off's timing folders of `satuna_eco1`; a picture of the ECO's cells and nets (`ECO1_PICTURE_PNG`) |
 | `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; about 40 minutes on one thread, run by hand |
 | `make hold-cells`, `make clock-picture` | the hold cells of the routed database by origin; a picture of the routed `pix_clk` tree (`CLOCK_PICTURE_ODB`, `CLOCK_PICTURE_PNG`) |
