@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=rec_hold",
       "+test=markers",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=cover"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,7 +6,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-early ci-straps
 
 # Run what every landing must pass
-ci: cases-check ci-function ci-flow ci-straps ci-early eco1-bench
+ci: cases-check ci-function ci-flow ci-straps ci-early unit-cover
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function

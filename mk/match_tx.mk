@@ -25,7 +25,7 @@ match_tx_check = grep -E "^(match_tb|tx_tb|FIGURE|BENCH|ERROR)" $(1) | tail -n 4
 
 VERILATOR_UNIT = verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL mk/match_tx.vlt
 
-.PHONY: unit-match-tx lint-match-tx synth-match-tx
+.PHONY: unit-match-tx unit-cover lint-match-tx synth-match-tx
 
 unit-match-tx: lint-match-tx $(MATCH_TX_BUILD)/match_tb/Vmatch_tb $(MATCH_TX_BUILD)/tx_tb/Vtx_tb
 	@mkdir -p $(MATCH_TX_BUILD); set -e; \
@@ -74,6 +74,27 @@ $(MATCH_TX_BUILD)/tx_tb/Vtx_tb: tb/unit/tx_tb.sv $(TX_RTL)
 	@mkdir -p $(MATCH_TX_BUILD)
 	$(VERILATOR_UNIT) --top-module tx_tb -Mdir $(MATCH_TX_BUILD)/tx_tb \
 	  tb/unit/tx_tb.sv $(TX_RTL) $(TX_MODELS)
+
+$(MATCH_TX_BUILD)/cover_tb/Vcover_tb: tb/unit/cover_tb.sv $(TX_RTL)
+	@mkdir -p $(MATCH_TX_BUILD)
+	$(VERILATOR_UNIT) --top-module cover_tb -Mdir $(MATCH_TX_BUILD)/cover_tb \
+	  tb/unit/cover_tb.sv $(TX_RTL) $(TX_MODELS)
+
+# Frame summary cover: saturation and the runs around it, one line each
+COVER_RUNS = saturation after_saturation marker_held start_pixel first_frame close_markers \
+  marker_between reset dropped
+
+unit-cover: $(MATCH_TX_BUILD)/cover_tb/Vcover_tb
+	@failed=0; \
+	for run in $(COVER_RUNS); do \
+	  $(MATCH_TX_BUILD)/cover_tb/Vcover_tb +test=$$run > $(MATCH_TX_BUILD)/cover_$$run.log 2>&1; \
+	  verdict=$$(grep '^BENCH' $(MATCH_TX_BUILD)/cover_$$run.log | tail -1); \
+	  printf 'unit-cover %-17s %s\n' $$run "$$verdict"; \
+	  if [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); \
+	    grep '^ERROR' $(MATCH_TX_BUILD)/cover_$$run.log | head -3 | sed 's/^/    /'; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "unit-cover: $$failed runs failed"; exit 1; fi; \
+	echo "unit-cover: every run passed"
 
 # Synthesize each unit alone, macros and kit cells as black boxes
 synth-match-tx:

@@ -65,6 +65,7 @@ REC_SUMMARY = 4
 
 COUNT_MAX = (1 << 18) - 1
 LINE_PIXELS_MAX = 2048
+COVER_MAX = 0xFFFF
 
 
 def signed16(value):
@@ -255,6 +256,12 @@ def closure_order(components, lines, frame_ended):
         closed.append(component)
     closed.sort(key=lambda component: component.close_key)
     return closed
+
+
+def cloud_cover(lines):
+    """Cloud pixels of a frame in units of 64, rounded down and saturating."""
+    count = sum(mask & 1 for line in lines for mask, _ in line.pixels)
+    return min(count >> 6, COVER_MAX)
 
 
 # shadow projection and match
@@ -615,7 +622,7 @@ class Chip:
         if ended:
             self.next_ident = [0, 0]
             summary = (REC_SUMMARY << 28) | ((frame.number & 0xFFF) << 16) | ((self.status & 0xFF) << 8)
-            self.segment.records[REC_SUMMARY].append([summary, 0])
+            self.segment.records[REC_SUMMARY].append([summary, cloud_cover(lines)])
         if next_index in intake:
             self.queue_drop(intake[next_index])
         self.frame = None
