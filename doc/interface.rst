@@ -289,8 +289,8 @@ Match record: bits 27:16 hold the cloud id and bits 15:4 the shadow id of the sa
 Frame summary, sent at each frame marker for the frame that ended (the first frame marker
 after a reset of the pixel domain ends no frame and brings no summary): word 0 holds the type,
 the frame number in bits 27:16 and the sticky status bits 7:0 in bits 15:8. Word 1 holds in
-bits 31:16 the number of records dropped in that frame, saturating at 65,535. Since ECO 1,
-word 1 holds in bits 15:0 the frame's cloud cover: the number of the frame's pixels whose
+bits 31:16 the number of records dropped in that frame, saturating at 65,535, and in
+bits 15:0 the frame's cloud cover: the number of the frame's pixels whose
 class mask has the cloud bit set, divided by 64 and rounded down, saturating at 65,535. A
 frame's pixels run from its frame marker, whose own pixel is the first, up to the next
 frame marker. A frame marker that arrives while the count is held at saturation restarts
@@ -301,7 +301,7 @@ Where further frame markers come before a summary's first word has been written,
 summary carries the frame number and the cover of the frame that the last of them ended.
 Both words of a summary always describe the same frame. An ``smp_frame``
 without ``smp_line`` is a marker error, which starts no frame, so the count goes on across
-it, without the pixels that the receiver drops. Release 1.1 sends 0 in these bits.
+it, without the pixels that the receiver drops. Releases 1.0 and 1.1 send 0 in bits 15:0.
 
 A record that does not fit whole in the 512-word record FIFO is dropped and counted, and
 RECORD_DROP is set. Its id is used all the same. A component record that the shadow match

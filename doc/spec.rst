@@ -963,6 +963,146 @@ of its ten falling-edge flops (scan-shift). Shift-mode hold at the fast corner h
 0.29 ns before the register file does, and the ECO round adds a delay cell only where
 sign-off's hold slack in shift mode is below zero.
 
+Spare cells
+===========
+
+The chip carries spare cells so that a later functional change can be made in the metal
+layers alone, on a base whose base layers are already made. The spares sit in islands of one
+mix of cells, placed and fixed before global placement, spread over every standard-cell
+region and denser where late changes are most likely. A metal-only ECO disconnects the
+inputs that it needs from their tie nets and wires the island's cells into the logic. No
+spare is in a scan chain, and none draws clock power until an ECO clocks it.
+
+Mix
+---
+
+Every island holds the same 17 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell
+     - Count
+     - Use in a late change
+   * - ``sg13g2_inv_4``
+     - 2
+     - a polarity fix, or a repeater with one of the buffers
+   * - ``sg13g2_buf_4``
+     - 2
+     - a repeater on a new net to a far island, a split of a net over its fanout, or the
+       leaf buffer that clocks a spare flip-flop
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - a new term in an enable, a decode or a qualifier, and with inverters any function
+   * - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - 1 each
+     - the same without an extra inversion
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a compare, a conditional inversion or a counter bit
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one stage, for a changed enable or select
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a choice between the old and a new value, or a bypass
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a pipeline stage, a sticky flag or a one-bit state, with the reset of the release's
+       registers
+
+The inverters and buffers are the _4 size, whose 1.2 pF limit covers a wire from one island
+to the next, and the two-input gates and the multiplexer the _2 size where the kit has one.
+XOR, XNOR and OAI21 exist only at the _1 size. The flip-flop is the scan flip-flop with
+reset that scan replacement puts in place of every register of the release, so a new
+register has the same reset, timing and layout as its neighbours.
+
+Ties
+----
+
+The 39 inputs of an island are tied low through five ``sg13g2_tielo`` cells of that island,
+each driving at most eight inputs, since the kit's Liberty limits every output to a fanout of
+eight. A flip-flop's data, scan data, scan enable, clock and reset are all tied low, so it is
+held in reset with its output at 0 and its clock pin never toggles. The outputs are left open.
+An input that an ECO takes is disconnected from its tie net, and a tie cell whose inputs are
+all taken is left in place.
+
+Islands
+-------
+
+An island is a block of three rows, about 32 um wide. Its cells are named
+``spare.ISLAND.KIND_N`` (for example ``spare.c05r2.nand2_1``), its tie cells
+``spare.ISLAND.tie_N`` and its tie nets ``spare.ISLAND.low_N``. The islands lie on a grid of
+12 columns over the core width, about 291 um apart, in four rows: two in the south band, one
+at the mid height of the second SRAM row west of ``proj_table``, and one in the labeling
+channel. Further islands sit in the 60 um strips at the west and east ends of the north row,
+and in the places where late changes are most likely:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Extra islands
+   * - channel above the second row
+     - four, at the midpoints of the grid's columns over ``proj_table`` and ``rec_fifo``
+   * - transmitter and record path
+     - one below the centre of ``rec_fifo``, one above the result bus pads
+   * - labeler control
+     - one at the west end of the second row, beside the label bookkeeping registers
+   * - features and shadow match control
+     - one in the channel under the east half of ``feat_cloud``, one below the centre of
+       ``proj_table``
+   * - SPI register file
+     - one in the south band between ``bt_lut`` and the west end of ``proj_table``
+
+The grid gives 44 islands where its places are free (the four places of the middle row over
+``proj_table`` and ``rec_fifo`` are not), the strips 2 and the extra places 10, so the chip
+carries 56 islands: 952 spare cells and 280 tie cells, about 2% of the 48,700 logic cells of
+release 1.2. Their cells take about 19,700 um2, 2.2% of release 1.2's cell area. No standard-cell
+site of the core lies more than about 180 um from its nearest island (planned figures; the
+flow prints the measured ones).
+
+Placement and checks
+--------------------
+
+flow/spare_cells.tcl places the islands after the power grid, with status FIXED and
+``dont_touch`` on every spare and tie cell and every tie net, so that global placement,
+repair, the clock tree, the hold rounds, the timing ECO rounds and fill leave them as they
+are. Scan stitching skips every cell named ``spare.*``. The creation step writes the list of
+islands beside its database, and flow/check_spares.tcl fails unless the final database holds
+every spare and tie cell of that list with the same master, location, orientation and
+status, each input on a tie net of its own island and each output open. ``make chip`` runs
+it on the final database, CI on the placed one, and CI also runs it once on a copy in which
+one spare has moved by one site, where it must fail.
+
+``make spare-cells`` writes the hand-off view views/spare_cells.csv (instance, master,
+island, x, y, orientation) from the final database, and doc/img/spare_cells.png, which draws
+the islands on the layout.
+
+Clocking a spare flip-flop
+--------------------------
+
+Every leaf of the ``pix_clk`` tree carries up to eight loads, and most carry seven registers
+and a diode or an SRAM clock pin, so a leaf has no room for another register. A metal-only
+ECO that uses a spare flip-flop therefore makes one of the island's ``sg13g2_buf_4`` a leaf
+buffer: it connects the buffer's input to the nearest tree net above the leaves that has
+fewer than eight loads, and the flip-flop's clock pin to the buffer's output. The flip-flop
+then sits at the same depth as the release's registers, and its clock arrives later than its
+neighbours' only by the extra wire from that net to the island. ECO 1 clocked its 54 new
+registers in this way, and the clock window at the slow corner grew from 0.280 to 0.311 ns
+against the limit of 0.5 ns. The ECO connects the reset pin to the pixel domain's reset net
+and leaves the scan data and scan enable tied, so the new register stays out of the chains.
+
+Test
+----
+
+The spares are not in the scan chains and their inputs are constant, so a stuck-at fault in
+them cannot be tested. No test pattern generation is run for this chip, so no fault coverage
+figure exists. Every register of the logic except the first stages of the synchronizers is
+in one of the two chains, as in release 1.1, and the spares take no place in them.
+
 Memory BIST
 ===========
 
@@ -1032,148 +1172,12 @@ finish on them.
        ``step_open`` high, so the flag is loaded from its decision on the edge between
        cycles 0 and 1, after any reset, in the mutant as in the design.
 
-ECO 1: frame cloud cover
-========================
+Cloud cover
+===========
 
-ECO 1 puts the frame's cloud cover into bits 15:0 of word 1 of the frame summary (Satuna-CSE
-interface, Records). It is made on release 1.1's routed database, so release 1.1's RTL, flow,
-constraints and testbench stay as they are, and make rebuilds that release first. The RTL,
-model, testbench and case changes are patches in eco/eco1, which make applies to a copy under
-build/eco1/src.
-
-Logic
------
-
-``res_tx`` gets three registers. ``cloud_pixels`` (22 bits) counts the cloud pixels of the
-mask stream. At each frame marker it loads the marker pixel's own cloud bit, and this load
-takes priority over the hold. Otherwise it holds at 4,194,303 (64 x 65,535 + 63), so that its
-bits 21:6 are the cover with its saturation. The pixel domain's reset (``rst_n`` or
-SOFT_RESET) clears it, together with the summary's first-marker and pending flags.
-``summary_cover`` (16 bits, no reset) loads bits 21:6 at each frame marker, beside
-``summary_number``. ``written_cover`` (16 bits, no reset) takes ``summary_cover`` when the
-summary's first word is written, and is written as bits 15:0 of its second word two cycles
-later. Without it, a frame marker between the two writes would reload ``summary_cover`` and
-give the second word the next frame's cover. An all-cloud frame reaches the saturation after
-2,048 lines (125.8 ms at one pixel every 30 ns), half of the longest frame, so the count
-needs 22 bits.
-
-Two cones change. The first is the fan-in of the 54 new registers, which reaches
-``msk_valid``, ``msk_cloud`` and ``msk_frame_start`` at the mask stream's registers and the
-summary's slot logic. The
-second is the fan-in of ``rec_fifo``'s data inputs 15:0, which also holds the record words'
-multiplexer from ``match_records`` and the summary's slot logic. Both are copied whole from a
-synthesis of the patched RTL with release 1.1's settings, since the synthesized netlist of a
-changed RTL has new gate and net names, and only register names match.
-
-Cells
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Count
-     - Source
-   * - scan flip-flops (``sg13g2_sdfrbpq_1``)
-     - 54
-     - the new registers, as the flow's scan replacement maps them
-   * - gates of the two cones
-     - 386
-     - the patched synthesis, with the synthesis buffers left out, as the flow removes them
-   * - tie cells
-     - 32
-     - ``summary_cover`` and ``written_cover`` have no reset, and each of their flip-flops
-       gets its own tie cell
-   * - clock leaf buffers
-     - 13
-     - the tree's leaf size (``sg13g2_buf_4`` or ``_8``), one for each group of at most seven new
-       registers within 80 um
-   * - split buffers
-     - 22
-     - ``sg13g2_buf_4`` ahead of the new loads of release nets (section Repair)
-   * - repair buffers
-     - 142
-     - ``repair_design`` on the new nets, repeaters on those over 200 um among them
-   * - hold delay cells
-     - 9
-     - at ``rec_fifo``'s data inputs
-   * - cells of the timing rounds
-     - 1
-     - the first round, which also resized two release buffers in place
-
-The first estimate was 536 cells, with about 50 repair and hold cells. Trial run eco1e and the clean run rel12 added
-659, since the cones cross the SRAM row of ``proj_table`` and ``rec_fifo`` and their long
-nets need buffers. The stage also removes the release's gates of the
-old ``rec_fifo`` input cone that no load reads any more, together with their repair buffers
-and hold cells (176). A gate that the old cone shares with other logic stays.
-
-Placement, clock and scan
--------------------------
-
-Each new cell is placed at the mean of its nets, in a few passes from the release's fixed
-pins. A release net counts at its driver and a new net at the mean of its other pins. Nets of
-more than 16 pins (reset, scan enable) are left out, because their pins cover the die and
-would pull the cones away from their registers. The cells are then legalized into free sites
-with every cell of the release locked, so that no cell of the release moves. The fill cells
-are removed first and placed again after routing.
-
-Every leaf of the ``pix_clk`` tree carries up to eight loads, and most carry exactly seven
-registers and a diode or buffer, so that a leaf has no room for the new registers. The new
-registers are therefore legalized first and then grouped by sevens within 80 um, each group
-started at the register farthest from the rest, and each group gets a leaf buffer of the
-tree's size on the nearest net above the leaves that has room, so that the new registers sit
-as deep in the tree as the release's. Trial run eco1a grouped them before legalization, by
-their order in x: three groups spread over 150 to 480 um, and the first timing round gave
-nine of their registers a clock buffer of their own. The timing rounds split a clock net over
-the fanout limit of 8 under buffers of their own, which delayed part of the tree in run c3,
-so the stage stops with a message where a clock net would carry more than eight loads, after
-placement and again after antenna repair, and eco/clock_loads.tcl checks it again ahead of
-every timing round.
-
-Each new register is stitched into the scan chain after the nearest rising-edge scan
-flip-flop whose output drives the next scan input directly. A chain therefore never ends on
-a new register, and never on a synchronizer's first stage, which has no scan twin. The two
-chains grow by 54 flip-flops between them.
-
-Repair
-------
-
-The stage repairs the new logic itself, at placement and with every net of the release held,
-so that the timing rounds have little left to change. It:
-
-- puts the new loads of a release net behind a buffer of their own (``eco1.split*``) where
-  they break the net's slew, capacitance or fanout limit, take it over 8 loads or lie more
-  than 100 um from its driver. The buffer is placed at the driver, or on the input net of the
-  release buffer above it where the net already carries 8 loads;
-- runs ``repair_design`` on the new nets, with repeaters on new nets over 200 um;
-- upsizes new cells on the paths into the new registers and ``rec_fifo``'s data inputs while
-  they have less than 0.4 ns of setup slack and each step gains;
-- gives each of those endpoints with less than 0.1 ns of hold slack delay cells
-  (``eco1.hold*``) at its pin, with the pin's antenna diodes behind them.
-
-The stage stops if a release cell moves in legalization or changes its master. The timing
-rounds then read sign-off's timing of the routed ECO, as release 1.1's rounds do, and repair
-what is left. Each round holds every release cell in its place (eco/eco1_round.tcl): a
-release cell that a round resizes keeps the larger cell only where it fits without
-overlapping another cell of the release, and otherwise gets its own cell back.
-
-Timing at the FIFO inputs
--------------------------
-
-The data inputs of ``rec_fifo`` are timed against the macro's clock pin, which the tree
-places at the registers' arrival. In release 1.1 these paths had hold cells at the macro
-pins, which the stage sweeps with the old cone. The new cone's paths are shorter than the release's, so hold at the macro pins is the likely
-miss, and the stage's delay cells mend it. Setup into the macro keeps the release's margin,
-since the cone has the same depth.
-
-Frozen items
-------------
-
-Sign-off's ``frozen`` check compares the ECO's final database with release 1.1's. It keeps
-ports, pins, pin order, outline and placement. Placement lists under its exceptions the
-release's gates that the sweep removes, by name, since frozen placement counts a removed cell
-as moved. The clock tree is kept with the new registers and the new leaf buffers as
-exceptions. Netlist and logic are left out, since a functional change alters both.
+The frame summary carries the frame's cloud cover (Satuna-CSE interface, Records). Its
+logic is described in section Result bus, Cloud cover. Release 1.2 added it as a functional
+ECO on release 1.1's routed database (ECO 1), and from release 1.3 the RTL holds it.
 
 Verification
 ------------

@@ -1,7 +1,8 @@
 ECO 1: trial runs and the clean run
 ===================================
 
-ECO 1 (Satuna-CSE specification, section ECO 1: frame cloud cover) was first run on the
+ECO 1 (the Satuna-CSE specification of release 1.2, section ECO 1: frame cloud cover, whose
+method is kept below in section Method of the ECO stage) was first run on the
 returned build folder of release 1.1's clean run ``rel11`` (/var/cache/satuna-rel11b), whose
 final database is the release's, in a checkout of 77fa7d0 with the ECO's files copied in as
 in commit 7e5418e (eco/eco1.tcl before its two clock load checks were folded into one
@@ -724,3 +725,119 @@ not show the cause of the longer times.
 
 ``make eco1-layout-picture`` then drew the held GDS with scripts/layout_png.py into
 doc/img/eco1_layout.png (17 s), the README's top picture.
+
+Method of the ECO stage
+=======================
+
+The specification described the stage on release 1.1's database as follows until the cover
+moved into the RTL in release 1.3. The text is kept here with the run record.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Source
+   * - scan flip-flops (``sg13g2_sdfrbpq_1``)
+     - 54
+     - the new registers, as the flow's scan replacement maps them
+   * - gates of the two cones
+     - 386
+     - the patched synthesis, with the synthesis buffers left out, as the flow removes them
+   * - tie cells
+     - 32
+     - ``summary_cover`` and ``written_cover`` have no reset, and each of their flip-flops
+       gets its own tie cell
+   * - clock leaf buffers
+     - 13
+     - the tree's leaf size (``sg13g2_buf_4`` or ``_8``), one for each group of at most seven new
+       registers within 80 um
+   * - split buffers
+     - 22
+     - ``sg13g2_buf_4`` ahead of the new loads of release nets (section Repair)
+   * - repair buffers
+     - 142
+     - ``repair_design`` on the new nets, repeaters on those over 200 um among them
+   * - hold delay cells
+     - 9
+     - at ``rec_fifo``'s data inputs
+   * - cells of the timing rounds
+     - 1
+     - the first round, which also resized two release buffers in place
+
+The first estimate was 536 cells, with about 50 repair and hold cells. Trial run eco1e and the clean run rel12 added
+659, since the cones cross the SRAM row of ``proj_table`` and ``rec_fifo`` and their long
+nets need buffers. The stage also removes the release's gates of the
+old ``rec_fifo`` input cone that no load reads any more, together with their repair buffers
+and hold cells (176). A gate that the old cone shares with other logic stays.
+
+Placement, clock and scan
+-------------------------
+
+Each new cell is placed at the mean of its nets, in a few passes from the release's fixed
+pins. A release net counts at its driver and a new net at the mean of its other pins. Nets of
+more than 16 pins (reset, scan enable) are left out, because their pins cover the die and
+would pull the cones away from their registers. The cells are then legalized into free sites
+with every cell of the release locked, so that no cell of the release moves. The fill cells
+are removed first and placed again after routing.
+
+Every leaf of the ``pix_clk`` tree carries up to eight loads, and most carry exactly seven
+registers and a diode or buffer, so that a leaf has no room for the new registers. The new
+registers are therefore legalized first and then grouped by sevens within 80 um, each group
+started at the register farthest from the rest, and each group gets a leaf buffer of the
+tree's size on the nearest net above the leaves that has room, so that the new registers sit
+as deep in the tree as the release's. Trial run eco1a grouped them before legalization, by
+their order in x: three groups spread over 150 to 480 um, and the first timing round gave
+nine of their registers a clock buffer of their own. The timing rounds split a clock net over
+the fanout limit of 8 under buffers of their own, which delayed part of the tree in run c3,
+so the stage stops with a message where a clock net would carry more than eight loads, after
+placement and again after antenna repair, and eco/clock_loads.tcl checks it again ahead of
+every timing round.
+
+Each new register is stitched into the scan chain after the nearest rising-edge scan
+flip-flop whose output drives the next scan input directly. A chain therefore never ends on
+a new register, and never on a synchronizer's first stage, which has no scan twin. The two
+chains grow by 54 flip-flops between them.
+
+Repair
+------
+
+The stage repairs the new logic itself, at placement and with every net of the release held,
+so that the timing rounds have little left to change. It:
+
+- puts the new loads of a release net behind a buffer of their own (``eco1.split*``) where
+  they break the net's slew, capacitance or fanout limit, take it over 8 loads or lie more
+  than 100 um from its driver. The buffer is placed at the driver, or on the input net of the
+  release buffer above it where the net already carries 8 loads;
+- runs ``repair_design`` on the new nets, with repeaters on new nets over 200 um;
+- upsizes new cells on the paths into the new registers and ``rec_fifo``'s data inputs while
+  they have less than 0.4 ns of setup slack and each step gains;
+- gives each of those endpoints with less than 0.1 ns of hold slack delay cells
+  (``eco1.hold*``) at its pin, with the pin's antenna diodes behind them.
+
+The stage stops if a release cell moves in legalization or changes its master. The timing
+rounds then read sign-off's timing of the routed ECO, as release 1.1's rounds do, and repair
+what is left. Each round holds every release cell in its place (eco/eco1_round.tcl): a
+release cell that a round resizes keeps the larger cell only where it fits without
+overlapping another cell of the release, and otherwise gets its own cell back.
+
+Timing at the FIFO inputs
+-------------------------
+
+The data inputs of ``rec_fifo`` are timed against the macro's clock pin, which the tree
+places at the registers' arrival. In release 1.1 these paths had hold cells at the macro
+pins, which the stage sweeps with the old cone. The new cone's paths are shorter than the release's, so hold at the macro pins is the likely
+miss, and the stage's delay cells mend it. Setup into the macro keeps the release's margin,
+since the cone has the same depth.
+
+Frozen items
+------------
+
+Sign-off's ``frozen`` check compares the ECO's final database with release 1.1's. It keeps
+ports, pins, pin order, outline and placement. Placement lists under its exceptions the
+release's gates that the sweep removes, by name, since frozen placement counts a removed cell
+as moved. The clock tree is kept with the new registers and the new leaf buffers as
+exceptions. Netlist and logic are left out, since a functional change alters both.

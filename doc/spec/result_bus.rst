@@ -125,10 +125,30 @@ fit.
      - Records dropped since the previous summary was written, saturating at 65,535
    * - 1
      - 15:0
-     - 0
+     - Cloud cover of the frame, saturating at 65,535 (section Cloud cover)
 
 The drop count restarts when a summary is written, and a dropped summary counts in the next
 one. A frame marker that arrives while the summary before it still waits replaces it.
+
+Cloud cover
+-----------
+
+Three registers of ``res_tx`` give the cover. ``cloud_pixels`` (22 bits) counts the cloud
+pixels of the mask stream. At each frame marker it loads the marker pixel's own cloud bit,
+and this load takes priority over the hold. Otherwise it holds at 4,194,303 (64 x 65,535 +
+63), so that its bits 21:6 are the cover with its saturation. The pixel domain's reset
+(``rst_n`` or SOFT_RESET) clears it, together with the summary's first-marker and pending
+flags. ``summary_cover`` (16 bits, no reset) loads bits 21:6 at each frame marker, beside
+``summary_number``. ``written_cover`` (16 bits, no reset) takes ``summary_cover`` when the
+summary's first word is written, and is written as bits 15:0 of its second word two cycles
+later. Without it, a frame marker between the two writes would reload ``summary_cover`` and
+give the second word the next frame's cover. An all-cloud frame reaches the saturation after
+2,048 lines (125.8 ms at one pixel every 30 ns), half of the longest frame, so the count
+needs 22 bits.
+
+The cover was added in release 1.2 as a functional ECO on release 1.1's routed database
+(ECO 1). Its patches, scripts and run record stay in eco/ and runs/eco1.rst. From release
+1.3 the RTL holds it, and the flow places and times it with the rest of the logic.
 
 Timing at the pins
 ------------------

@@ -13,14 +13,16 @@ flat as the level `satuna` (top module `satuna_chip`).
 ![Layout of the chip](doc/img/eco1_layout.png)
 
 The picture is the final GDS of ECO 1 in run rel12, release 1.2's clean run (with seal ring
-and fill), drawn by scripts/layout_png.py (`make eco1-layout-picture`): the SRAM row along
+and fill), drawn by scripts/layout_png.py (`make eco1-layout-picture` at commit 6a6ff41): the SRAM row along
 the north edge, `proj_table` and `rec_fifo` in the east of the second row, `bt_lut` in the
 middle of the south half, the logic around them, the straps at the six pairs of core supply
 pads, and the pad ring with the south row of the old part. At this scale it reads as
 release 1.1's layout (doc/img/satuna_layout.png, run rel11); the ECO's own cells are drawn in
 section Release 1.2.
 
-**The design is not signed off.** Release 1.2 is the released design: release 1.1 (commit
+**The design is not signed off.** This checkout holds the sources of release 1.3, which is
+being built: ECO 1 in the RTL, spare cells for metal-only ECOs, and new tests (section
+Release 1.3). Until its clean run has passed, release 1.2 stays the released design: release 1.1 (commit
 cd5bc60) with ECO 1, the frame's cloud cover, on its routed database (commit 01428d9),
 built from an empty build folder by one `make signoff` (run `rel12`). Sign-off's verdict on
 both levels, `satuna_eco1` and `satuna`, is SIGNOFF OPEN, with every check passed but
@@ -34,10 +36,31 @@ only cause of the release run's FAIL. Release 1.1 (commit cd5bc60, run `rel11`),
 the ECO is made, and release 1.0 (commit 10212a1, run `rel1`) stay buildable and are
 described below. Each section below names the release that it describes.
 
+Each release is built from its own commit, in a fresh clone with `build/` empty:
+
+| release | commit | command | what it builds |
+|---|---|---|---|
+| 1.3 | this checkout | `make signoff` | release 1.3's chip from its RTL, its views, sign-off and the own checks |
+| 1.2 | 6a6ff41 | `git checkout 6a6ff41 && make signoff` | release 1.1's chip, ECO 1 on its routed database (`make eco1-signoff`), sign-off of both levels |
+| 1.1 | cd5bc60 | `git checkout cd5bc60 && make signoff` | release 1.1's chip, views and sign-off |
+| 1.0 | 10212a1 | `git checkout 10212a1 && make signoff` | release 1.0's chip, views and sign-off |
+
+## Release 1.3
+
+Release 1.3 is a full-layer base built from RTL that holds ECO 1 (`rtl/res_tx.sv`, with the
+model, testbench and cases of the ECO's patches, equal to the copy that release 1.2's `make
+eco1-src` built), with islands of spare cells for later metal-only ECOs (doc/spec.rst,
+section Spare cells) and with release 1.1's outline, pads, SRAM placement, straps, clock
+structure, constraints, `NUM_UNITS` and targets. It is not built yet: its trial and clean
+runs are recorded in runs/release_1_3.rst as they end.
+
 ## Release 1.2 (ECO 1)
 
 ECO 1 adds the frame's cloud cover to bits 15:0 of the frame summary's second word (Satuna-CSE
-interface, section Records) as a functional ECO on release 1.1's routed database. Release
+interface, section Records) as a functional ECO on release 1.1's routed database. This
+section describes commit 6a6ff41, whose make targets it names. From release 1.3 the RTL holds
+the cover, eco/ stays as the ECO's record, and the targets and the ECO's sign-off
+configurations are gone from the tree. Release
 1.1's RTL, flow, constraints, testbench and cases stay as they are, and make rebuilds that
 release first. The change lives in eco/: the RTL, model, testbench and case patches in
 eco/eco1, which `make eco1-src` applies to a copy under build/eco1/src; eco/cone.py, which
@@ -342,17 +365,14 @@ of this repository.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (run by .ci/run): the model's cases are current, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan and constraint checks, the kit's decks on the supply pad straps (`make strap-drc`), and `signoff run --early` on the placed database |
-| `make bench` | the eleven runs of the testbench under Verilator, about 25 s |
+| `make bench` | the twelve runs of the testbench under Verilator, about 25 s |
+| `make unit-cover` | the nine unit runs of the frame summary's cloud cover (saturation and the runs around it), run by CI |
 | `make unit-labeler`, `make unit-match-tx`, `make unit-front-control` | unit benches |
 | `make place`, `make cts`, `make route`, `make finish`, `make gds` | flow stages, each saving its database under `build/flow/` |
 | `make strap-drc` | the kit's main back-end and extra rules on the twelve supply pad regions of the floorplan |
 | `make chip` | every stage to the routed database, up to three timing ECO rounds (each timed by `signoff run --only timing` first, and each writing a database only where sign-off still finds a miss or a hold check below 0.05 ns), and the GDS with seal ring, the kit's TopMetal fill, Metal1 to Metal5 fill as arrays of fill cells (scripts/metal_fill.py) and Activ and GatPoly fill (scripts/layer_fill.py), copied to `build/chip/` |
 | `make views` | the hand-off views of `build/chip/` in `build/views/`: GDS, netlist with and without supply pins, LEF abstract, Liberty model and SPEF per corner, SDC per mode; `make views-commit` copies the small ones into views/, and `make check-views` holds them to sign-off's timing |
-| `make signoff` | `make chip`, ECO 1 (`make eco1-signoff`), `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
-| `make eco1-src`, `make eco1-bench`, `make eco1-cases-check` | ECO 1's patched copy under build/eco1/src, its testbench (12 top-level and 9 unit runs) and its cases against the patched model |
-| `make eco1-chip`, `make eco1-signoff`, `make eco1-stop-check` | ECO 1 on `build/chip/`'s database: synthesis of the copy, the cones, the stage, the timing rounds (`make eco1-round`, the release's round with its cells held in place) and the GDS in `build/eco1/chip/`; then `signoff run signoff/satuna_eco1.toml` beside the own checks on the ECO's views; and the clock load check seen to stop on a bad database |
-| `make eco1-sums`, `make eco1-hold`, `make eco1-release`, `make eco1-extra-rules`, `make eco1-layout-picture` | the SHA-1 of the ECO's views into runs/eco1_views.sha1; the check of the views against it, which fails on any difference; and behind that check, sign-off's release run on the ECO's views, the kit's extra rules in full on its GDS (signoff/satuna_eco1_extra_rules.toml) and the layout picture of its GDS (doc/img/eco1_layout.png, scripts/layout_png.py) |
-| `make eco1-new-slack`, `make eco1-picture` | the worst setup and hold into the ECO's new logic per mode and corner, timed from sign-off's timing folders of `satuna_eco1`; a picture of the ECO's cells and nets (`ECO1_PICTURE_PNG`) |
+| `make signoff` | `make chip`, `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
 | `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; about 40 minutes on one thread, run by hand |
 | `make hold-cells`, `make clock-picture` | the hold cells of the routed database by origin; a picture of the routed `pix_clk` tree (`CLOCK_PICTURE_ODB`, `CLOCK_PICTURE_PNG`) |
 
