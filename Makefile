@@ -45,7 +45,7 @@ STAGE_SCRIPTS = \
   2_1_floorplan.odb:flow/outline.tcl,flow/pads.tcl,flow/scan_replace.tcl,flow/scan_cells.tcl \
   2_2_floorplan_macro.odb:flow/macros.tcl \
   2_3_floorplan_tapcell.odb:flow/rows.tcl \
-  2_4_floorplan_pdn.odb:flow/pdn.tcl,flow/pad_straps.tcl \
+  2_4_floorplan_pdn.odb:flow/pdn.tcl,flow/post_pdn.tcl,flow/pad_straps.tcl,flow/spare_cells.tcl \
   3_3_place_gp.odb:flow/scan_stitch.tcl,flow/layer_rc.tcl \
   4_1_cts.odb:flow/cts_pre.tcl,flow/cts_post.tcl,flow/cts_hold.tcl,flow/check_forward.tcl,flow/corner_session.tcl,flow/flow_tree.sdc,constraints/satuna.sdc,constraints/func.sdc,constraints/spi.sdc \
   5_1_grt.odb:flow/fastroute.tcl,flow/tracks.tcl,flow/sram_diodes.tcl
@@ -120,6 +120,7 @@ chip: finish
 	else $(ORFS) FLOW_VARIANT=$$from do-gds && \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$$from $(call RESULTS_OF,$$from)/satuna_chip.gds || exit 1; fi; \
 	$(MAKE) --no-print-directory chip-views VIEWS=$(call RESULTS_OF,$$from)
+	$(MAKE) --no-print-directory spare-check SPARE_ODB=$(CHIP_DIR)/satuna_chip.odb
 
 chip-views:
 	mkdir -p $(CHIP_DIR)
@@ -204,6 +205,7 @@ ci-flow:
 	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -exit -no_init flow/check_floorplan.tcl \
 	  > $(FLOW_REPORTS)/check_floorplan.log 2>&1 || { cat $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
 	grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_REPORTS)/check_floorplan.log
+	$(MAKE) --no-print-directory spare-check SPARE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 check-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init flow/check_floorplan.tcl

@@ -249,12 +249,14 @@ foreach net [$block getNets] {
 if {$high} { fail "$high signal wire shapes above Metal5" }
 puts "ok: signals held to Metal1 to Metal5"
 
-# Scan chains, once stitched: every flop but the first synchronizer stages is a scan flop, two balanced chains
+# Scan chains, once stitched: every flop but the first synchronizer stages and the spares is a scan
+# flop, two balanced chains
 source [file join [file dirname [info script]] scan_cells.tcl]
 set scan_masters [dict values $::scan_twin]
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $::spare_pattern [$inst getName]]} continue
   if {$master in $scan_masters} {
     dict set scan_flops [$inst getName] 0
   } elseif {[dict exists $::scan_twin $master] && ![regexp $::sync_first_stage [$inst getName]]} {
@@ -309,6 +311,30 @@ set loose [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$loose} { fail "$loose scan flops are in no chain" }
 if {abs([lindex $lengths 0] - [lindex $lengths 1]) > 1} { fail "chains are unbalanced: $lengths" }
 if {!$loose && [llength $lengths] == 2} { puts "ok: chains of $lengths flops from scan_in to scan_out" }
+
+# Spare islands: 44 of the base grid (12 columns in four rows, less the four places in the second
+# SRAM row east of its west end), the two strips beside the north row and ten where late changes
+# are likely, each of 18 spare and 5 tie cells
+set extra {west east band1 band2 band3 band4 tx1 tx2 label feat match spi}
+set island_cells {}
+foreach inst [$block getInsts] {
+  if {[string match $::spare_pattern [$inst getName]]} { dict incr island_cells [lindex [split [$inst getName] .] 1] }
+}
+set before $failures
+set grid 0
+dict for {island count} $island_cells {
+  if {[regexp {^c\d\dr\d$} $island]} {
+    incr grid
+  } elseif {$island ni $extra} {
+    fail "spare cells of an unknown island $island"
+  }
+  if {$count != 23} { fail "island $island holds $count cells, not 23" }
+}
+foreach island $extra {
+  if {![dict exists $island_cells $island]} { fail "no spare island $island" }
+}
+if {$grid != 44} { fail "$grid spare islands of the base grid, not 44" }
+if {$failures == $before} { puts "ok: [dict size $island_cells] spare islands of 23 cells" }
 
 if {$failures} {
   puts "check_floorplan: $failures failures"

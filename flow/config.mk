@@ -36,7 +36,7 @@ export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/pdn.tcl
-export POST_PDN_TCL = flow/pad_straps.tcl
+export POST_PDN_TCL = flow/post_pdn.tcl
 export CORE_UTILIZATION_TARGET = 53
 export DONT_BUFFER_PORTS = 1
 

@@ -29,3 +29,6 @@ proc pad_core_net {port} {
   }
   utl::error FLW 911 "no pad on port $port"
 }
+
+# Spare cells of the floorplan, which stay out of the chains and out of every repair
+set ::spare_pattern {spare.*}

@@ -7,13 +7,14 @@ set band_height 40.0
 set dbu [$block getDbUnitsPerMicron]
 
 # Sort scan flops into falling-edge flops and the rest; a falling-edge flop is clocked
-# through an inverter
+# through an inverter. Spare flip-flops stay out of the chains.
 set scan_masters [dict values $::scan_twin]
 set falling {}
 set rising {}
 set inverted_clock {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
+  if {[string match $::spare_pattern [$inst getName]]} continue
   set clock [[$inst findITerm CLK] getNet]
   if {![dict exists $inverted_clock $clock]} {
     set driver [$clock getFirstOutput]

@@ -100,7 +100,8 @@ foreach row [$block getRows] {
   }
 }
 
-# Mark the sites that cells and hard blockages take in those rows
+# Mark the sites that cells and hard blockages take in those rows. Fixed cells, such as the spare
+# cells, count as blockages, since the legalizer cannot move them aside for a diode.
 set taken {}
 set obstacles {}
 foreach blockage [$block getBlockages] {
@@ -121,13 +122,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set cell [$inst getBBox]
   if {![dict exists $rows_at [$cell yMin]]} continue
+  set kind [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER} ? "fixed" : "cell"}]
   foreach row [dict get $rows_at [$cell yMin]] {
     set box [$row getBBox]
     if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
     set site_width [[$row getSite] getWidth]
     set first [expr {max(0, ([$cell xMin] - [$box xMin]) / $site_width)}]
     set last [expr {min([$row getSiteCount] - 1, ([$cell xMax] - [$box xMin] - 1) / $site_width)}]
-    for {set site $first} {$site <= $last} {incr site} { dict set taken $row $site cell }
+    for {set site $first} {$site <= $last} {incr site} { dict set taken $row $site $kind }
   }
 }
 
