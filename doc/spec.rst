@@ -976,7 +976,7 @@ spare is in a scan chain, and none draws clock power until an ECO clocks it.
 Mix
 ---
 
-Every island holds the same 17 cells.
+Every island holds the same 18 cells.
 
 .. list-table::
    :header-rows: 1
@@ -1011,22 +1011,40 @@ Every island holds the same 17 cells.
      - 2
      - a pipeline stage, a sticky flag or a one-bit state, with the reset of the release's
        registers
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay on a new path into an SRAM input, which needs 0.65 to 1.05 ns of hold at
+       the slow corner, more than the island's buffers give
 
 The inverters and buffers are the _4 size, whose 1.2 pF limit covers a wire from one island
 to the next, and the two-input gates and the multiplexer the _2 size where the kit has one.
 XOR, XNOR and OAI21 exist only at the _1 size. The flip-flop is the scan flip-flop with
 reset that scan replacement puts in place of every register of the release, so a new
-register has the same reset, timing and layout as its neighbours.
+register has the same reset, timing and layout as its neighbours. The delay cell gives about
+0.64 ns at the slow corner, so a new register behind the multiplexer meets an SRAM input's
+hold without a new cell.
 
 Ties
 ----
 
-The 39 inputs of an island are tied low through five ``sg13g2_tielo`` cells of that island,
+The 40 inputs of an island are tied low through five ``sg13g2_tielo`` cells of that island,
 each driving at most eight inputs, since the kit's Liberty limits every output to a fanout of
 eight. A flip-flop's data, scan data, scan enable, clock and reset are all tied low, so it is
 held in reset with its output at 0 and its clock pin never toggles. The outputs are left open.
 An input that an ECO takes is disconnected from its tie net, and a tie cell whose inputs are
 all taken is left in place.
+
+Metal-only ECOs
+---------------
+
+An ECO on this base changes wiring alone. It adds, removes, resizes and moves no cell, so the
+timing and antenna repairs of the flow, which insert buffers, delay cells and diodes, are not
+run in it. A new net whose antenna ratio is too high is mended in the metal layers, by
+taking its last segment into the gate up on a higher metal. The ECO clears ``dont_touch``
+on exactly the spares and tie nets that it uses, since OpenROAD refuses to connect or
+disconnect a pin of a ``dont_touch`` cell, and it writes the list of the spares that it used.
+Its sign-off configuration keeps placement in a ``frozen`` table against the base's final
+database, with no exception, so a cell that changes fails it.
 
 Islands
 -------
@@ -1059,8 +1077,8 @@ and in the places where late changes are most likely:
 
 The grid gives 44 islands where its places are free (the four places of the middle row over
 ``proj_table`` and ``rec_fifo`` are not), the strips 2 and the extra places 10, so the chip
-carries 56 islands: 952 spare cells and 280 tie cells, about 2% of the 48,700 logic cells of
-release 1.2. Their cells take about 19,700 um2, 2.2% of release 1.2's cell area. No standard-cell
+carries 56 islands: 1,008 spare cells, 2.1% of the 48,700 logic cells of release 1.2, and 280
+tie cells (2.6% with them). Their cells take about 20,600 um2, 2.3% of release 1.2's cell area. No standard-cell
 site of the core lies more than about 180 um from its nearest island (planned figures; the
 flow prints the measured ones).
 
@@ -1073,9 +1091,10 @@ repair, the clock tree, the hold rounds, the timing ECO rounds and fill leave th
 are. Scan stitching skips every cell named ``spare.*``. The creation step writes the list of
 islands beside its database, and flow/check_spares.tcl fails unless the final database holds
 every spare and tie cell of that list with the same master, location, orientation and
-status, each input on a tie net of its own island and each output open. ``make chip`` runs
-it on the final database, CI on the placed one, and CI also runs it once on a copy in which
-one spare has moved by one site, where it must fail.
+status, each input on a tie net of its own island and each output open. A spare that an ECO
+used, named in the list that the ECO writes, is held to its master, place, orientation and
+status alone. ``make chip`` runs the check on the final database, CI on the placed one, and CI
+also runs it once on a copy in which one spare has moved by one site, where it must fail.
 
 ``make spare-cells`` writes the hand-off view views/spare_cells.csv (instance, master,
 island, x, y, orientation) from the final database, and doc/img/spare_cells.png, which draws
@@ -1084,7 +1103,11 @@ the islands on the layout.
 Clocking a spare flip-flop
 --------------------------
 
-Every leaf of the ``pix_clk`` tree carries up to eight loads, and most carry seven registers
+The ECO takes the clock from a net of the same clock, edge and clock gate as the logic that
+the new register joins: a net below the same ``sg13g2_slgcp_1`` for gated logic, the SPI clock
+after ``spi_clock_mux`` for the SPI shifter, and for a register that launches on the falling
+edge, as the result bus registers do, an island's ``sg13g2_inv_4`` as its leaf, since the kit
+has no falling-edge flip-flop. Every leaf of the ``pix_clk`` tree carries up to eight loads, and most carry seven registers
 and a diode or an SRAM clock pin, so a leaf has no room for another register. A metal-only
 ECO that uses a spare flip-flop therefore makes one of the island's ``sg13g2_buf_4`` a leaf
 buffer: it connects the buffer's input to the nearest tree net above the leaves that has
@@ -1092,8 +1115,29 @@ fewer than eight loads, and the flip-flop's clock pin to the buffer's output. Th
 then sits at the same depth as the release's registers, and its clock arrives later than its
 neighbours' only by the extra wire from that net to the island. ECO 1 clocked its 54 new
 registers in this way, and the clock window at the slow corner grew from 0.280 to 0.311 ns
-against the limit of 0.5 ns. The ECO connects the reset pin to the pixel domain's reset net
-and leaves the scan data and scan enable tied, so the new register stays out of the chains.
+against the limit of 0.5 ns.
+
+The reset pin goes to a net, with fewer than eight loads, of the reset that the new
+register's neighbours use:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Reset net (wrapper)
+     - Asserted by
+     - Logic
+   * - ``rst_chip_n`` (``chip_reset``)
+     - ``rst_n``
+     - register file, which keeps its values across SOFT_RESET
+   * - ``rst_pipe_n`` (``pipe_reset``)
+     - ``rst_n`` or SOFT_RESET
+     - imaging pipeline, labels, projections, record FIFO
+   * - ``rst_spi_n`` (``spi_reset``)
+     - ``rst_n`` low or ``spi_cs_n`` high
+     - SPI shifter and bit counter
+
+The scan data and scan enable stay tied, so the new register stays out of the chains.
 
 Test
 ----
@@ -1101,7 +1145,9 @@ Test
 The spares are not in the scan chains and their inputs are constant, so a stuck-at fault in
 them cannot be tested. No test pattern generation is run for this chip, so no fault coverage
 figure exists. Every register of the logic except the first stages of the synchronizers is
-in one of the two chains, as in release 1.1, and the spares take no place in them.
+in one of the two chains, as in release 1.1, and the spares take no place in them. A spare
+flip-flop that a later ECO uses stays out of the chains too, and the ECO's list of used spares
+names it.
 
 Memory BIST
 ===========
@@ -1143,34 +1189,71 @@ Some runs hold cases that only a narrow timing or state reaches:
 Mutants
 =======
 
-Sign-off's mutants check of run base3/eco2 caught 28 of 30 and 19 of 20 mutants of its
-draw. The three in the table survive the testbench. The reasons in the table argue that none
-of them changes an output in operation. No run shows this, and sign-off's proof does not
-finish on them.
+Sign-off's mutants check of run tb13 caught 29 of 30 and 19 of 20 mutants of its draw.
+Release 1.2's testbench left three of them alive. One is now caught by the run ``resets``.
+The other two change no output, which a proof of their unit against a mutated copy shows
+(``make mutant-proofs``, about 5 minutes, also run by ``make ci``). Sign-off's own proof
+does not finish on either, so sign-off still counts them as survivors.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Mutant
-     - Reason
-   * - ``res_tx``: bit 2 of ``write_addr`` inverted at the register's output
-     - The increment reads the inverted bit as well, so every cycle without a write inverts
-       the stored bit 2. Writes come only in write slots, which alternate with read slots
-       from the read slot after reset, so an odd number of cycles without a write lies
-       before the first write and between any two. At every write the inverted output
-       therefore equals the original address, and ``write_addr`` reaches ``rec_fifo`` only
-       in a cycle with a write.
+     - Settled by
    * - ``tx_mask_pack``: ``mask_valid`` without reset
-     - ``fill`` is 0 during a reset, so the flag loads 0 at the first rising edge. In func
-       and mbist modes the reset of ``res_tx`` comes from the second stage of
-       ``wrap_reset_sync`` and lasts over at least one rising edge, and until that edge the
-       arbiter is held in reset as well. Only a ``rst_n`` pulse shorter than a clock period
-       in test mode, where the pad reset passes straight through, could leave the flag set.
-   * - ``label_plane``: ``op_retire`` without reset
-     - The flag is read only together with ``step_cyc1``. Cycle 0 of every step has
-       ``step_open`` high, so the flag is loaded from its decision on the edge between
-       cycles 0 and 1, after any reset, in the mutant as in the design.
+     - Caught by ``resets``. In test mode the ``rst_n`` pad reaches every register at once,
+       so a pulse shorter than a clock period clears the result path with no rising edge
+       inside it. The testbench pulses ``rst_n`` low for 3 ns in the cycle after the mask
+       packer has chosen a byte, with ``test_mode`` raised one falling edge before and
+       lowered four falling edges after. The design then sends marker 0x80 first, and the
+       mutant sends the discarded mask byte first (``result bus item 10 54 between a reset
+       and its reset marker``).
+   * - ``res_tx``: bit 2 of ``write_addr`` inverted at the register's output
+     - Proved equal to the design (``make mutant13-proof``, about 20 s). The increment and
+       the hold path read the inverted bit, so the stored bit 2 toggles in every cycle
+       without a write. Writes come only in write slots, which alternate with read slots
+       from the read slot that every reset starts with. The stored bit 2 therefore differs
+       from the design's exactly in write slots, and the address at every write is the
+       design's.
+   * - ``label_plane``: ``op_retire`` of the cloud plane without reset
+     - Proved equal to the design (``make mutant101-proof``, 2.5 to 3.5 minutes). The flag is
+       read only in ``step_cyc1``. A step starts only when neither ``step_cyc0`` nor
+       ``step_cyc1`` is high, so ``step_open`` is high in its cycle 0, and the flag is loaded
+       on the edge into cycle 1 after any reset, in the mutant as in the design.
+
+The testbench finds the cycle of the pulse from the result bus. A mask byte seen at a rising
+edge of ``pix_clk`` was chosen by the mask packer two edges before, and the next byte of a
+line is chosen 12 cycles after it. After two bytes seen 12 edges apart, the pulse starts
+0.3 periods after the tenth rising edge. The testbench also checks that the result bus is
+idle from the first falling edge inside the reset.
+
+Each proof reads its unit twice from the RTL, flattened, and applies the mutant to the second
+copy with Yosys's ``mutate`` at the place that sign-off names: an inverter on bit 2 of the
+register's output, read by every load of the register, and for ``op_retire`` the
+asynchronous load held inactive while the register stays clocked. The miter compares every
+output in every cycle. It rests on these assumptions:
+
+* Both copies start from zeros, as sign-off's proof does, and every input, ``rst_n`` and
+  ``test_mode`` included, is free in every cycle. No assumption is made about the units that
+  drive the inputs, so the proof covers every input sequence that the chip can give.
+* The SRAM macros and the kit cells of the forwarded clock are cut. Their inputs are
+  compared as outputs, and their outputs are inputs that both copies share. A macro whose
+  pins see the same values gives the same data, so the cut loses nothing.
+* All registers share one clock. The falling-edge registers of the result bus are taken as
+  rising-edge ones, which delays both copies' outputs alike, and a reset is seen for whole
+  cycles. A ``rst_n`` pulse shorter than a cycle lies outside the proof, and the run
+  ``resets``, which applies one, passes on both mutants.
+
+The ``res_tx`` proof uses PDR, which finds the invariant on bit 2 itself. The ``labeler``
+proof uses k-induction with a depth of 6 and compares every register except ``op_retire``
+as well, so that their equality is part of the induction step.
+
+Each proof is seen to fail on a change of the same register that does reach an output.
+Bit 2 of ``write_addr`` stuck at 0 gives a counterexample within 11 steps (``make
+mutant13-control``). ``op_retire`` inverted fails the induction step (``make
+mutant101-control``, status UNKNOWN), and its base case finds no mismatch within 14 cycles
+of the zero start, so this control shows the induction step and not a trace.
 
 Cloud cover
 ===========
@@ -1182,24 +1265,62 @@ ECO on release 1.1's routed database (ECO 1), and from release 1.3 the RTL holds
 Verification
 ------------
 
-The top-level run ``cover`` checks covers up to 1,023, so it sets bits 9:0 only. Bits 15:10
-and the saturation are checked by the unit bench of ``res_tx`` alone (eco/eco1/unit, run by
-``make eco1-bench``), because a frame that reaches them does not fit in the top-level bench.
-Bit 15 needs 2,097,152 cloud pixels (1,024 full lines) and the saturation 4,194,303 (2,048
-lines). The top-level bench runs a line of 2,048 cloud pixels in about 38 ms (a frame of 16
-such lines took 0.93 s and one of 64 lines 2.76 s), so the saturated frame alone would take
-about 80 s. That is twice what sign-off asks for all runs of the bench together (40 s), and
-sign-off's gate-level check repeats every run on two netlists from four starts. The bench
-also has twelve runs already, the most that sign-off accepts, and the model would take about
-8 minutes to write the case, whose files would hold about 18 MB.
+The top-level run ``cover`` checks covers up to 1,023 (bits 9:0) among sign-off's twelve runs.
+Bits 15:10 and the saturation are checked at the top level by the run ``cover_bits`` of the
+same testbench (``make bench-cover``). It is left out of sign-off's runs, since it takes
+about 1.5 minutes, and ``make ci`` runs it. The testbench generates its 4,254 lines
+itself. Each line has 2,048 pixels, of which the first n are one cloud pixel and the rest one
+clear pixel of the case's palette, which the model classifies. From these lines the
+testbench computes each line's marker and mask bytes and each frame's summary by the rule of
+the Satuna-CSE interface, section Records: the cloud pixels from the frame marker's own
+pixel up to the next frame marker, divided by 64 and rounded down, saturating at 65,535. A
+clear line follows at most 31 cloud lines, so that every component stays below MIN_SIZE
+0xFFFF and no component record is sent.
 
-Sign-off's bench, coverage, mutants and gatesim checks run only the runs of the top-level
-bench that design.json lists. The ECO's sign-off configuration names no other bench, and an
-extra bench in sign-off must have the same top as the design, so sign-off's mutants never
-run the unit bench. A fault in bits 21:16 of ``cloud_pixels`` (cover bits 15:10) or in its
-hold is caught by ``make eco1-bench`` only, which CI runs (``make ci``) and ``make signoff`` does not.
+.. list-table::
+   :header-rows: 1
 
-The unit runs on the saturation each begin with a frame of 64 cloud pixels (cover 1):
+   * - Frame
+     - Cloud pixels
+     - Marker pixel
+     - Cover
+   * - 1
+     - 64 x 21,845 + 37
+     - cloud
+     - 21,845 (0x5555)
+   * - 2
+     - 64 x 43,690 + 5
+     - clear
+     - 43,690 (0xAAAA)
+   * - 3
+     - 64 x 65,535 + 63 + 16,000
+     - cloud
+     - 65,535, held for 16,000 pixels
+   * - 4
+     - 64 x 300 + 17
+     - cloud
+     - 300
+
+Frames 1 and 2 set each of bits 10 to 15 in one frame and clear it in the other. Frame 4
+follows the saturated frame, so its marker arrives while the count is held. The run
+simulates 262 ms, and the top-level testbench drives a line of 2,048 pixels in about 21 ms.
+
+Two faults were planted in a copy of ``res_tx`` and run through ``cover_bits`` and sign-off's
+twelve runs. The twelve runs pass on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - First error of ``cover_bits``
+   * - bit 12 of the summary's cover stuck at 0
+     - ``record 40010000 00004555, expected 40010000 00005555``
+   * - no hold at 4,194,303, so that the count wraps
+     - ``record 40030000 000000f9, expected 40030000 0000ffff``
+
+The unit bench of ``res_tx`` (``make unit-cover``, also run by ``make ci``) keeps the
+boundaries around the saturation, which a frame of whole lines cannot reach cheaply. Its runs
+on the saturation each begin with a frame of 64 cloud pixels (cover 1):
 
 .. list-table::
    :header-rows: 1
@@ -1222,8 +1343,8 @@ In ``marker_held`` each frame marker after a saturated frame arrives while the c
 The first saturated frame reaches the hold on its last pixel, and the second on the pixel
 before its last.
 
-Each fault below was planted in a copy of the patched ``res_tx`` and run through every unit
-run. None of the other seven unit runs fails on any of them.
+Each fault below was planted in a copy of ``res_tx`` and run through every unit run. None of
+the other seven unit runs fails on any of them.
 
 .. list-table::
    :header-rows: 1
@@ -1246,3 +1367,7 @@ run. None of the other seven unit runs fails on any of them.
    * - the count never restarts after saturation (a sticky flag that only reset clears)
      - ``after_saturation``, ``marker_held``
      - ``summary 4003a500 00000000, expected 4003a500 0000012c``
+
+Sign-off's bench, coverage, mutants and gatesim checks run only the twelve runs that
+design.json lists, so a fault in bits 21:16 of ``cloud_pixels`` (cover bits 15:10) or in its
+hold is caught by ``make bench-cover`` and ``make unit-cover`` and not by ``make signoff``.

@@ -17,7 +17,7 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_BINARY := $(BENCH_DIR)/obj/Vsatuna_tb
 
-.PHONY: cases cases-check bench
+.PHONY: cases cases-check bench bench-cover
 
 # regenerate the stimulus and expected results of every run
 cases:
@@ -53,3 +53,15 @@ bench: $(BENCH_BINARY)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "$$failed runs failed"; exit 1; fi; \
 	echo "all runs passed"
+
+# Covers with bits 10 to 15 set and the saturation at the top level, from lines that the
+# testbench generates itself (run cover_bits, about 1.5 minutes, outside sign-off's runs)
+bench-cover: $(BENCH_BINARY)
+	@start=$$(date +%s); \
+	$(BENCH_BINARY) +test=cover_bits +period_ns=10 2>&1 | tee $(BENCH_DIR)/cover_bits.log \
+		| grep --line-buffered -E '^BENCH (.*frame|FAIL|PASS)'; \
+	end=$$(date +%s); \
+	verdict=$$(grep -v '^- ' $(BENCH_DIR)/cover_bits.log | tail -1); \
+	if grep -q 'BENCH FAIL' $(BENCH_DIR)/cover_bits.log; then verdict="BENCH FAIL"; fi; \
+	echo "bench-cover: $$verdict in $$((end - start)) s"; \
+	[ "$$verdict" = "BENCH PASS" ]

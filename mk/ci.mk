@@ -3,10 +3,10 @@
 SIGNOFF_CONFIG = signoff/satuna.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early ci-straps
+.PHONY: ci ci-function ci-early ci-straps ci-spares
 
 # Run what every landing must pass
-ci: cases-check ci-function ci-flow ci-straps ci-early unit-cover
+ci: cases-check ci-function ci-flow ci-spares ci-straps ci-early unit-cover bench-cover mutant-proofs
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
@@ -17,3 +17,7 @@ ci-early: ci-flow
 # The kit's decks on the supply pad straps of the floorplan
 ci-straps: ci-flow
 	$(MAKE) --no-print-directory strap-drc STRAP_THREADS=4
+
+# The spare check seen to fail on a placed database with one spare moved
+ci-spares: ci-flow
+	$(MAKE) --no-print-directory spare-check-bad

@@ -23,6 +23,8 @@ BUS_WAIT = 0x06
 BUS_ABORT_BEGIN = 0x07
 BUS_ABORT_END = 0x08
 BUS_FIGURE = 0x09
+BUS_PULSE = 0x0A
+BUS_FILL = 0x0B
 
 # SPI script operations
 SPI_END = 0x00
@@ -398,6 +400,21 @@ class Run:
         self.model.reset_chip()
         self.accepted_pixels = chip.LINE_PIXELS_MAX
         self.spi.append((SPI_WAIT << 56) | (100 << 8) | released)
+
+    def pulse_in_traffic(self, during, delay=100):
+        """Pulse rst_n for less than a cycle in test mode while the bus runs the lines of during.
+
+        The testbench lands the pulse in the cycle in which the mask packer has chosen a byte,
+        at least delay cycles into those lines, and the bus waits for it after them.
+        """
+        pulsed = self.new_event()
+        self.bus.append((BUS_PULSE << 56) | (delay << 8) | pulsed)
+        during()
+        self.bus.append((BUS_WAIT << 56) | pulsed)
+        self.model.mark_truncated()
+        self.model.reset_chip()
+        self.accepted_pixels = chip.LINE_PIXELS_MAX
+        self.spi.append((SPI_WAIT << 56) | (100 << 8) | pulsed)
 
     def soft_reset_in_traffic(self, during, control=1):
         """Write CONTROL while the bus runs the lines of during, which the reset cuts short.
@@ -1170,6 +1187,15 @@ def resets():
     run.soft_reset_parked(parked, 20000)
     run.sync_bus_to_spi()
 
+    # rst_n pulsed for less than a cycle in test mode, in the cycle in which the mask packer has
+    # chosen a byte, then setup again and the next frame
+    scene = Scene(256, 4)
+    clouds(scene, 3)
+    scene.lines(run, last=2)
+    run.pulse_in_traffic(lambda: scene.lines(run, frame=False, first=2, last=3))
+    run.setup_imaging(lut_range=(0, 96))
+    run.sync_bus_to_spi()
+
     # spi_cs_n raised in the middle of frames, during imaging: a write cut at edge 31, then
     # a read in the first frame after; a LUT_DATA read cut after its request
     scene = Scene(256, 8)
@@ -1362,7 +1388,70 @@ def cover():
     return run
 
 
-RUNS = [workload, virus, maze, staircase, dots, shapes, spi_lut, resets, rec_hold, markers, mbist, cover]
+def cover_frame(pixels, clear_first=False):
+    """Line groups (lines, cloud pixels at the start of each line) of a frame of 2,048-pixel lines.
+
+    A clear line follows every 31 cloud lines, so that no component reaches MIN_SIZE 0xFFFF
+    and the frame sends no component record.
+    """
+    groups = [(1, 0)] if clear_first else []
+    left = pixels
+    while left:
+        band = min(31, left // chip.LINE_PIXELS_MAX)
+        if band:
+            groups.append((band, chip.LINE_PIXELS_MAX))
+            left -= band * chip.LINE_PIXELS_MAX
+        if 0 < left < chip.LINE_PIXELS_MAX and band < 31:
+            groups.append((1, left))
+            left = 0
+        groups.append((1, 0))
+    assert sum(lines * cloud for lines, cloud in groups) == pixels
+    return groups
+
+
+def cover_bits():
+    """Covers with each of bits 10 to 15 set and clear, the saturation and the frame after it.
+
+    The testbench generates these lines and their expected mask bytes and summaries itself,
+    so the model only classifies the two pixels and the case holds the line groups.
+    """
+    run = Run("cover_bits", seed=13)
+    run.setup_imaging(lut_range=(0, 96), minimum=(0xFFFF, 0xFFFF))
+    run.sync_bus_to_spi()
+    cloud = run.pixel(1)
+    clear = run.pixel(0)
+    samples = run.samples_of_palette()
+    assert chip.classify(run.model.config, samples[cloud])[0] == 1
+    assert chip.classify(run.model.config, samples[clear])[0] == 0
+
+    # covers 0x5555 and 0xAAAA, the saturation held for 16,000 pixels, then cover 300
+    frames = [cover_frame(64 * 0x5555 + 37), cover_frame(64 * 0xAAAA + 5, clear_first=True),
+              cover_frame(64 * 65535 + 63 + 16000), cover_frame(64 * 300 + 17), [(2, 0)]]
+    lines = 0
+    for groups in frames:
+        for number, (count, pixels) in enumerate(groups):
+            run.bus.append((BUS_FILL << 56) | (int(number == 0) << 55) | (pixels << 40) | (count << 24)
+                           | (cloud << 8) | clear)
+            lines += count
+    done = run.new_event()
+    run.bus.append((BUS_POST << 56) | done)
+    run.bus.append(BUS_END << 56)
+    run.spi.append((SPI_WAIT << 56) | done)
+    run.spi.append((SPI_DRAIN << 56) | 3000)
+
+    # The model does not run the generated lines, so it is given the figures that the
+    # registers must show after them: five frames, and the flush frame's second line.
+    assert len(run.model.segments) == 1 and not run.model.segment.stream
+    run.model.frame_count = len(frames)
+    run.model.line_y = 1
+    run.final_reads()
+    run.end()
+    print("cover_bits %d generated lines" % lines)
+    return run
+
+
+RUNS = [workload, virus, maze, staircase, dots, shapes, spi_lut, resets, rec_hold, markers, mbist, cover,
+        cover_bits]
 
 
 def main():

@@ -13,6 +13,8 @@ module satuna_tb;
     localparam int BUS_ABORT_BEGIN = 8'h07;
     localparam int BUS_ABORT_END = 8'h08;
     localparam int BUS_FIGURE = 8'h09;
+    localparam int BUS_PULSE = 8'h0A;
+    localparam int BUS_FILL = 8'h0B;
 
     // SPI script operations
     localparam int SPI_END = 8'h00;
@@ -51,10 +53,13 @@ module satuna_tb;
     localparam int MARKER_LATENCY_MAX = 64;
     localparam int HOLD_LATENCY_MAX = 6;
     localparam int ERRORS_MAX = 40;
+    localparam int FILL_PIXELS = 2048;
+    localparam int COVER_MAX = 65535;
 
     localparam real SPI_HALF_NS = 50.0;
     localparam real SPI_GAP_NS = 100.0;
     localparam real WATCHDOG_NS = 10_000_000.0;
+    localparam real FILL_LINE_NS = 80_000.0;
 
     // chip ports
     logic        pix_clk = 1'b0;
@@ -279,6 +284,110 @@ module satuna_tb;
         end
         $display("BENCH %s: %0d segments, %0d mask bytes and markers, %0d records expected",
                  test_name, segment_count, streams, records);
+    endtask
+
+    // Expected results of a run of generated lines, from the interface's rules: each line
+    // sends its marker and 512 mask bytes, and each frame marker after the first sends the
+    // summary of the frame that it ends, whose cover is its cloud pixels over 64, saturating.
+    int fill_lines = 0;
+
+    task automatic expect_fills();
+        int commands;
+        int streams;
+        int frames;
+        int frame_pixels;
+        int line;
+        logic [63:0] command;
+        logic [7:0] mask_byte;
+
+        commands = 0;
+        streams = 0;
+        frames = 0;
+        line = 0;
+        for (int pc = 0; pc < BUS_WORDS; pc++) begin
+            command = bus_script[pc];
+            if (int'(command[63:56]) == BUS_END) begin
+                break;
+            end
+            if (int'(command[63:56]) == BUS_LINE) begin
+                line++;
+                pc += (int'(command[51:40]) + 7) / 8;
+            end
+            if (int'(command[63:56]) == BUS_FILL) begin
+                commands++;
+                fill_lines += int'(command[39:24]);
+                if (command[55]) begin
+                    frames++;
+                end
+            end
+        end
+        if (commands == 0) begin
+            return;
+        end
+        if (line != 0) begin
+            fail("a run of generated lines has scripted lines as well");
+            return;
+        end
+        if (segment_count != 1 || stream_end[0] != 0 || record_type.size() != 0) begin
+            fail("a run of generated lines needs exactly one empty segment in expect.hex");
+            return;
+        end
+        stream_value = new[fill_lines * (1 + FILL_PIXELS / 4)];
+        stream_line = new[fill_lines * (1 + FILL_PIXELS / 4)];
+        record_type = new[frames > 0 ? frames - 1 : 0];
+        record_length = new[record_type.size()];
+        record_words = new[record_type.size()];
+        record_masks = new[record_type.size()];
+        record_used = new[record_type.size()];
+
+        // walk the fill commands line by line
+        frames = 0;
+        frame_pixels = 0;
+        line = 0;
+        for (int pc = 0; int'(bus_script[pc][63:56]) != BUS_END; pc++) begin
+            command = bus_script[pc];
+            if (int'(command[63:56]) != BUS_FILL) begin
+                continue;
+            end
+            for (int number = 0; number < int'(command[39:24]); number++) begin
+                if (command[55] && number == 0) begin
+                    if (frames > 0) begin
+                        record_type[frames - 1] = REC_SUMMARY;
+                        record_length[frames - 1] = 2;
+                        record_words[frames - 1][0] = {4'(REC_SUMMARY), 12'(frames), 16'h0000};
+                        record_words[frames - 1][1] = {16'h0000, 16'(frame_pixels / 64 > COVER_MAX ? COVER_MAX : frame_pixels / 64)};
+                        record_words[frames - 1][2] = '0;
+                        record_masks[frames - 1][0] = '1;
+                        record_masks[frames - 1][1] = '1;
+                        record_masks[frames - 1][2] = '0;
+                        $display("BENCH generated frame %0d: %0d cloud pixels, cover %0d", frames, frame_pixels,
+                                 record_words[frames - 1][1][15:0]);
+                    end
+                    frames++;
+                    frame_pixels = 0;
+                end
+                stream_value[streams] = command[55] && number == 0 ? 32'h103 : 32'h101;
+                stream_line[streams] = line;
+                streams++;
+                for (int first = 0; first < FILL_PIXELS; first += 4) begin
+                    for (int pixel = 0; pixel < 4; pixel++) begin
+                        mask_byte[2 * pixel +: 2] = first + pixel < int'(command[51:40]) ? 2'b01 : 2'b00;
+                    end
+                    stream_value[streams] = int'(mask_byte);
+                    stream_line[streams] = -1;
+                    streams++;
+                end
+                frame_pixels += int'(command[51:40]);
+                line++;
+            end
+        end
+        stream_end[0] = streams;
+        for (int kind = 1; kind <= 4; kind++) begin
+            record_first[0][kind] = 0;
+            record_end[0][kind] = kind == REC_SUMMARY ? record_type.size() : 0;
+        end
+        $display("BENCH %s: %0d generated lines, %0d mask bytes and markers, %0d summaries expected",
+                 test_name, fill_lines, streams, record_type.size());
     endtask
 
     // result bus monitor
@@ -563,10 +672,13 @@ module satuna_tb;
         drive_idle();
     endtask
 
-    task automatic drive_line(input int pc);
+    task automatic drive_line(input int pc, input int fill_line);
         logic [63:0] command;
         logic [71:0] pixel;
         logic [7:0]  index;
+        bit  fill;
+        bit  frame;
+        bit  no_line;
         int count;
         int pause;
         int stall;
@@ -574,14 +686,30 @@ module satuna_tb;
         int valid_cycles;
 
         command = bus_script[pc];
-        count = int'(command[51:40]);
-        pause = int'(command[39:24]);
-        stall = int'(command[23:16]);
-        tail = int'(command[53:52]);
+        fill = int'(command[63:56]) == BUS_FILL;
+        if (fill) begin
+            count = FILL_PIXELS;
+            pause = 0;
+            stall = 0;
+            tail = 0;
+            frame = command[55] && fill_line == 0;
+            no_line = 1'b0;
+        end else begin
+            count = int'(command[51:40]);
+            pause = int'(command[39:24]);
+            stall = int'(command[23:16]);
+            tail = int'(command[53:52]);
+            frame = command[55];
+            no_line = command[54];
+        end
         valid_cycles = 0;
         pixel = '0;
         for (int x = 0; x < count; x++) begin
-            index = bus_script[pc + 1 + x / 8][8 * (x % 8) +: 8];
+            if (fill) begin
+                index = x < int'(command[51:40]) ? command[15:8] : command[7:0];
+            end else begin
+                index = bus_script[pc + 1 + x / 8][8 * (x % 8) +: 8];
+            end
             pixel = palette[index];
 
             // hold pixel 4 back while the labeler pads a short line before
@@ -603,8 +731,8 @@ module satuna_tb;
                     line_time[bus_line] = $realtime - drive_ns + period_ns;
                 end
                 smp_valid = 1'b1;
-                smp_line = x == 0 && pair == 0 && !command[54];
-                smp_frame = x == 0 && pair == 0 && command[55];
+                smp_line = x == 0 && pair == 0 && !no_line;
+                smp_frame = x == 0 && pair == 0 && frame;
                 smp_data = pixel[24 * pair +: 24];
                 valid_cycles++;
 
@@ -644,6 +772,56 @@ module satuna_tb;
         join_none
     endtask
 
+    // Pulse rst_n for less than a cycle in test mode, where the pad reset reaches every
+    // register at once, in the cycle in which the mask packer has chosen a byte. A byte seen
+    // at a rising edge was chosen two edges before, and the next byte of a line follows 12
+    // cycles later, so two bytes seen 12 edges apart fix the phase.
+    task automatic pulse_reset(input int delay, input int event_number);
+        fork
+            begin
+                int since;
+                repeat (delay) @(posedge pix_clk);
+                since = -1;
+                forever begin
+                    @(posedge pix_clk);
+                    if (since >= 0) begin
+                        since++;
+                    end
+                    if (res_valid === 1'b1 && res_kind === 1'b0) begin
+                        if (since == 12) begin
+                            break;
+                        end
+                        since = 0;
+                    end
+                end
+
+                // enter test mode while pix_clk is low, so that the clock mux makes no edge
+                repeat (9) @(posedge pix_clk);
+                @(negedge pix_clk);
+                test_mode = 1'b1;
+                @(posedge pix_clk);
+                #(period_ns * 0.3);
+                rst_n = 1'b0;
+                reset_pending = 1'b1;
+                resets_expected++;
+
+                // the result bus must be idle from the first falling edge in the reset
+                @(negedge pix_clk);
+                #(period_ns * 0.1);
+                if (res_valid !== 1'b0 || res_kind !== 1'b0) begin
+                    fail($sformatf("result bus item %b%b %02h during a reset", res_valid, res_kind, res_data));
+                end
+                rst_n = 1'b1;
+                $display("BENCH %0t ns: rst_n pulsed for %0.1f ns in test mode", $realtime, period_ns * 0.3);
+
+                // leave test mode once the reset synchronizers have released again
+                repeat (4) @(negedge pix_clk);
+                test_mode = 1'b0;
+                post(event_number);
+            end
+        join_none
+    endtask
+
     task automatic bus_thread();
         logic [63:0] command;
         int pc;
@@ -654,6 +832,9 @@ module satuna_tb;
                 if (int'(command[63:56]) == BUS_LINE) begin
                     bus_line++;
                     pc += 1 + (int'(command[51:40]) + 7) / 8;
+                end else if (int'(command[63:56]) == BUS_FILL) begin
+                    bus_line += int'(command[39:24]);
+                    pc++;
                 end else begin
                     pc++;
                 end
@@ -666,9 +847,23 @@ module satuna_tb;
                     return;
                 end
                 BUS_LINE: begin
-                    drive_line(pc);
+                    drive_line(pc, 0);
                     bus_line++;
                     pc += 1 + (int'(command[51:40]) + 7) / 8;
+                end
+                BUS_FILL: begin
+                    for (int number = 0; number < int'(command[39:24]) && !aborted; number++) begin
+                        if (command[55] && number == 0) begin
+                            $display("BENCH %0t ns: generated frame starts at bus line %0d", $realtime, bus_line);
+                        end
+                        drive_line(pc, number);
+                        bus_line++;
+                    end
+                    pc++;
+                end
+                BUS_PULSE: begin
+                    pulse_reset(int'(command[39:8]), int'(command[7:0]));
+                    pc++;
                 end
                 BUS_RESET: begin
                     release_bus();
@@ -1036,6 +1231,7 @@ module satuna_tb;
         $readmemh({folder, "palette.hex"}, palette);
         $readmemh({folder, "expect.hex"}, expect_items);
         parse_expected();
+        expect_fills();
         if (segment_count == 0) begin
             fail({"no expected results in ", folder});
         end
@@ -1084,8 +1280,9 @@ module satuna_tb;
 
     // watchdog
     initial begin
-        #(WATCHDOG_NS);
-        $display("BENCH FAIL: watchdog, run %s still busy after %0.0f us", test_name, WATCHDOG_NS / 1000.0);
+        wait (threads_started);
+        #(WATCHDOG_NS + FILL_LINE_NS * fill_lines);
+        $display("BENCH FAIL: watchdog, run %s still busy after %0.0f us", test_name, $realtime / 1000.0);
         $finish;
     end
 
