@@ -359,3 +359,87 @@ shadow.
      - unit runs ``after_saturation`` (the frame after a held count gives its own cover) and
        ``marker_held`` (a marker on the held count, with its pixel cloud and clear); each
        fails on an RTL where the hold wins
+
+Spare cells review
+------------------
+
+The spare cells of release 1.3 were reviewed from the specification's sections Spare cells and
+Floorplan and the Satuna-CSE interface alone, with the kit's Liberty and LEF to check
+figures, by working ECO cases through them. The review also ran OpenROAD on a small design of
+its own with a tied spare flip-flop: the tree builder and scan stitching left it alone, and
+OpenROAD refused to reconnect a pin of a ``dont_touch`` cell (ODB-0369, ODB-0370). The tie
+fanout, the cell sizes, the wire load between islands, the island's fit in three rows and the
+grid pitch held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An ECO takes input A of a spare NAND2 off its tie net. The spare check wants every
+       input on its tie net and every output open, so it fails on that ECO's database and on
+       every later one, or is skipped and then checks no spare at all.
+     - serious
+     - The ECO writes the list of the spares that it used, and the check holds those to
+       master, place, orientation and status alone, and every other spare to the full rule.
+     - the check's run in CI on a copy with one spare's input taken off its tie net, which
+       passes with that spare in the used list and fails without it
+   * - S2
+     - A new register on a spare flip-flop feeds ``rec_fifo``'s A_DIN through the island's
+       MUX2. A_DIN needs 0.93 to 1.05 ns of hold at the slow corner, and the path gives about
+       0.55 ns. The island's buffers and inverters add at most 0.41 ns, so the flow's hold
+       repair would add delay cells, and antenna repair diodes, both in the base layers.
+     - serious
+     - Each island holds one ``sg13g2_dlygate4sd3_1`` (about 0.64 ns at slow). An ECO on this
+       base runs no repair that adds cells, mends antennas in the metal layers, and its
+       sign-off keeps placement frozen against the base's final database with no exception.
+     - the spare check on the final database of each release 1.3 run (each island holds its
+       delay cell); the frozen check of the first ECO that uses the spares (not run yet)
+   * - S3
+     - A register-file fix puts a control bit on a spare flip-flop tied to "the pixel
+       domain's reset net". If that is the pipeline's reset, SOFT_RESET clears a bit that the
+       interface keeps across it. The section named one net where the chip has three.
+     - serious
+     - The section names ``rst_chip_n``, ``rst_pipe_n`` and ``rst_spi_n``, which logic uses
+       each, and says that the new register takes the reset of its neighbours.
+     - sign-off's equivalence of the first ECO that uses the spares, which compares each
+       register's reset with the patched RTL, and a soft reset in mid-traffic in its
+       testbench (not run yet)
+   * - S4
+     - The ECO disconnects a spare's input from its tie net, but the spare and the net carry
+       ``dont_touch``, and OpenROAD refuses (ODB-0370, ODB-0369).
+     - minor
+     - The ECO clears ``dont_touch`` on exactly the spares and nets that it uses.
+     - the first ECO that uses the spares
+   * - S5
+     - "The nearest tree net above the leaves" may lie below a clock gate, on the rising
+       edge for a register that must launch on the falling edge (result bus), or on the pixel
+       clock for an SPI shifter fix.
+     - minor
+     - The ECO takes a net of the same clock, edge and clock gate as the logic that the new
+       register joins, with an ``sg13g2_inv_4`` leaf for a falling-edge register.
+     - sign-off's equivalence and the result bus timing of that ECO
+   * - S6
+     - The middle-row grid place of column 7 falls about 5 um from ``proj_table``'s west
+       edge, inside the macro halo, where the labeler control island also lies.
+     - minor
+     - The flow moves a place that meets a macro or its halo to the nearest free place and
+       prints it, with the measured count and largest distance.
+     - the flow's island table of run r13a (runs/release_1_3.rst)
+   * - S7
+     - 952 spares and 280 ties are 2.53% of 48,700 logic cells, not about 2%.
+     - editorial
+     - The section gives the spares' share (2.1% after S2) and the share with the ties.
+     - none needed
+   * - S8
+     - After an ECO that clocks a spare flip-flop, that register is outside the chains,
+       while the section said that every register is in one.
+     - minor
+     - The section says that a used spare flip-flop stays out of the chains and that the
+       ECO's list names it.
+     - scan-shift on that ECO's netlist

@@ -49,6 +49,28 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {[dict size $expected] == 0} { fail list "no cells in $list_path" }
+
+# Spares that a metal-only ECO used: held to master, place, orientation and status alone
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file readable $::env(SPARE_USED)]} {
+    puts "FAIL: cannot read $::env(SPARE_USED)"
+    puts "check_spares: 1 failures"
+    exit 1
+  }
+  set file [open $::env(SPARE_USED)]
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {![dict exists $expected $line] || [string match *.tie_* $line]} {
+      fail list "$::env(SPARE_USED): $line is no spare of the island list"
+      continue
+    }
+    dict set used $line 1
+  }
+  close $file
+  puts "Spares used by an ECO: [dict size $used]"
+}
 puts "Checking $odb against [dict size $expected] spare and tie cells of $list_path"
 
 read_db $odb
@@ -70,7 +92,7 @@ dict for {name entry} $expected {
   }
   if {[$inst getOrient] ne $orient} { fail orient "$name is [$inst getOrient], not $orient" }
   if {[$inst getPlacementStatus] ne "FIRM"} { fail status "$name is [$inst getPlacementStatus], not fixed" }
-  if {![$inst isDoNotTouch]} { fail keep "$name lost its dont_touch" }
+  if {![dict exists $used $name] && ![$inst isDoNotTouch]} { fail keep "$name lost its dont_touch" }
   dict incr masters [[$inst getMaster] getName]
   set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
 }
@@ -85,7 +107,7 @@ foreach inst [$block getInsts] {
 # Inputs on a tie net of the cell's own island, driven by that island's tie cell alone; outputs open
 dict for {name entry} $expected {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
+  if {$inst eq "NULL" || [dict exists $used $name]} continue
   set island [lindex $entry 1]
   set tie [regexp {^tie_(\d+)$} [lindex [split $name .] end] -> tie_number]
   foreach iterm [$inst getITerms] {
@@ -125,7 +147,8 @@ foreach net [$block getNets] {
     fail net "net [$net getName] belongs to no listed tie cell"
     continue
   }
-  if {![$net isDoNotTouch]} { fail keep "net [$net getName] lost its dont_touch" }
+  set island_used [llength [lsearch -all -glob [dict keys $used] "spare.$island.*"]]
+  if {!$island_used && ![$net isDoNotTouch]} { fail keep "net [$net getName] lost its dont_touch" }
   if {[llength [$net getBTerms]] > 0} { fail net "net [$net getName] reaches a port" }
   set loads 0
   foreach iterm [$net getITerms] {

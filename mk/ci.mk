@@ -18,6 +18,8 @@ ci-early: ci-flow
 ci-straps: ci-flow
 	$(MAKE) --no-print-directory strap-drc STRAP_THREADS=4
 
-# The spare check seen to fail on a placed database with one spare moved
+# The spare check seen to fail on a placed database with one spare moved, and to pass one
+# that a metal-only ECO used only when the used list names it
 ci-spares: ci-flow
 	$(MAKE) --no-print-directory spare-check-bad
+	$(MAKE) --no-print-directory spare-check-used

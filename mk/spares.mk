@@ -9,7 +9,7 @@ SPARE_BAD_CELL ?= spare.c05r2.nand2_1
 SPARE_CSV = views/spare_cells.csv
 SPARE_PNG = doc/img/spare_cells.png
 
-.PHONY: spare-check spare-check-bad spare-cells
+.PHONY: spare-check spare-check-bad spare-check-used spare-cells
 
 # Hold a database's spare and tie cells to the island list that the floorplan wrote
 spare-check:
@@ -47,6 +47,36 @@ spare-check-bad:
 	  grep -q '^check_spares: 1 failures$$' $(SPARE_DIR)/check_moved.log; then \
 	  echo "spare-check-bad: pass, the check failed on the moved cell alone"; \
 	else echo "spare-check-bad: FAIL the check did not fail on the moved cell alone ($(SPARE_DIR)/check_moved.log)"; exit 1; fi
+
+# Take one input of a spare off its tie net in a copy of a database, as a metal-only ECO does,
+# so that the check must pass with that spare in the used list and fail without it
+spare-check-used:
+	@test -s $(SPARE_BAD_FROM) || { echo "spare-check-used: FAIL missing input $(SPARE_BAD_FROM)"; exit 1; }
+	mkdir -p $(SPARE_DIR)
+	printf '%s\n' 'read_db $(SPARE_BAD_FROM)' \
+	  'set block [ord::get_db_block]' \
+	  'set inst [$$block findInst $(SPARE_BAD_CELL)]' \
+	  'if {$$inst eq "NULL"} { puts "spare-check-used: no cell $(SPARE_BAD_CELL)"; exit 1 }' \
+	  'set pin [$$inst findITerm A]' \
+	  'set net [$$pin getNet]' \
+	  '$$inst setDoNotTouch 0' \
+	  '$$net setDoNotTouch 0' \
+	  '$$pin disconnect' \
+	  'odb::dbITerm_connect $$pin [odb::dbNet_create $$block spare_check_used]' \
+	  'puts "spare-check-used: $(SPARE_BAD_CELL)/A taken off [$$net getName]"' \
+	  'write_db $(SPARE_DIR)/used.odb' > $(SPARE_DIR)/use_one.tcl
+	openroad -exit -no_init -threads 1 $(SPARE_DIR)/use_one.tcl > $(SPARE_DIR)/use_one.log 2>&1 \
+	  || { cat $(SPARE_DIR)/use_one.log; exit 1; }
+	grep '^spare-check-used' $(SPARE_DIR)/use_one.log
+	echo $(SPARE_BAD_CELL) > $(SPARE_DIR)/used.txt
+	@CHECK_ODB=$(SPARE_DIR)/used.odb SPARE_LIST=$(SPARE_LIST) SPARE_USED=$(SPARE_DIR)/used.txt \
+	  openroad -exit -no_init -threads 1 flow/check_spares.tcl > $(SPARE_DIR)/check_used.log 2>&1 \
+	  || { cat $(SPARE_DIR)/check_used.log; echo "spare-check-used: FAIL the check failed with the spare in the used list"; exit 1; }
+	@if CHECK_ODB=$(SPARE_DIR)/used.odb SPARE_LIST=$(SPARE_LIST) openroad -exit -no_init -threads 1 flow/check_spares.tcl \
+	  > $(SPARE_DIR)/check_unlisted.log 2>&1; then \
+	  echo "spare-check-used: FAIL the check passed the taken input without the used list"; exit 1; fi; \
+	grep -E '^(FAIL|check_spares)' $(SPARE_DIR)/check_unlisted.log; \
+	echo "spare-check-used: pass, the check passed with the used list and failed without it"
 
 # Hand-off view of the spare and tie cells, and the islands drawn on the layout
 spare-cells:
