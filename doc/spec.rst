@@ -1049,7 +1049,7 @@ database, with no exception, so a cell that changes fails it.
 Islands
 -------
 
-An island is a block of three rows, about 32 um wide. Its cells are named
+An island is a block of three rows, about 35 um wide. Its cells are named
 ``spare.ISLAND.KIND_N`` (for example ``spare.c05r2.nand2_1``), its tie cells
 ``spare.ISLAND.tie_N`` and its tie nets ``spare.ISLAND.low_N``. The islands lie on a grid of
 12 columns over the core width, about 291 um apart, in four rows: two in the south band, one
@@ -1078,14 +1078,17 @@ and in the places where late changes are most likely:
 The grid gives 44 islands where its places are free (the four places of the middle row over
 ``proj_table`` and ``rec_fifo`` are not), the strips 2 and the extra places 10, so the chip
 carries 56 islands: 1,008 spare cells, 2.1% of the 48,700 logic cells of release 1.2, and 280
-tie cells (2.6% with them). Their cells take about 20,600 um2, 2.3% of release 1.2's cell area. No standard-cell
-site of the core lies more than about 180 um from its nearest island (planned figures; the
-flow prints the measured ones).
+tie cells (2.6% with them), 20,626 um2 in all. An island is 34.56 um wide and three rows
+(11.34 um) tall. A grid place that meets a macro, its halo or another island moves to the
+nearest free place: in run r13a ``c04r1`` moved 23.6 um off ``bt_lut``, ``c07r2`` 18.2 um
+off the island ``label``, and ``c07r3`` 16.3 um off the place of the clock band's tap
+buffer. The farthest free site from an island's centre lies 237 um away, at the east core
+edge beside ``rec_fifo`` (x 3,860 um, y 893 um).
 
 Placement and checks
 --------------------
 
-flow/spare_cells.tcl places the islands after the power grid, with status FIXED and
+flow/spare_cells.tcl places the islands after the power grid, with status FIRM (fixed) and
 ``dont_touch`` on every spare and tie cell and every tie net, so that global placement,
 repair, the clock tree, the hold rounds, the timing ECO rounds and fill leave them as they
 are. Scan stitching skips every cell named ``spare.*``. The creation step writes the list of

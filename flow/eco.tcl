@@ -221,6 +221,35 @@ foreach net [$block getNets] {
   }
 }
 
+# Buffer each macro input over its slew limit at its driver, with the pin's antenna diodes on
+# the buffer's side: repair_design left rec_fifo's A_DIN[15] behind an o21ai_1 at 0.617 ns
+# against 0.595 ns through two rounds of run r13a
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set buffered_inputs 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [$iterm isOutputSignal]} continue
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads [list $name]
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} { lappend loads [[$load getInst] getName]/[[$load getMTerm] getName] }
+  }
+  set box [$driver getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [get_pins $loads] \
+    -buffer_name eco_macro_input_$buffered_inputs \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  puts "eco: $name over its slew limit, buffered at its driver [[$driver getInst] getName] with [expr {[llength $loads] - 1}] diodes"
+  incr buffered_inputs
+}
+
 # Buffer each macro output over its capacitance limit beside its pin, since repair leaves
 # macro pins alone (SRAM outputs of 64 fF drove up to 87 fF of extracted wire)
 sta::redirect_string_begin

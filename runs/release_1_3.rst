@@ -52,3 +52,98 @@ closed them. The cover's registers lie below ``rec_fifo`` beside the transmitter
 stream's registers, also sit, and ``written_cover`` reaches up to y 1,016 um at the FIFO's
 data pins in the channel. The placement was judged fit to go on, and the spare cells were
 added before the full trial.
+
+The tree stage of r13pre (``make cts FLOW_CORES=6``, 257 s) ended its repair at +0.08 ns of
+setup and +0.06 ns of hold, against +0.09 and +0.06 ns in release 1.1's run rel12, and the
+probe went no further.
+
+Full trial r13a
+---------------
+
+Commit 67e0b63 (the spare cells in the flow, 56 islands of 18 spare and 5 tie cells) ran
+``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone, /work/r13a, with
+``build/`` a link to the new, empty folder /var/cache/satuna-r13a, from 14:06 on 2026-12-24.
+Other work ran beside it on up to 8 threads (a flow run of the spare cells on 4, the bench's
+sign-off on 4), so its times are not a clean run's.
+
+The floorplan placed every island::
+
+   Spares: island of 18 spare and 5 tie cells, 34.56 x 11.34 um, 40 inputs on 5 tie cells
+   Spares: 56 islands, 1008 spare cells, 280 tie cells, 20626 um2, 0 dropped
+   Spares: largest distance from a free site to an island's centre 236.77 um, at (3860.36, 893.00) um
+
+Placement was judged first. Scan stitching left the spares out and split the 5,830
+registers evenly (2,915 and 2,915 flops). flow/timing_place.tcl on 3_place.odb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1 (rel12)
+     - r13pre (no spares)
+     - r13a
+   * - cells placed (scan flops, the spares' 112 included in r13a)
+     - 59,516 (5,776)
+     - 59,532 (5,830)
+     - 60,878 (5,942)
+   * - worst setup slack
+     - -3.44 ns
+     - -2.94 ns
+     - -3.53 ns
+   * - total negative slack
+     - -834.86 ns
+     - -985.40 ns
+     - -990.54 ns
+   * - worst hold slack
+     - -0.66 ns
+     - -0.63 ns
+     - -0.64 ns
+
+The worst placed path is the shadow match's record path, as in release 1.1, which the tree
+stage's repair closes. The cover's registers lie below ``rec_fifo`` beside the transmitter
+(``cloud_pixels`` at x 3,414 to 3,570 um, y 740 to 771 um), with ``written_cover`` up to
+the FIFO's data pins at y 1,016 um, and no cover register lies west of ``rec_fifo``. The
+tree stage ended its repair at +0.06 ns of setup and +0.05 ns of hold. Global routing had no
+overflow on any layer (Metal2 22.7%, Metal3 25.2% used), and its repair ended at +0.101 ns.
+Detailed routing took 27.0 minutes.
+
+Sign-off's timing of each database before its ECO round (``make chip``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - setup
+     - hold
+     - electrical
+   * - routed (base)
+     - +0.060 ns (shadow match's record path)
+     - -0.028 ns (``proj_table`` A_DIN[54], fast)
+     - rec_fifo A_DIN[15] slew 0.620 ns (limit 0.595); SPI clock root net 16 loads
+   * - after round 1
+     - +0.170 ns (0.16994)
+     - +0.005 ns
+     - A_DIN[15] slew 0.617 ns; one net at 311 fF (limit 300)
+   * - after round 2
+     - +0.239 ns
+     - +0.051 ns
+     - A_DIN[15] slew 0.617 ns
+
+Round 1 mended 57 hold checks with delay cells and split the SPI clock's root net, round 2
+added 10 delay cells, and round 3 found nothing but the slew and wrote the final database.
+The slew of ``rec_fifo``'s A_DIN[15] is new in release 1.3: ECO 1's cover mux drives that
+pin from an ``sg13g2_o21ai_1``, which has no larger size, and ``repair_design`` left it
+through three rounds. flow/eco.tcl now buffers a macro input over its slew limit at its
+driver, with the pin's antenna diodes on the buffer's side. A test of that round on r13a's
+round-2 database inserted the buffer (``eco: core.transmitter.rec_fifo.macro/A_DIN[15] over
+its slew limit, buffered at its driver _136411_ with 1 diodes``); r13a itself was built
+before the change.
+
+``make chip`` ended with the spare check on the final database::
+
+   Spares: 56 islands, by master: sg13g2_a21oi_2 56, sg13g2_and2_2 56, sg13g2_buf_4 112, sg13g2_dlygate4sd3_1 56, sg13g2_inv_4 112, sg13g2_mux2_2 56, sg13g2_nand2_2 112, sg13g2_nor2_2 112, sg13g2_o21ai_1 56, sg13g2_or2_2 56, sg13g2_sdfrbpq_1 112, sg13g2_tielo 280, sg13g2_xnor2_1 56, sg13g2_xor2_1 56
+   Spares: 20626 um2, 2.21% of the 933222 um2 of core cells without fill
+   check_spares: passed
+
+No spare was moved, resized or removed by placement, the tree, the hold rounds, routing, the
+three ECO rounds or fill.
