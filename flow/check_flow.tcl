@@ -51,6 +51,9 @@ foreach line [split $report "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning:*" $name] || [dict exists $exempt $name]} continue
   if {[regexp "$::sync_first_stage.*/D\$" $name]} continue
+  # A spare flip-flop's clock pin is tied low until an ECO uses it; flow/check_spares.tcl holds
+  # every spare input to its island's tie net
+  if {[string match $::spare_pattern $name] && [string match */CLK $name]} continue
   lappend problems $name
 }
 if {[llength $problems]} {
