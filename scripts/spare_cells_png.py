@@ -56,7 +56,7 @@ with open(text_file) as source:
             elif fields[0] == "macro":
                 macros.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
             elif fields[0] == "island":
-                islands.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
+                islands.append((fields[1], int(fields[2]), pya.DBox(*map(float, fields[3:7]))))
             else:
                 fail(f"{text_file}:{number}: unknown record {fields[0]}")
         except (ValueError, IndexError):
@@ -73,14 +73,18 @@ for name, box in macros:
     shapes["label"].insert(pya.DText(name, pya.DTrans(box.left + text_height, box.top - 1.5 * text_height),
                                      text_height, 0))
 
-# Each island as a marked box, its name beside it where no earlier name lies
-taken = []
-for name, box in islands:
+# Each island as a marked box, its name beside it where no mark or earlier name lies
+marks = []
+for name, count, box in islands:
     centre = box.center()
     half_x = max(box.width(), MARK_UM) / 2
     half_y = max(box.height(), MARK_UM) / 2
     mark = pya.DBox(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y)
     shapes["island"].insert(mark)
+    marks.append((name, mark))
+taken = [mark for _, mark in marks]
+for name, mark in marks:
+    centre = mark.center()
     label_width = 0.75 * text_height * len(name)
     choices = [
         pya.DPoint(mark.right + 0.4 * text_height, centre.y - text_height / 2),
@@ -100,8 +104,10 @@ row = die.bottom - 2.0 * text_height
 if title:
     shapes["label"].insert(pya.DText(title, pya.DTrans(die.left, row), 1.4 * text_height, 0))
     row -= 2.0 * text_height
+sizes = sorted({count for _, count, _ in islands})
+cells = " or ".join(str(size) for size in sizes)
 key = [
-    ("island", f"{len(islands)} spare cell islands (17 spare and 5 tie cells each, drawn at least {MARK_UM:.0f} um wide)"),
+    ("island", f"{len(islands)} spare cell islands of {cells} spare and tie cells, each drawn at least {MARK_UM:.0f} um wide"),
     ("core", "standard-cell area (core)"),
     ("macro", "SRAM macros"),
 ]
