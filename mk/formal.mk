@@ -47,7 +47,7 @@ formal_miter = $(call formal_copy,$(1),) rename $(MUTANT$(1)_TOP) gold; design -
 
 # Prove each mutant equal to the design, and see each proof fail on a change that shows
 mutant-proofs: mutant13-proof mutant101-proof mutant13-control mutant101-control
-	@echo "mutant-proofs: mutants 13 and 101 proved equal, both controls failed"
+	@echo "mutant-proofs: mutants 13 and 101 proved equal; the control of 13 failed with a trace, the control of 101 did not pass (induction step undecided)"
 
 mutant%-proof:
 	@mkdir -p $(FORMAL_DIR)/mutant$*

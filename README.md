@@ -54,6 +54,36 @@ section Spare cells) and with release 1.1's outline, pads, SRAM placement, strap
 structure, constraints, `NUM_UNITS` and targets. It is not built yet: its trial and clean
 runs are recorded in runs/release_1_3.rst as they end.
 
+![Spare cell islands of trial r13a](doc/img/spare_cells.png)
+
+| item | state |
+|---|---|
+| ECO 1 in the sources | rtl/res_tx.sv, tb/satuna_tb.sv, model/ and tests/cases/ equal the copy that release 1.2's `make eco1-src` built (commit d8f6c95); the cover's logic is in doc/spec/result_bus.rst, section Cloud cover |
+| spare cells | 56 islands of 18 spare cells (two each of `sg13g2_inv_4`, `buf_4`, `nand2_2`, `nor2_2` and `sdfrbpq_1`, one each of `and2_2`, `or2_2`, `xor2_1`, `xnor2_1`, `a21oi_2`, `o21ai_1`, `mux2_2` and `dlygate4sd3_1`) and 5 tie cells: 1,008 spares and 280 ties, 20,626 um2, 2.21% of the core cells in trial `r13a`, no site farther than 237 um from an island; views/spare_cells.csv; kept through the whole flow of `r13a` (`check_spares: passed` on its final database); the review's eight findings are in doc/design_review.rst, section Spare cells review |
+| test coverage without the spares | the spares are in no chain and have constant inputs, so their faults cannot be tested; every register of the logic but the synchronizers' first stages is in a chain; no test pattern generation is run, so no fault coverage figure exists |
+| scan chains | 2,915 and 2,915 flip-flops in `r13a`, ECO 1's 54 registers stitched by placement with the rest |
+| mutants | run `resets` kills the mask packer's valid-flag mutant; `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design (PDR and k-induction, both finish); sign-off's mutants 29 of 30 (96.7%) and 19 of 20 (95%) in run `tb13`, where sign-off still counts the two proved ones as survivors because its own proof does not finish on them |
+| cover at the top level | `make bench-cover` (run `cover_bits`, 89 s, in CI) reaches cover bits 15:10 and the saturation; `make unit-cover` stays in CI |
+| trial `r13a` | commit 67e0b63, `make signoff` from an empty build folder; the flow and its sign-off are recorded in runs/release_1_3.rst R13A_VERDICT |
+
+### Open in release 1.3
+
+- The clean run, the release run, the strict antenna probe and the kit's extra rules on the
+  clean run's GDS have not run.
+- In `r13a`, `rec_fifo`'s A_DIN[15] kept a slew of 0.617 ns against 0.595 ns through three
+  ECO rounds (ECO 1's cover mux drives it from an `sg13g2_o21ai_1`). flow/eco.tcl now buffers
+  such a pin at its driver; a test round on `r13a`'s database inserted the buffer, but no
+  sign-off has timed the result yet.
+- After `r13a`'s first ECO round, setup was +0.170 ns (0.16994 against the target of 0.170);
+  the second round brought it to +0.239 ns. The routed database starts at +0.060 ns.
+- The mutant proofs assume a start from zeros and whole-cycle resets; the control of the
+  `op_retire` proof ends undecided (induction step), not with a trace.
+- doc/img/spare_cells.png draws the islands over the floorplan, not over the drawn layout,
+  and two pairs of labels overlap.
+- The metal-only ECO rules of section Spare cells (no added cell, frozen placement, used
+  spares listed) bind the first ECO that uses the spares; no such ECO has run.
+- The routing check's 'tool:' row stands for `satuna` (signoff 1.6d).
+
 ## Release 1.2 (ECO 1)
 
 ECO 1 adds the frame's cloud cover to bits 15:0 of the frame summary's second word (Satuna-CSE
@@ -335,7 +365,10 @@ RTL freeze: commit 2e802c1. It changed two wrappers after the first freeze (b2aa
 because the sign-off of an earlier layout failed the reset crossing (synthesis merged the
 first stages of two reset synchronizers) and shift-mode removal (a test bypass merged into
 gates): the first stage now carries keep, and each test bypass is a library mux. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. Release 1.3 changes
+rtl/res_tx.sv after the freeze, for ECO 1 (the frame's cloud cover), which release 1.2
+released as a patch on release 1.1's routed database: the new base must hold the released
+function (commit d8f6c95).
 
 Known limits of the function, each with its reason:
 
@@ -346,10 +379,11 @@ Known limits of the function, each with its reason:
   and the testbench sends none.
 - Shadow match: a line keeps at most 8 clouds and 8 shadows for matching; further closures
   lose their search and are counted in QUEUE_DROPS.
-- Mutants that survive: the record FIFO's write address bit 2, the mask packer's valid flag
-  without reset, and the labeler's `op_retire` without reset. None changes an output in
-  operation, as doc/spec.rst, section Mutants, argues, but no run shows it and sign-off's
-  proof does not finish on them.
+- Mutants: of release 1.1's three survivors, the mask packer's valid flag without reset is
+  killed by run `resets` (a `rst_n` pulse shorter than a cycle in test mode), and the record
+  FIFO's write address bit 2 and the labeler's `op_retire` without reset are proved to change
+  no output by `make mutant-proofs` (doc/spec.rst, section Mutants). Sign-off's own proof
+  does not finish on those two, so its mutants check still lists them as survivors.
 - The power-virus run toggles every sample bit except the two that carry the class, and
   merges at every other pixel, the most that 8-connectivity allows.
 - The "cloud flags" that the Satuna-CSE architecture puts in `cloud_stat` are not defined.
