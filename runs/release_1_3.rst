@@ -147,3 +147,57 @@ before the change.
 
 No spare was moved, resized or removed by placement, the tree, the hold rounds, routing, the
 three ECO rounds or fill.
+
+Sign-off of r13a (``signoff run signoff/satuna.toml --out build/signoff/satuna -j 8 --record``,
+from 15:55, 3,888 s to its last check), as printed::
+
+   SIGNOFF FAIL satuna (not signed off): 27 passed; failed: electrical, rebuilt; open: routing; not applicable: frozen, levels, faults, record
+
+- electrical: ``rec_fifo``'s A_DIN[15] slew 0.6166 ns against 0.5952 ns at the slow corner
+  in every mode, the pin that the ECO rounds left (above).
+- rebuilt: the committed Liberty views were release 1.1's (``satuna_chip/mbist_done`` cell
+  rise 6.10065 against 5.89841 ns at slow, 153 entries), as expected before this trial's views
+  were committed.
+- routing: the 'tool:' row of the bond-pad ports (54 nets on TopMetal2), tried again.
+- record: ``18 figures were written to runs/signoff.csv, not compared``.
+- Every other check passed: size, structure, crossings, equiv (6 of 6), antenna, placement,
+  coverage, grid, parasitics, slack (60 of 60), corners, clocks (21 of 21), constrained,
+  exceptions, sdc, gatesim (24 of 24), power, macros, mutants, ir, rtl, lvs (30 of 30) and drc
+  (3 of 3, 0 counted markers, without the kit's extra rules), goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off of r13a)
+     - release 1.2 (rel12, ECO 1)
+     - r13a
+   * - setup WNS func and mbist, slow / typical / fast
+     - +0.226 / +0.592 / +0.347 ns
+     - +0.239 / +0.539 / +0.307 ns
+   * - setup WNS shift, slow / typical / fast
+     - +2.527 / +5.508 / +7.226 ns
+     - +1.941 / +5.231 / +7.122 ns
+   * - hold, every mode, slow / typical / fast
+     - +0.193 / +0.116 / +0.050 ns
+     - +0.126 / +0.107 / +0.051 ns
+   * - total and clock power (virus, typical)
+     - 76.28 mW, 17.15 mW
+     - 77.00 mW, 17.90 mW (leakage of the whole chip 0.016 mW)
+   * - static IR drop
+     - 5.43 mV (0.45%)
+     - 5.49 mV (0.46%)
+   * - logic cells, placed cells, utilization
+     - 48,726, 64,111, 56.79%
+     - 48,726, 65,175, 57.31%
+   * - wire length
+     - 3,668,859 um
+     - 3,704,132 um
+   * - clock skew and port skew (sign-off's figures)
+     - --
+     - 0.476 ns, 0.263 ns
+
+The leakage of the spare cells alone was not separated from the chip's 0.016 mW, and the
+own checks beside sign-off (scan-shift, xcheck, power-compare, clock-targets and the rest)
+were still running when this record was written. The Liberty views (``make views-commit`` in
+the clone) and runs/signoff.csv of r13a are committed for the clean run's rebuilt and record
+checks.

@@ -4,19 +4,19 @@ satuna,bench_imaging_start_ns,164647
 satuna,bench_labels_in_use,939
 satuna,bench_line_cycles,5512
 satuna,bench_records_dropped,173
-satuna,cell_area_um2,906024
+satuna,cell_area_um2,933222
 satuna,core_area_um2,3.98304e+06
 satuna,die_area_um2,8.04565e+06
-satuna,excepted_endpoints,8330
+satuna,excepted_endpoints,8362
 satuna,exceptions,15
-satuna,hold_slack_ns,0.050105
+satuna,hold_slack_ns,0.051326
 satuna,max_delays_ns,10
 satuna,period_ns,10
-satuna,power_mw,75.7101
-satuna,setup_slack_ns,0.225893
-satuna,synth_cells,102909
-satuna,timed_endpoints,54665
-satuna,wire_length_um,3.61908e+06
+satuna,power_mw,76.9977
+satuna,setup_slack_ns,0.239105
+satuna,synth_cells,103112
+satuna,timed_endpoints,55115
+satuna,wire_length_um,3.70413e+06
 satuna_eco1,bench_imaging_end_ns,1.63921e+06
 satuna_eco1,bench_imaging_start_ns,164647
 satuna_eco1,bench_labels_in_use,939
