@@ -50,9 +50,16 @@ if {$parasitics eq "extracted"} {
 
   # Every driven net must carry its parasitics
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { fail "unparsed annotation report: $annotation" }
+  # Leave out the spare cells' open outputs, which drive no wire until an ECO uses them
+  set spare_drivers 0
+  foreach line [split $annotation "\n"] {
+    if {[string match "spare.*" [string trim $line]]} { incr spare_drivers }
+  }
+  set unannotated [expr {$unannotated - $spare_drivers}]
+  puts "clock-targets: $spare_drivers spare cell outputs without parasitics left out"
   puts "clock-targets: wrote and read $::env(CLOCK_SPEF), $unannotated drivers without parasitics"
   if {$unannotated > 0.01 * [llength [get_nets *]]} { fail "$unannotated drivers have no parasitics" }
 } elseif {$parasitics eq "placement"} {

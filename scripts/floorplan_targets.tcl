@@ -19,14 +19,19 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
 set macros 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     incr macros
+  } elseif {[$master isCore] && [string match spare.* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -40,6 +45,10 @@ puts [format "floorplan-targets: core %.1f x %.1f um, %.3f mm2" [expr {[$core dx
 puts [format "floorplan-targets: %d cells %.3f mm2, %d macros %.3f mm2" $cells [expr {$cell_area / 1e6}] \
         $macros [expr {$macro_area / 1e6}]]
 puts [format "floorplan-targets: cells fill %.1f%% of the core that the macros leave free" $free_utilization]
+# The spare islands are a reserve for later ECOs, placed on top of the logic's starting
+# utilization, so they are reported beside it and not counted in it
+puts [format "floorplan-targets: %d spare and tie cells %.3f mm2, %.2f%% of the core with them" $spares \
+        [expr {$spare_area / 1e6}] [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
 puts [format "FIGURE floorplan_utilization_pct %.2f" $utilization]
 
 # Compare with the specification's starting utilization, macros counted with the cells

@@ -92,9 +92,16 @@ if {$parasitics eq "extracted" && [info exists ::env(POWER_SPEF_READ)]} {
 # Every driven net must carry its parasitics
 if {$parasitics eq "extracted"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { fail "unparsed annotation report: $annotation" }
+  # Leave out the spare cells' open outputs, which drive no wire until an ECO uses them
+  set spare_drivers 0
+  foreach line [split $annotation "\n"] {
+    if {[string match "spare.*" [string trim $line]]} { incr spare_drivers }
+  }
+  set unannotated [expr {$unannotated - $spare_drivers}]
+  puts "power-compare: $spare_drivers spare cell outputs without parasitics left out"
   puts "power-compare: $unannotated drivers without parasitics"
   if {$unannotated > 0.01 * [llength [get_nets *]]} { fail "$unannotated drivers have no parasitics" }
 }

@@ -356,12 +356,14 @@ def main():
     chains = [trace(netlist, chain) for chain in range(CHAINS)]
 
     # Account for every flop
-    scan_flops = {name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins}
+    # The spare flip-flops stay out of the chains; flow/check_spares.tcl holds their ties
+    spares = {name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins and name.startswith("spare.")}
+    scan_flops = {name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins} - spares
     on_chains = {member[0] for chain in chains for member in chain[2]}
     plain = sorted(name for name, (cell, pins) in netlist.instances.items()
                    if FLOP.match(cell) and "SCD" not in pins)
     missing = sorted(scan_flops - on_chains)
-    print(f"scan_chains: {len(scan_flops)} scan flops, {len(plain)} flops without scan")
+    print(f"scan_chains: {len(scan_flops)} scan flops, {len(plain)} flops without scan, {len(spares)} spare flops left out")
     for name in plain[:20]:
         print(f"scan_chains:   without scan: {name}")
     if missing:
