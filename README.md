@@ -64,7 +64,7 @@ runs are recorded in runs/release_1_3.rst as they end.
 | scan chains | 2,915 and 2,915 flip-flops in `r13a`, ECO 1's 54 registers stitched by placement with the rest |
 | mutants | run `resets` kills the mask packer's valid-flag mutant; `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design (PDR and k-induction, both finish); sign-off's mutants 29 of 30 (96.7%) and 19 of 20 (95%) in run `tb13`, where sign-off still counts the two proved ones as survivors because its own proof does not finish on them |
 | cover at the top level | `make bench-cover` (run `cover_bits`, 89 s, in CI) reaches cover bits 15:10 and the saturation; `make unit-cover` stays in CI |
-| trial `r13a` | commit 67e0b63, `make signoff` from an empty build folder; the flow and its sign-off are recorded in runs/release_1_3.rst R13A_VERDICT |
+| trial `r13a` | commit 67e0b63, `make signoff` from an empty build folder; the flow and its sign-off are recorded in runs/release_1_3.rst: `SIGNOFF FAIL satuna (not signed off): 27 passed; failed: electrical, rebuilt; open: routing` (electrical: `rec_fifo` A_DIN[15] slew; rebuilt: release 1.1's Liberty views, since replaced by `r13a`'s); setup +0.239 / +0.539 / +0.307 ns, hold +0.126 / +0.107 / +0.051 ns, 77.00 mW (clock 17.90 mW), IR 5.49 mV, LVS 30 of 30, DRC 0 counted, 65,175 placed cells, 57.31%; clock window 0.411 ns at slow (clock-targets, after the own checks learned the spares) |
 
 ### Open in release 1.3
 
@@ -82,7 +82,13 @@ runs are recorded in runs/release_1_3.rst as they end.
   and two pairs of labels overlap.
 - The metal-only ECO rules of section Spare cells (no added cell, frozen placement, used
   spares listed) bind the first ECO that uses the spares; no such ECO has run.
-- The routing check's 'tool:' row stands for `satuna` (signoff 1.6d).
+- The routing check's 'tool:' row stands for `satuna` (signoff 1.6d, tried again on `r13a`).
+- Four own checks of `r13a` (scan-shift, power-compare, floorplan-targets, clock-targets)
+  first failed on the spare cells, which they did not know; the scripts were fixed, and
+  floorplan-targets, clock-targets and scan-shift's chain count then passed on `r13a`'s folder.
+  The clock window grew from 0.311 ns (`rel12`) to 0.411 ns at the slow corner, within 0.5 ns.
+  floorplan-targets now judges the starting utilization without the islands (53.40%, 53.92%
+  with them), since the outline is release 1.1's.
 
 ## Release 1.2 (ECO 1)
 
