@@ -63,3 +63,40 @@ dict for {island box} $islands {
 }
 close $file
 puts "spare-cells: geometry of [dict size $islands] islands written to $::env(SPARE_TEXT)"
+
+# Count by kind, and the leakage of the spare and tie cells against that of every standard cell,
+# from OpenSTA's instance power with the typical Liberty view (the corner of sign-off's power),
+# no activity: the spares and ties have constant inputs and switch nothing
+set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell lib sg13g2_stdcell_typ_1p20V_25C.lib]
+if {![file readable $kit]} { fail "no Liberty view at $kit" }
+read_liberty $kit
+set scene [sta::cmd_scene]
+set kinds {}
+set spare_leak 0.0
+set tie_leak 0.0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  dict incr kinds $master
+  set power [sta::instance_power [sta::find_instance [$inst getName]] $scene]
+  if {[llength $power] != 4} { fail "no power for [$inst getName]" }
+  if {[string match *tielo* $master] || [string match *tiehi* $master]} {
+    set tie_leak [expr {$tie_leak + [lindex $power 2]}]
+  } else {
+    set spare_leak [expr {$spare_leak + [lindex $power 2]}]
+  }
+}
+set all_leak 0.0
+set counted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} { continue }
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_* $master] || [string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} { continue }
+  set power [sta::instance_power [sta::find_instance [$inst getName]] $scene]
+  set all_leak [expr {$all_leak + [lindex $power 2]}]
+  incr counted
+}
+if {$all_leak <= 0.0} { fail "no leakage read for the standard cells" }
+dict for {master count} $kinds { puts "spare-cells: kind $master $count" }
+puts [format "spare-cells: leakage at typ_1p20V_25C: spares %.4f uW, their ties %.4f uW, together %.2f%% of the %.3f uW of the %d standard cells other than fill (SRAMs and pads not included)" \
+  [expr {$spare_leak * 1e6}] [expr {$tie_leak * 1e6}] [expr {100.0 * ($spare_leak + $tie_leak) / $all_leak}] \
+  [expr {$all_leak * 1e6}] $counted]
