@@ -1100,8 +1100,10 @@ status alone. ``make chip`` runs the check on the final database, CI on the plac
 also runs it once on a copy in which one spare has moved by one site, where it must fail.
 
 ``make spare-cells`` writes the hand-off view views/spare_cells.csv (instance, master,
-island, x, y, orientation) from the final database, and doc/img/spare_cells.png, which draws
-the islands on the layout.
+island, x, y, orientation) from the final database; doc/img/spare_cells.png, which draws
+the islands as red boxes on the final GDS; and doc/img/spare_islands.png, a plan of the die,
+the core and the SRAMs with each island named. It prints the count by kind and the leakage of
+the spare and tie cells at the typical corner against that of every standard cell.
 
 Clocking a spare flip-flop
 --------------------------

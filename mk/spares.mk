@@ -8,6 +8,8 @@ SPARE_BAD_FROM ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SPARE_BAD_CELL ?= spare.c05r2.nand2_1
 SPARE_CSV = views/spare_cells.csv
 SPARE_PNG = doc/img/spare_cells.png
+SPARE_PLAN_PNG = doc/img/spare_islands.png
+SPARE_GDS ?= $(CHIP_DIR)/satuna_chip.gds
 
 .PHONY: spare-check spare-check-bad spare-check-used spare-cells
 
@@ -81,10 +83,12 @@ spare-check-used:
 # Hand-off view of the spare and tie cells, and the islands drawn on the layout
 spare-cells:
 	@test -s $(SPARE_ODB) || { echo "spare-cells: FAIL missing input $(SPARE_ODB)"; exit 1; }
+	@test -s $(SPARE_GDS) || { echo "spare-cells: FAIL missing input $(SPARE_GDS)"; exit 1; }
 	mkdir -p $(SPARE_DIR)
 	SPARE_ODB=$(SPARE_ODB) SPARE_CSV=$(SPARE_CSV) SPARE_TEXT=$(SPARE_DIR)/islands.txt \
 	  openroad -exit -no_init -threads 1 scripts/spare_cells.tcl > $(SPARE_DIR)/spare_cells.log 2>&1 \
 	  || { cat $(SPARE_DIR)/spare_cells.log; exit 1; }
 	grep '^spare-cells' $(SPARE_DIR)/spare_cells.log
-	klayout -zz -r scripts/spare_cells_png.py -rd text=$(SPARE_DIR)/islands.txt -rd png=$(SPARE_PNG) \
+	klayout -zz -r scripts/spare_cells_png.py -rd text=$(SPARE_DIR)/islands.txt -rd png=$(SPARE_PLAN_PNG) \
 	  -rd title="Spare cell islands of $(SPARE_ODB)"
+	klayout -zz -r scripts/spare_cells_png.py -rd text=$(SPARE_DIR)/islands.txt -rd gds=$(SPARE_GDS) -rd png=$(SPARE_PNG)

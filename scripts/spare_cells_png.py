@@ -1,6 +1,10 @@
 # Spare cell island picture
 #
 # klayout -zz -r scripts/spare_cells_png.py -rd text=ISLAND_TEXT -rd png=PNG [-rd title=TEXT] [-rd width=PIXELS]
+# klayout -zz -r scripts/spare_cells_png.py -rd text=ISLAND_TEXT -rd gds=GDS -rd png=PNG [-rd width=PIXELS]
+#
+# Without gds, draws the die, core, macros and named islands as a plan. With gds, draws the
+# layout itself with the kit's layer colours and each island on top of it as a red box.
 import os
 import sys
 
@@ -20,6 +24,9 @@ if not text_file or not png:
     fail("give -rd text=FILE and -rd png=FILE")
 if not os.path.exists(text_file):
     fail(f"no island geometry at {text_file}")
+gds = globals().get("gds")
+if gds and not os.path.exists(gds):
+    fail(f"no layout at {gds}")
 
 # Layer, fill colour and frame width of each group, drawn bottom to top
 STYLES = [
@@ -66,6 +73,53 @@ if die is None:
 if not islands:
     fail(f"no islands in {text_file}")
 
+
+def island_marks():
+    """Each island as a box at least MARK_UM wide about its centre"""
+    result = []
+    for name, count, box in islands:
+        centre = box.center()
+        half_x = max(box.width(), MARK_UM) / 2
+        half_y = max(box.height(), MARK_UM) / 2
+        result.append((name, pya.DBox(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y)))
+    return result
+
+
+if gds:
+    # The drawn layout, every level of the hierarchy, with the islands on a layer of their own
+    layer_file = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
+    if not os.path.exists(layer_file):
+        fail(f"no layer properties at {layer_file}")
+    view = pya.LayoutView()
+    view.load_layout(gds, True)
+    view.load_layer_props(layer_file)
+    drawn = view.active_cellview().layout()
+    drawn_top = drawn.top_cell()
+    outline = drawn_top.dbbox()
+    if outline.width() < 0.9 * die.width() or outline.width() > 1.1 * die.width():
+        fail(f"{gds} is {outline.width():.0f} um wide, the database's die {die.width():.0f} um")
+    mark_layer = drawn.layer(1000, 0)
+    for _, mark in island_marks():
+        drawn_top.shapes(mark_layer).insert(mark)
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.name = "spare cell islands"
+    properties.fill_color = 0xff0000
+    properties.frame_color = 0xff0000
+    properties.dither_pattern = 0
+    properties.width = 3
+    view.insert_layer(view.end_layers(), properties)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("grid-visible", "false")
+    view.max_hier()
+    view.zoom_box(outline)
+    height = max(1, int(width * outline.height() / outline.width()))
+    view.save_image(png, width, height)
+    print(f"spare-cells: {len(islands)} islands drawn in red on {gds} to {png}, {width} x {height} pixels", flush=True)
+    sys.exit(0)
+
 # Macros with their names
 text_height = die.width() / 170
 for name, box in macros:
@@ -74,15 +128,11 @@ for name, box in macros:
                                      text_height, 0))
 
 # Each island as a marked box, its name beside it where no mark or earlier name lies
-marks = []
-for name, count, box in islands:
-    centre = box.center()
-    half_x = max(box.width(), MARK_UM) / 2
-    half_y = max(box.height(), MARK_UM) / 2
-    mark = pya.DBox(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y)
+marks = island_marks()
+for _, mark in marks:
     shapes["island"].insert(mark)
-    marks.append((name, mark))
 taken = [mark for _, mark in marks]
+overlapping = []
 for name, mark in marks:
     centre = mark.center()
     label_width = 0.75 * text_height * len(name)
@@ -92,10 +142,20 @@ for name, mark in marks:
         pya.DPoint(centre.x - label_width / 2, mark.top + 0.3 * text_height),
         pya.DPoint(centre.x - label_width / 2, mark.bottom - 1.3 * text_height),
     ]
+    # then farther out: above and below at growing distance, beside at the corners
+    for step in (1.5, 2.7, 3.9):
+        choices += [
+            pya.DPoint(centre.x - label_width / 2, mark.top + step * text_height),
+            pya.DPoint(centre.x - label_width / 2, mark.bottom - (step + 1.0) * text_height),
+            pya.DPoint(mark.right + 0.4 * text_height, mark.top + (step - 1.2) * text_height),
+            pya.DPoint(mark.left - 0.4 * text_height - label_width, mark.bottom - (step - 0.2) * text_height),
+        ]
     for corner in choices:
         extent = pya.DBox(corner.x, corner.y, corner.x + label_width, corner.y + text_height)
         if not any(extent.overlaps(other) for other in taken):
             break
+    else:
+        overlapping.append(name)
     taken.append(extent)
     shapes["label"].insert(pya.DText(name, pya.DTrans(corner.x, corner.y), text_height, 0))
 
@@ -143,3 +203,7 @@ height = max(1, int(width * frame.height() / frame.width()))
 view.zoom_box(frame)
 view.save_image(png, width, height)
 print(f"spare-cells: {len(islands)} islands and {len(macros)} macros drawn to {png}, {width} x {height} pixels", flush=True)
+if overlapping:
+    print(f"spare-cells: {len(overlapping)} labels overlap another label or island: {', '.join(overlapping)}", flush=True)
+else:
+    print("spare-cells: no label overlaps another label or island", flush=True)
