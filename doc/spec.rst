@@ -1254,11 +1254,20 @@ The ``res_tx`` proof uses PDR, which finds the invariant on bit 2 itself. The ``
 proof uses k-induction with a depth of 6 and compares every register except ``op_retire``
 as well, so that their equality is part of the induction step.
 
-Each proof is seen to fail on a change of the same register that does reach an output.
-Bit 2 of ``write_addr`` stuck at 0 gives a counterexample within 11 steps (``make
-mutant13-control``). ``op_retire`` inverted fails the induction step (``make
-mutant101-control``, status UNKNOWN), and its base case finds no mismatch within 14 cycles
-of the zero start, so this control shows the induction step and not a trace.
+Each proof is seen to fail on a change of the same register that the miter can see. Bit 2
+of ``write_addr`` stuck at 0 gives a counterexample within 11 steps (``make
+mutant13-control``). ``op_retire`` inverted gives one at step 6,118 (``make
+mutant101-control``, a bounded check of 6,120 steps with ABC's ``bmc3``, about 1 minute).
+The flag only clears the live bit of a run entry, and an entry becomes live only from a row
+buffer word read with its mask set. The mask is set after the first whole line, or for a
+read ten positions ahead that falls into the next line, so from the zero start the first
+such read is made at position 2,038, in step 6,113. No change of the register can show
+before that. With free inputs the search already takes about a minute on step 10, so this
+control holds every input but the row buffer's read data to one sequence: ``rst_n`` high, a
+valid frame-start pixel without flags in every cycle, BIST off and the other macros reading
+zeros. In the trace the design's ``entry_live`` bit 0 is set at step 6,116, the inverted
+flag clears it in the mutated copy, and the compare of that register fails two steps later.
+The trace does not follow the change on to an output port.
 
 Cloud cover
 ===========

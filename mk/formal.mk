@@ -14,6 +14,7 @@ MUTANT13_MACROS = 512x32
 MUTANT13_CELL = $$driver$$write_addr
 MUTANT13_CHANGE = -mode inv -port Q -portbit 2
 MUTANT13_CONTROL = -mode const0 -port Q -portbit 2
+MUTANT13_CONTROL_SBY = mutant13
 MUTANT13_KEEP =
 
 # labeler: cloud_labels.op_retire never reset (mutant 101)
@@ -24,6 +25,7 @@ MUTANT101_MACROS = 1024x16 1024x32 1024x64
 MUTANT101_CELL = $$driver$$cloud_labels.op_retire
 MUTANT101_CHANGE = -mode const1 -port ALOAD -portbit 0
 MUTANT101_CONTROL = -mode inv -port Q -portbit 0
+MUTANT101_CONTROL_SBY = mutant101_control
 MUTANT101_KEEP = expose -dff w:* w:cloud_labels.op_retire %d;
 
 # Read one copy of a unit, flat, with its macros and kit cells turned into ports, so that
@@ -47,7 +49,7 @@ formal_miter = $(call formal_copy,$(1),) rename $(MUTANT$(1)_TOP) gold; design -
 
 # Prove each mutant equal to the design, and see each proof fail on a change that shows
 mutant-proofs: mutant13-proof mutant101-proof mutant13-control mutant101-control
-	@echo "mutant-proofs: mutants 13 and 101 proved equal; the control of 13 failed with a trace, the control of 101 did not pass (induction step undecided)"
+	@echo "mutant-proofs: mutants 13 and 101 proved equal; the controls of both failed with a trace"
 
 mutant%-proof:
 	@mkdir -p $(FORMAL_DIR)/mutant$*
@@ -58,13 +60,13 @@ mutant%-proof:
 	cd $(FORMAL_DIR)/mutant$* && sby -f mutant$*.sby > sby.log 2>&1; \
 	  grep -E '\] (summary: |DONE)' sby.log; grep -q 'DONE (PASS' sby.log
 
-# The same miter with a change that does reach the outputs must fail, or for an induction
-# that cannot hold, end undecided.
+# The same miter with a change that does reach the outputs must fail with a trace. The
+# control of 101 has its own task, since no change of op_retire shows before step 6118.
 mutant%-control:
 	@mkdir -p $(FORMAL_DIR)/mutant$*-control
 	@echo 'mutant$*-control: $(MUTANT$*_TOP) against its copy with $(MUTANT$*_CELL) $(MUTANT$*_CONTROL)'
 	yosys -q -l $(FORMAL_DIR)/mutant$*-control/miter.log \
 	  -p '$(call formal_miter,$*,$(MUTANT$*_CONTROL),$(FORMAL_DIR)/mutant$*-control)'
-	cp tb/formal/mutant$*.sby $(FORMAL_DIR)/mutant$*-control/
-	cd $(FORMAL_DIR)/mutant$*-control && sby -f mutant$*.sby > sby.log 2>&1; \
-	  grep -E '\] (summary: |DONE)' sby.log; grep -qE 'DONE \((FAIL|UNKNOWN)' sby.log
+	cp tb/formal/$(MUTANT$*_CONTROL_SBY).sby $(FORMAL_DIR)/mutant$*-control/
+	cd $(FORMAL_DIR)/mutant$*-control && sby -f $(MUTANT$*_CONTROL_SBY).sby > sby.log 2>&1; \
+	  grep -E '\] (summary: |DONE)' sby.log; grep -q 'DONE (FAIL' sby.log

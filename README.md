@@ -76,8 +76,10 @@ runs are recorded in runs/release_1_3.rst as they end.
   sign-off has timed the result yet.
 - After `r13a`'s first ECO round, setup was +0.170 ns (0.16994 against the target of 0.170);
   the second round brought it to +0.239 ns. The routed database starts at +0.060 ns.
-- The mutant proofs assume a start from zeros and whole-cycle resets; the control of the
-  `op_retire` proof ends undecided (induction step), not with a trace.
+- The mutant proofs assume a start from zeros and whole-cycle resets. The control of the
+  `op_retire` proof fails with a trace at step 6,118 only with every input but the row
+  buffer's read data held to one sequence, and it fails on the compare of a register, not of
+  an output port.
 - doc/img/spare_cells.png draws the islands over the floorplan, not over the drawn layout,
   and two pairs of labels overlap.
 - The metal-only ECO rules of section Spare cells (no added cell, frozen placement, used
