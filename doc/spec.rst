@@ -1222,7 +1222,7 @@ does not finish on either, so sign-off still counts them as survivors.
        from the design's exactly in write slots, and the address at every write is the
        design's.
    * - ``label_plane``: ``op_retire`` of the cloud plane without reset
-     - Proved equal to the design (``make mutant101-proof``, 2.5 to 3.5 minutes). The flag is
+     - Proved equal to the design (``make mutant101-proof``, 2.5 to 4 minutes). The flag is
        read only in ``step_cyc1``. A step starts only when neither ``step_cyc0`` nor
        ``step_cyc1`` is high, so ``step_open`` is high in its cycle 0, and the flag is loaded
        on the edge into cycle 1 after any reset, in the mutant as in the design.
