@@ -1148,9 +1148,37 @@ Test
 ----
 
 The spares are not in the scan chains and their inputs are constant, so a stuck-at fault in
-them cannot be tested. No test pattern generation is run for this chip, so no fault coverage
-figure exists. Every register of the logic except the first stages of the synchronizers is
-in one of the two chains, as in release 1.1, and the spares take no place in them. A spare
+them cannot be tested. Every register of the logic except the first stages of the
+synchronizers is in one of the two chains, as in release 1.1, and the spares take no place in
+them.
+
+No test pattern generation is run for this chip. ``make fault-coverage`` gives a lower bound
+instead: the stuck-at coverage of pseudo-random patterns on the final netlist in full-scan
+test (131,072 capture patterns and 4,096 shift cycles, seed 0x5a7a2013). The fault list holds
+both stuck-at faults on every pin of every standard cell, uncollapsed, except the classes that
+a random capture pattern cannot judge, which are counted apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Treatment
+   * - spares and their tie cells
+     - untestable, out of the list; a second figure counts them as undetected
+   * - other tie cells, pads, SRAM pins
+     - out of the list
+   * - clock and reset trees and pins
+     - out of the list; the chain flush and the reset test reach them
+   * - SRAM outputs, unchained flip-flops, clock inputs
+     - X sources; SRAM inputs are not observed
+
+The check fails below 86%, on a cell whose Liberty function cannot be read, on a line of the
+netlist that it cannot parse, on a net with two drivers and on a combinational loop. It
+confirms 20 sampled detections by a second, scalar simulation of the whole netlist, and CI runs
+its known-answer netlists (tests/faults) and sees it fail on each bad one
+(``make fault-coverage-selftest fault-coverage-bad``). The figure is pessimistic where the
+SRAMs stand in the path: about 15,000 faults on the logic into their inputs count as
+undetected, although the memory BIST exercises part of it. A spare
 flip-flop that a later ECO uses stays out of the chains too, and the ECO's list of used spares
 names it.
 

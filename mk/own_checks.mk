@@ -49,7 +49,7 @@ own_limited = timeout $(1) $(2) > $(3) 2>&1; status=$$?; echo "exit $$status" >>
 
 # Run every check, even after one fails, and list the verdicts
 OWN_CHECKS ?= scan-shift xcheck power-compare ir-maps floorplan-targets clock-targets review-timing \
-	signal-layers hold-cells
+	signal-layers hold-cells fault-coverage
 
 own-checks:
 	@failed=""; \

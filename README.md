@@ -60,7 +60,7 @@ runs are recorded in runs/release_1_3.rst as they end.
 |---|---|
 | ECO 1 in the sources | rtl/res_tx.sv, tb/satuna_tb.sv, model/ and tests/cases/ equal the copy that release 1.2's `make eco1-src` built (commit d8f6c95); the cover's logic is in doc/spec/result_bus.rst, section Cloud cover |
 | spare cells | 56 islands of 18 spare cells (two each of `sg13g2_inv_4`, `buf_4`, `nand2_2`, `nor2_2` and `sdfrbpq_1`, one each of `and2_2`, `or2_2`, `xor2_1`, `xnor2_1`, `a21oi_2`, `o21ai_1`, `mux2_2` and `dlygate4sd3_1`) and 5 tie cells: 1,008 spares and 280 ties, 20,626 um2, 2.21% of the core cells in trial `r13a`, no site farther than 237 um from an island; views/spare_cells.csv; kept through the whole flow of `r13a` (`check_spares: passed` on its final database); the review's eight findings are in doc/design_review.rst, section Spare cells review |
-| test coverage without the spares | the spares are in no chain and have constant inputs, so their faults cannot be tested; every register of the logic but the synchronizers' first stages is in a chain; no test pattern generation is run, so no fault coverage figure exists |
+| test coverage without the spares | the spares are in no chain and have constant inputs, so their faults cannot be tested; every register of the logic but the synchronizers' first stages is in a chain; no test pattern generation is run; `make fault-coverage` gives the random-pattern stuck-at coverage of the logic without the spares as a lower bound: 89.62% (331,455 of 369,848 faults) on `r13a`'s final netlist, 87.94% with the spares' pins counted as undetected (doc/spec.rst, section Spare cells, Test) |
 | scan chains | 2,915 and 2,915 flip-flops in `r13a`, ECO 1's 54 registers stitched by placement with the rest |
 | mutants | run `resets` kills the mask packer's valid-flag mutant; `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design (PDR and k-induction, both finish); sign-off's mutants 29 of 30 (96.7%) and 19 of 20 (95%) in run `tb13`, where sign-off still counts the two proved ones as survivors because its own proof does not finish on them |
 | cover at the top level | `make bench-cover` (run `cover_bits`, 89 s, in CI) reaches cover bits 15:10 and the saturation; `make unit-cover` stays in CI |
