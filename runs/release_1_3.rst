@@ -196,8 +196,220 @@ from 15:55, 3,888 s to its last check), as printed::
      - --
      - 0.476 ns, 0.263 ns
 
-The leakage of the spare cells alone was not separated from the chip's 0.016 mW, and the
-own checks beside sign-off (scan-shift, xcheck, power-compare, clock-targets and the rest)
-were still running when this record was written. The Liberty views (``make views-commit`` in
+The own checks of r13a first failed on the spare cells (scan-shift, power-compare,
+floorplan-targets and clock-targets), and passed after their scripts learned the spares:
+floorplan-targets 53.40% (53.92% with the islands), clock-targets 0.411 ns at slow and 0.215 ns
+at fast, scan-shift through both chains (2,914 and 2,915 flops, 3,427 shifts). Its
+power-compare rerun did not end before the session's landing. The Liberty views (``make views-commit`` in
 the clone) and runs/signoff.csv of r13a are committed for the clean run's rebuilt and record
 checks.
+
+Clean run rel13
+---------------
+
+Commit 99c1acd (the design of r13a with the ECO round's slew buffer of 0efabc8 and the own
+checks that know the spares) ran ``make signoff SIGNOFF_CORES=8`` in a fresh clone,
+/work/clean13, with ``build/`` a link to the new, empty folder /var/cache/satuna-rel13,
+from 17:53:21 on 2026-12-24, in the session's first minute, with sign-off 1.6d. Beside it ran
+only one-thread work: a spare cell picture of r13a's views and, from 18:30, two helpers'
+unit tests and proofs on at most two threads.
+
+The flow up to the routed database gave r13a's figures: scan stitching 2,915 and 2,915
+flops, the tree stage's repair, global route with no overflow (Metal2 22.69%, Metal3 25.19%,
+Metal4 8.43%, Metal5 13.56%) and +0.101 ns after its repair, detailed route in 26.6 minutes.
+The ECO rounds then parted from r13a's, since the first round now buffers ``rec_fifo``'s
+A_DIN[15]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - sign-off timing before the round
+     - the round's work
+   * - routed (base)
+     - setup +0.060 ns, hold -0.028 ns (``proj_table`` A_DIN[54], fast); electrical: A_DIN[15]
+       slew 0.6199 ns (at most 0.5952), SPI clock root net 16 loads
+     - 57 delay cells on hold checks below 0.05 ns, one private clock buffer, A_DIN[15]
+       buffered at its driver ``_136411_`` with its diode, the SPI root net split under two
+       buffers; 186 nets touched (11.0 minutes)
+   * - after round 1 (base_eco1)
+     - setup +0.222 ns, hold +0.006 ns; electrical: ``fanout12006`` 303.3 fF (at most 300)
+     - repair_design resized one cell and added four buffers, 10 delay cells; 29 nets touched
+       (12.9 minutes)
+   * - after round 2 (base_eco2)
+     - every timing check passed: electrical 28 of 28, slack 60 of 60
+     - nothing to do; the views come from base_eco2
+
+The third round's own timing printed ``worst setup slack -0.976 ns`` where sign-off found
+none. That figure is the flow's view with both corners loaded and ``scan_en`` free at the
+functional period, on a path from ``scan_en`` through the buffers that round 2's repair added
+to the SCE pin of the result bus's falling-edge register ``res_data[3]``. Sign-off holds
+``scan_en`` at 0 in func and mbist and times it in shift mode, where setup is +1.941 ns at
+slow, so the figure is no miss; r13a's third round printed -0.863 ns on the same kind of path.
+
+``make chip`` ended with ``check_spares: passed`` on the final database (56 islands, 1,008
+spares and 280 ties, 20,626 um2, 2.21% of the 933,200 um2 of core cells without fill). No
+spare was moved, resized or removed.
+
+Sign-off (``signoff run signoff/satuna.toml --out build/signoff/satuna -j 8``, from 19:27,
+3,869 s), as printed::
+
+   SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults
+
+- routing: the 'tool:' row of the bond-pad ports (``top_layer: 54 nets above Metal5``),
+  tried again with signoff 1.6d; the other four items passed.
+- rebuilt 7 of 7 (against r13a's Liberty views, within sign-off's tolerance), record 20 of 20
+  (against r13a's runs/signoff.csv), lock 2 of 2, design 14 of 14, bench 16 of 16, coverage
+  3 of 3, mutants 2 of 2, gatesim 24 of 24, size, equiv 6 of 6, rtl 7 of 7, structure,
+  crossings 14 of 14, placement, macros 27 of 27, grid 11 of 11, antenna, power 4 of 4, ir 2
+  of 2, drc 3 of 3, lvs 30 of 30, corners 15 of 15, parasitics, slack 60 of 60, clocks 21 of
+  21, electrical 28 of 28, sdc 33 of 33, constrained 26 of 26, exceptions, goals.
+- drc: ``gds/wires`` 0 shapes missing, ``gds/cells`` 0 cells differ, ``deck`` 591 KLayout
+  rules and density, 0 counted markers; 811 Pad.fR markers inside the kit's pad cells are
+  noted and not counted; the kit's extra rules were not run (a design of over 10,000 cells).
+
+Sign-off's figures of rel13 (report.json) beside release 1.2's clean run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.2 (rel12, ECO 1)
+     - rel13
+   * - setup WNS func and mbist, slow / typical / fast; TNS
+     - +0.226 / +0.592 / +0.347 ns; 0
+     - +0.239 / +0.541 / +0.308 ns; 0
+   * - setup WNS shift, slow / typical / fast
+     - +2.527 / +5.508 / +7.226 ns
+     - +1.941 / +5.231 / +7.122 ns
+   * - hold func and mbist, slow / typical / fast
+     - +0.193 / +0.116 / +0.050 ns
+     - +0.126 / +0.107 / +0.051 ns
+   * - hold shift, slow / typical / fast
+     - +0.193 / +0.116 / +0.050 ns
+     - +0.126 / +0.107 / +0.051 ns
+   * - result bus at the pins, setup, slow / typical / fast
+     - 1.069 / 0.592 / 0.347 ns
+     - 0.983 / 0.541 / 0.308 ns (``res_kind``)
+   * - result bus at the pins, hold, slow / typical / fast
+     - 0.397 / 1.531 / 2.170 ns
+     - 0.464 / 1.565 / 2.195 ns (``res_data[3]``)
+   * - total, clock and leakage power (virus, typical)
+     - 76.28, 17.15 mW
+     - 77.00, 17.90, 0.016 mW
+   * - static IR drop, VDD and VSS
+     - 5.43 mV (0.45%), 5.24 mV (0.44%)
+     - 5.49 mV (0.457%), 5.36 mV (0.447%)
+   * - logic cells, placed cells, utilization, cell area
+     - 48,726, 64,111, 56.79%, 912,805 um2
+     - 48,726, 65,173, 57.31%, 933,200 um2
+   * - wire length, vias
+     - 3,668,859 um, 458,600
+     - 3,704,147 um, 460,103
+   * - table cycles a line, most (virus) and least (cover)
+     - 5,512, 4,099
+     - 5,512, 4,099
+   * - mutants, control mutants, lines and branches covered
+     - (release 1.1's bench)
+     - 96.67%, 95.0%, 98.59%, 97.83%
+
+The result bus figures are the smallest slack of sign-off's output setup and hold checks on
+the ``res_*`` ports in func mode (``timing/func/CORNER/sta.tsv``, rows ``slack`` with check
+``output setup`` or ``output hold``). The result pins' fast-corner setup is also the chip's
+worst fast-corner path, as in release 1.1.
+
+The own checks of ``make signoff`` beside sign-off (log build/own_checks.log) all passed::
+
+   own-checks: pass scan-shift
+   own-checks: pass xcheck
+   own-checks: pass power-compare
+   own-checks: pass floorplan-targets
+   own-checks: pass clock-targets
+   own-checks: pass review-timing
+   own-checks: pass signal-layers
+   own-checks: pass hold-cells
+   own-checks: pass ir-maps
+
+- scan-shift: 5,830 scan flip-flops, the 5 first stages of the synchronizers without scan,
+  112 spare flip-flops left out; chain 0 of 2,915 flops (10 falling-edge ones, 2,914 shifts)
+  and chain 1 of 2,915 flops (2,915 shifts), both passing the shift simulation (3,427
+  shifts, ``pix_clk`` at 40 ns).
+- clock-targets, slow: 5,761 register clock pins from 2.140 to 2.551 ns, SRAM clock pins
+  2.214 to 2.458 ns, window 0.411 ns (at most 0.5); fast: 0.960 to 1.175 ns, window 0.215 ns.
+  The earliest pin is the result bus's ``res_data[3]`` (falling edge), the latest
+  ``proj_table.rdata[1]``, which round 1 gave a private clock buffer.
+- power-compare: workload (imaging) core 49.36 mW, virus core 58.87 mW, 1.19 times; with the
+  pads 64.11 and 77.82 mW.
+- floorplan-targets: utilization 53.40% (53.92% with the islands), the 70 pads in the
+  specification's order.
+- review-timing, routed: result pins setup 0.983 / 0.308 ns and hold 0.464 / 2.195 ns (slow
+  / fast), SRAM input hold 0.182 / 0.051 ns, ``spi_miso`` setup 47.808 / 51.698 ns.
+- signal-layers: 62,536 routed nets, every wire on Metal5 or below, 102 port shapes on the
+  bond pads' TopMetal2.
+- hold-cells: 723 hold cells (654 delay cells and 2 buffers from the tree stage's repair, 67
+  delay cells from the ECO rounds), 11,792 um2.
+
+``make fault-coverage`` (added after the clean run's commit, so run afterwards from main on
+rel13's netlist, one thread, 126 s of simulation)::
+
+   fault-coverage: faults in the list: 369844
+   fault-coverage: detected: 331447 (capture 311597, shift cycle 19850)
+   fault-coverage: coverage (random-pattern, capture and one shift cycle): 331447 / 369844 = 89.62%
+   fault-coverage: coverage with the spares' pins counted as undetected: 331447 / 376900 = 87.94%
+   fault-coverage: cross-check 20 of 20 detections confirmed by the scalar simulation
+   fault-coverage: PASS
+
+Of the 38,397 faults left, 15,232 lie on logic into the SRAM inputs, which the check does not
+observe, 1,752 behind an X source, and 20,920 were set but never observed by random
+patterns. ``make spare-cells`` on rel13's final database gave the same 1,288 cells in the
+same places as r13a, and their leakage at the typical corner::
+
+   spare-cells: leakage at typ_1p20V_25C: spares 0.2703 uW, their ties 0.0162 uW, together 2.33% of the 12.298 uW of the 65173 standard cells other than fill (SRAMs and pads not included)
+
+That is 0.286 uW of the chip's 16.1 uW of leakage in sign-off's power (1.8%).
+
+``make signoff`` ended at 21:17:54 with status 0 (``make rc 0``), after the IR maps and the
+views check (``own-checks: pass check-views``). runs/stage_times_rel13.txt (written by
+scripts/stage_times.py) gives 158.4 minutes of serial steps from synthesis to the verdict on
+8 threads: detailed route 26.6, the two ECO rounds 11.0 and 12.9 with 3.3 to 4.1 for sign-off's
+timing before each, sign-off 64.5 (drc 64.3 and lvs 49.1 of it in parallel, 23.5 GB peak), and
+the own checks 106.6 beside and after it.
+
+Release run and strict antenna probe
+------------------------------------
+
+After ``make signoff``, the views were held to runs/release_1_3_views.sha1 (``sha1sum -c
+--strict``, all ten OK) and the release run started in the clone at 20:37:09::
+
+   signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8
+
+It ended at 21:42:56 (3,945 s, 23.8 GB peak) beside the last own checks and the strict
+antenna probe, as printed::
+
+   SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
+
+A release lets no pending row stand, so routing's 'tool:' row is the only cause. Rebuilt 7 of
+7 and record 20 of 20 passed, drc printed ``the kit's extra rules were not run: this is a
+release of over 10,000 cells``, and its 108 figures equal the clean run's but the RTL
+simulation's time (14.5 against 18.1 s).
+
+``make antenna-strict`` (the kit's antenna deck without credit for a driver's diffusion, one
+thread) ran on the GDS from 20:37:12 to 21:29:47 (3,147 s, 3.9 GB)::
+
+   antenna-strict: 12 markers at 2 gates (Ant.b_Metal2 2, Ant.b_Metal3 2, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2)
+   antenna-strict: ratio 200.9, 12 markers (...) at 2 gates (3492.65 480.78, 3492.91 482.51), at cell core.transmitter.arbiter.bus_valid$_DFF_PN0_ (sg13g2_sdfrbpq_2), ...
+   antenna-strict: 1 nets outside the SRAMs are listed only: the kit's deck and sign-off's antenna check judge standard cells
+   antenna-strict: PASS no marker at an SRAM input
+
+The two gates lie under the flip-flop's D pin (x 2.12 to 2.535 um in the cell, mirrored in
+y). The D net ``_057420_`` comes from ``_142873_`` (``sg13g2_nand2_1``) 230 um away, and the
+marker's figures give 199.95 of the 200.9 to Metal2 and 0.95 to Metal1, with no diode. The
+kit's deck credits the nand's drain and passes the net, so sign-off's antenna and drc checks
+pass. Releases 1.1 and 1.2 had no marker in this probe. A diode there would change the
+views, so it was left for the next full-layer base and listed in the README.
+
+The kit's extra rules in full were not started: they took six hours alone on release 1.2's
+GDS, longer than the session had left. The next session runs them first, on this folder,
+after ``sha1sum -c --strict runs/release_1_3_views.sha1``::
+
+   signoff run signoff/satuna_extra_rules.toml --only drc --out build/signoff/satuna-extra-rules -j 10

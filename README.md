@@ -20,14 +20,15 @@ pads, and the pad ring with the south row of the old part. At this scale it read
 release 1.1's layout (doc/img/satuna_layout.png, run rel11); the ECO's own cells are drawn in
 section Release 1.2.
 
-**The design is not signed off.** This checkout holds the sources of release 1.3, which is
-being built: ECO 1 in the RTL, spare cells for metal-only ECOs, and new tests (section
-Release 1.3). Until its clean run has passed, release 1.2 stays the released design: release 1.1 (commit
-cd5bc60) with ECO 1, the frame's cloud cover, on its routed database (commit 01428d9),
-built from an empty build folder by one `make signoff` (run `rel12`). Sign-off's verdict on
-both levels, `satuna_eco1` and `satuna`, is SIGNOFF OPEN, with every check passed but
-routing, and the kit's extra rules in full on the ECO's GDS ended with 0 counted markers.
-Sign-off's release run on the ECO's views gave SIGNOFF FAIL on that one check. The routing
+**The design is not signed off.** This checkout holds release 1.3: ECO 1 in the RTL, spare
+cells for metal-only ECOs, and new tests (section Release 1.3). Its clean run `rel13` gave
+SIGNOFF OPEN with every check passed but routing, but the kit's extra rules in full have not
+yet run on its GDS, so release 1.2 stays the released design: release 1.1 (commit cd5bc60)
+with ECO 1, the frame's cloud cover, on its routed database (commit 01428d9), built from an
+empty build folder by one `make signoff` (run `rel12`). Sign-off's verdict on both of its
+levels, `satuna_eco1` and `satuna`, is SIGNOFF OPEN, with every check passed but routing, and
+the kit's extra rules in full on the ECO's GDS ended with 0 counted markers. A release run
+gives SIGNOFF FAIL on that one check. The routing
 check counts the chip's ports, and every port of a padded chip lies on the kit's bond pad on
 TopMetal2, so it fails on 54 ports although no signal is routed above Metal5. That is a
 fault of the check, listed in signoff/pending under a 'tool:' row, and the project's `make
@@ -49,48 +50,111 @@ Each release is built from its own commit, in a fresh clone with `build/` empty:
 
 Release 1.3 is a full-layer base built from RTL that holds ECO 1 (`rtl/res_tx.sv`, with the
 model, testbench and cases of the ECO's patches, equal to the copy that release 1.2's `make
-eco1-src` built), with islands of spare cells for later metal-only ECOs (doc/spec.rst,
+eco1-src` built), with 56 islands of spare cells for later metal-only ECOs (doc/spec.rst,
 section Spare cells) and with release 1.1's outline, pads, SRAM placement, straps, clock
-structure, constraints, `NUM_UNITS` and targets. It is not built yet: its trial and clean
-runs are recorded in runs/release_1_3.rst as they end.
+structure, constraints, `NUM_UNITS` and targets. Its runs are recorded in
+runs/release_1_3.rst: the placement probe `r13pre`, the trial `r13a` and the clean run
+`rel13`.
 
-![Spare cell islands of trial r13a](doc/img/spare_cells.png)
+**Release 1.3 is not signed off.** Its clean run `rel13` gave SIGNOFF OPEN with routing's
+'tool:' row alone, and the release run on its views failed on that row alone, as in
+releases 1.1 and 1.2. The kit's extra rules in full on its GDS have not run: they take about
+six hours alone on the machine and could not end in the session that built `rel13`, so they
+run first in the next one, on the returned build folder held to runs/release_1_3_views.sha1.
+Until they end with no counted marker, release 1.2 stays the released design.
 
-| item | state |
+![Spare cell islands on the layout of rel13](doc/img/spare_cells.png)
+
+The picture is rel13's final GDS (`make spare-cells`), with each of the 56 islands drawn as
+a red box at least 24 um wide; doc/img/spare_islands.png names them on a plan of the die.
+
+| item | value |
 |---|---|
-| ECO 1 in the sources | rtl/res_tx.sv, tb/satuna_tb.sv, model/ and tests/cases/ equal the copy that release 1.2's `make eco1-src` built (commit d8f6c95); the cover's logic is in doc/spec/result_bus.rst, section Cloud cover |
-| spare cells | 56 islands of 18 spare cells (two each of `sg13g2_inv_4`, `buf_4`, `nand2_2`, `nor2_2` and `sdfrbpq_1`, one each of `and2_2`, `or2_2`, `xor2_1`, `xnor2_1`, `a21oi_2`, `o21ai_1`, `mux2_2` and `dlygate4sd3_1`) and 5 tie cells: 1,008 spares and 280 ties, 20,626 um2, 2.21% of the core cells in trial `r13a`, no site farther than 237 um from an island; views/spare_cells.csv; kept through the whole flow of `r13a` (`check_spares: passed` on its final database); the review's eight findings are in doc/design_review.rst, section Spare cells review |
-| test coverage without the spares | the spares are in no chain and have constant inputs, so their faults cannot be tested; every register of the logic but the synchronizers' first stages is in a chain; no test pattern generation is run; `make fault-coverage` gives the random-pattern stuck-at coverage of the logic without the spares as a lower bound: 89.62% (331,455 of 369,848 faults) on `r13a`'s final netlist, 87.94% with the spares' pins counted as undetected (doc/spec.rst, section Spare cells, Test) |
-| scan chains | 2,915 and 2,915 flip-flops in `r13a`, ECO 1's 54 registers stitched by placement with the rest |
-| mutants | run `resets` kills the mask packer's valid-flag mutant; `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design (PDR and k-induction, both finish); sign-off's mutants 29 of 30 (96.7%) and 19 of 20 (95%) in run `tb13`, where sign-off still counts the two proved ones as survivors because its own proof does not finish on them |
-| cover at the top level | `make bench-cover` (run `cover_bits`, 89 s, in CI) reaches cover bits 15:10 and the saturation; `make unit-cover` stays in CI |
-| trial `r13a` | commit 67e0b63, `make signoff` from an empty build folder; the flow and its sign-off are recorded in runs/release_1_3.rst: `SIGNOFF FAIL satuna (not signed off): 27 passed; failed: electrical, rebuilt; open: routing` (electrical: `rec_fifo` A_DIN[15] slew; rebuilt: release 1.1's Liberty views, since replaced by `r13a`'s); setup +0.239 / +0.539 / +0.307 ns, hold +0.126 / +0.107 / +0.051 ns, 77.00 mW (clock 17.90 mW), IR 5.49 mV, LVS 30 of 30, DRC 0 counted, 65,175 placed cells, 57.31%; clock window 0.411 ns at slow (clock-targets, after the own checks learned the spares) |
+| design files | commit 99c1acd: the RTL with ECO 1 (d8f6c95), the spare cells in the floorplan (67e0b63), the ECO round's slew buffer at a macro input (0efabc8), the own checks that know the spares (8444f06), and `r13a`'s Liberty views and sign-off record; later commits add records, pictures, `rel13`'s views, `make fault-coverage` and the trace of the `op_retire` proof's control |
+| clean run `rel13` | `make signoff SIGNOFF_CORES=8` in a fresh clone of 99c1acd with `build/` a link to the new, empty folder /var/cache/satuna-rel13, from 17:53:21 on 2026-12-24, the session's first minute, sign-off 1.6d; beside it only work of one or two threads |
+| its verdict | `SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults`, after 3,869 s of sign-off; rebuilt 7 of 7 against `r13a`'s views, record 20 of 20 against `r13a`'s figures |
+| ECO rounds | round 1: 57 delay cells, a private clock buffer, the buffer at `rec_fifo` A_DIN[15] (slew 0.620 ns against 0.595 ns before), the SPI clock's root net split; round 2: one resize and four buffers for a net at 303 fF, 10 delay cells; round 3: sign-off's timing found nothing, so the views come from `base_eco2` |
+| release run | `signoff run signoff/satuna.toml --release --out build/signoff/satuna-release -j 8` on `rel13`'s views, held first to runs/release_1_3_views.sha1 (all ten OK), 20:37:09 to 21:42:56 on 2026-12-24 (3,945 s, 23.8 GB), beside the last own checks and the strict antenna probe: `SIGNOFF FAIL satuna (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, on the 'tool:' row alone; rebuilt 7 of 7, record 20 of 20, and every figure equal to the clean run's but the RTL simulation's time |
+| strict antenna probe | `make antenna-strict` on `rel13`'s GDS, 20:37:12 to 21:29:47 (3,147 s, 3.9 GB, one thread): `antenna-strict: PASS no marker at an SRAM input`, with 12 markers (Ant.b on Metal2 to TopMetal2) at the 2 gates of one standard-cell input, listed only (see the targets below) |
+| the kit's extra rules in full | not run (about six hours alone); the next session's first run, on `rel13`'s returned folder after `sha1sum -c runs/release_1_3_views.sha1` |
+| spare cells | 56 islands (44 of a 12 by 4 grid less the four places in the second SRAM row, 2 strips beside the first row, 10 where late changes are likely) of 18 spare and 5 tie cells, 34.56 x 11.34 um each; 1,008 spares and 280 ties, 20,626 um2, 2.21% of the core cells; no free site farther than 237 um from an island (177 um outside the strip east of `rec_fifo`); `check_spares: passed` on the final database, so none was moved, resized or removed |
+| spare cells by kind | `sg13g2_inv_4` 112, `buf_4` 112, `nand2_2` 112, `nor2_2` 112, `sdfrbpq_1` 112, `and2_2` 56, `or2_2` 56, `xor2_1` 56, `xnor2_1` 56, `a21oi_2` 56, `o21ai_1` 56, `mux2_2` 56, `dlygate4sd3_1` 56, `tielo` 280 (views/spare_cells.csv) |
+| their leakage | 0.270 uW for the spares and 0.016 uW for their ties at the typical corner, 2.33% of the standard cells' 12.30 uW and 1.8% of the chip's 16.1 uW (`make spare-cells` on `rel13`) |
+| scan chains | 2,915 and 2,915 flip-flops (2,914 and 2,915 shifts), ECO 1's 54 registers stitched by placement with the rest, no spare in a chain; scan-shift passed through both |
+| test coverage without the spares | the spares are in no chain and have constant inputs, so their faults cannot be tested; `make fault-coverage` gives a random-pattern stuck-at coverage of 89.62% (331,447 of 369,844 faults) on `rel13`'s netlist, 87.94% with the spares' pins counted as undetected; no test pattern generation is run, so this is a lower bound (doc/spec.rst, section Spare cells, Test) |
+| mutants | run `resets` kills the mask packer's valid-flag mutant; `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design, and both controls fail with a trace; sign-off's mutants 29 of 30 (96.67%) and 19 of 20 (95.0%), where sign-off still counts the two proved ones as survivors because its own proof does not finish on them |
+| cover at the top level | `make bench-cover` (run `cover_bits`, about 90 s, in CI) reaches cover bits 15:10 and the saturation; `make unit-cover` stays in CI |
+| own checks of `rel13` | scan-shift, xcheck, power-compare, floorplan-targets, clock-targets, review-timing, signal-layers, hold-cells, ir-maps and check-views passed |
+
+Large views of `rel13` (build/chip and build/views, not committed; runs/release_1_3_views.sha1
+holds their sums):
+
+| view | bytes | SHA-1 |
+|---|---|---|
+| `satuna_chip.gds` | 162794512 | `5645c655290888073bcf6da2ec1b02d5adad34f3` |
+| `satuna_chip.odb` | 188986640 | `a43dcad5cacd4ca0592660bbe730bab854d89944` |
+| `satuna_chip.v` | 7845190 | `664da5e5da8d23cf87902e554d308cf0cc0976d8` |
+| `satuna_chip_synth.v` | 11606653 | `473f1a126f7cd8b6eb627004a5ea65ad59813261` |
+| `satuna_chip.pg.v` | 9911211 | `bbab12cd36b8b24cd8f62944ba523af3f8ece805` |
+| `satuna_chip_slow_1p08V_125C.spef` | 73624036 | `7416bcaf956d0d932db1f5f433a6a0649b8bee9e` |
+| `satuna_chip_typ_1p20V_25C.spef` | 73624033 | `30ee01d1621f2e63a3a30015ae9d3f5a9f1522c7` |
+| `satuna_chip_fast_1p32V_m40C.spef` | 73624036 | `44b5acbe28ce33fdb2b3c2b0137c7faa62a37f4f` |
+
+The small views (Liberty per corner, LEF, SDC per mode) are rel13's in views/ (`make
+views-commit`); its Liberty models differ from `r13a`'s by the buffer at A_DIN[15].
+
+| target of release 1.1 | release 1.2 (`rel12`) | release 1.3 (`rel13`) |
+|---|---|---|
+| setup WNS func and mbist, slow, at least +0.170 ns; TNS 0 | +0.226 ns (typical +0.592, fast +0.347), TNS 0 | +0.239 ns (typical +0.541, fast +0.308), TNS 0, slack 60 of 60; shift +1.941 / +5.231 / +7.122 ns |
+| hold at least +0.020 ns in every mode and corner | +0.193 / +0.116 / +0.050 ns in every mode | func and mbist +0.126 / +0.107 / +0.051 ns, shift +0.126 / +0.107 / +0.051 ns (slow / typical / fast) |
+| result bus: smallest slack at the pins at least 0.287 ns | 0.347 ns (setup, fast); setup 1.069 / 0.592 / 0.347, hold 0.397 / 1.531 / 2.170 ns | 0.308 ns (setup, fast, `res_kind`); setup 0.983 / 0.541 / 0.308 ns, hold 0.464 / 1.565 / 2.195 ns (slow / typical / fast) |
+| every `pix_clk` register and SRAM clock pin within 0.5 ns, slow (clock-targets) | 0.311 ns; fast 0.162 ns | 0.411 ns (5,761 register pins 2.140 to 2.551 ns, SRAM pins 2.214 to 2.458 ns); fast 0.215 ns |
+| static IR within 1.6% per rail at 1.25 times virus power | VDD 5.43 mV (0.45%), VSS 5.24 mV (0.44%) | VDD 5.49 mV (0.457%), VSS 5.36 mV (0.447%) |
+| virus above imaging power, both reported | imaging 48.70 mW core, virus 58.15 mW core (1.19 times) | imaging 49.36 mW core, virus 58.87 mW core (1.19 times); with pads 64.11 and 77.82 mW |
+| total and clock power against release 1.2; the spares' leakage | 76.28 mW, clock 17.15 mW | 77.00 mW (+0.9%), clock 17.90 mW (+4.4%), leakage 0.016 mW of which the spares 0.0003 mW |
+| at most 6,144 table cycles a line | 5,512 at most (`virus`) | 5,512 at most (`virus`), 4,099 least (`cover`) |
+| DRC 0 counted | 0 (drc 3 of 3), the kit's extra rules 0 | 0 counted (drc 3 of 3: gds/wires, gds/cells, the main deck's 591 rules and density; 811 Pad.fR markers inside the kit's pad cells not counted); the extra rules not run yet |
+| LVS | 30 of 30 | 30 of 30 |
+| strict antenna probe 0 markers | 0 markers at 0 gates | not met as written: 0 at the SRAM inputs, but 12 markers at the 2 gates of the D input of `core.transmitter.arbiter.bus_valid` (ratio 200.9 against 200), a Metal2 net of about 225 um from an `sg13g2_nand2_1`, which the kit's deck credits to its driver and passes (sign-off's antenna and drc passed) |
+| scan-shift through both chains | 2,888 and 2,942 flops | 2,915 and 2,915 flops (2,914 and 2,915 shifts) |
+| xcheck, equiv | pass, 6 of 6 | pass, 6 of 6 |
+| cells within the ceiling; die area within the goal | 48,726 logic, 64,111 placed, 56.79% | 48,726 logic (size 2 of 2), 65,173 placed, 57.31%, cell area 933,200 um2; die 4,240 x 1,897.56 um, 8.046 mm2 (goals 2 of 2); wire 3,704,147 um |
+
+The setup at slow is the shadow match's record path; the fast-corner setup is the result
+bus's `res_kind`, which the clock window's earliest register (`res_data[3]`, on the falling
+edge) launches. The clock window grew from 0.311 to 0.411 ns at slow with the spares' islands
+in the rows and ECO 1's registers beside the transmitter, within the 0.5 ns target.
 
 ### Open in release 1.3
 
-- The clean run, the release run, the strict antenna probe and the kit's extra rules on the
-  clean run's GDS have not run.
-- In `r13a`, `rec_fifo`'s A_DIN[15] kept a slew of 0.617 ns against 0.595 ns through three
-  ECO rounds (ECO 1's cover mux drives it from an `sg13g2_o21ai_1`). flow/eco.tcl now buffers
-  such a pin at its driver; a test round on `r13a`'s database inserted the buffer, but no
-  sign-off has timed the result yet.
-- After `r13a`'s first ECO round, setup was +0.170 ns (0.16994 against the target of 0.170);
-  the second round brought it to +0.239 ns. The routed database starts at +0.060 ns.
+- The kit's extra rules in full on `rel13`'s GDS have not run (about six hours alone).
+  Release 1.3 becomes the released design only when they end with no counted marker.
+- The routing check's 'tool:' row stands for `satuna` (signoff 1.6d, tried again in
+  `rel13` and its release run); `make signal-layers` stands in and passes on `rel13`.
+- The margin before the ECO rounds is thin: the routed database starts at +0.060 ns of
+  setup and -0.028 ns of hold, and the rounds bring it to +0.239 and +0.051 ns. In `r13a`
+  the first round left setup at +0.16994 ns, under the target, and only the second met it.
+- The ECO round's own timing printed -0.976 ns in round 3 on a path from `scan_en` to a
+  result bus register's SCE pin, a figure of the flow's constraints with `scan_en` free at the
+  functional period, where sign-off times that pin only in shift mode (+1.941 ns). The
+  round trusts sign-off's checks, so the figure changed nothing, but its printout misleads.
 - The mutant proofs assume a start from zeros and whole-cycle resets. The control of the
   `op_retire` proof fails with a trace at step 6,118 only with every input but the row
-  buffer's read data held to one sequence, and it fails on the compare of a register, not of
-  an output port.
-- doc/img/spare_cells.png draws the islands over the floorplan, not over the drawn layout,
-  and two pairs of labels overlap.
+  buffer's read data held to one sequence, and on the compare of a register, not of an
+  output port.
 - The metal-only ECO rules of section Spare cells (no added cell, frozen placement, used
-  spares listed) bind the first ECO that uses the spares; no such ECO has run.
-- The routing check's 'tool:' row stands for `satuna` (signoff 1.6d, tried again on `r13a`).
-- Four own checks of `r13a` (scan-shift, power-compare, floorplan-targets, clock-targets)
-  first failed on the spare cells, which they did not know; the scripts were fixed, and
-  floorplan-targets, clock-targets and scan-shift's chain count then passed on `r13a`'s folder.
-  The clock window grew from 0.311 ns (`rel12`) to 0.411 ns at the slow corner, within 0.5 ns.
-  floorplan-targets now judges the starting utilization without the islands (53.40%, 53.92%
-  with them), since the outline is release 1.1's.
+  spares listed) and the review's serious findings S2 and S3 are covered by the rules and the
+  spare check only; no ECO that uses the spares has run.
+- The fault coverage is a random-pattern lower bound with the SRAMs opaque and one capture
+  cycle; no test pattern generation is run.
+- The strict antenna probe on `rel13` lists 12 markers at one flip-flop's D input (ratio
+  200.9 against 200, no diode): the probe gives no credit to the driver's diffusion, and the
+  net runs about 225 um on Metal2 from an `sg13g2_nand2_1` to `bus_valid`. The kit's deck
+  and sign-off pass it. The flow has no step that holds standard-cell nets to the probe's rule,
+  and any repair now would change the views, so it would need another clean run; the target
+  "0 markers" of release 1.1 is not met as written.
+- check_floorplan holds the islands to the specification's 44 grid places and 23 cells an
+  island, so a change of the grid needs the check changed with it.
 
 ## Release 1.2 (ECO 1)
 
@@ -414,7 +478,11 @@ of this repository.
 | `make strap-drc` | the kit's main back-end and extra rules on the twelve supply pad regions of the floorplan |
 | `make chip` | every stage to the routed database, up to three timing ECO rounds (each timed by `signoff run --only timing` first, and each writing a database only where sign-off still finds a miss or a hold check below 0.05 ns), and the GDS with seal ring, the kit's TopMetal fill, Metal1 to Metal5 fill as arrays of fill cells (scripts/metal_fill.py) and Activ and GatPoly fill (scripts/layer_fill.py), copied to `build/chip/` |
 | `make views` | the hand-off views of `build/chip/` in `build/views/`: GDS, netlist with and without supply pins, LEF abstract, Liberty model and SPEF per corner, SDC per mode; `make views-commit` copies the small ones into views/, and `make check-views` holds them to sign-off's timing |
-| `make signoff` | `make chip`, `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
+| `make signoff` | `make chip`, `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers, hold cells, fault coverage), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
+| `make spare-check`, `make spare-cells` | the spare cells of a database held to the floorplan's island list (`SPARE_ODB`); the hand-off view views/spare_cells.csv, the islands drawn on the final GDS and on a plan, the count by kind and their leakage |
+| `make mutant-proofs` | the equivalence proofs of two mutants and their controls (about 5 minutes, run by CI) |
+| `make bench-cover` | the top-level run `cover_bits`: cover bits 15:10 and the saturation (about 90 s, run by CI) |
+| `make fault-coverage` | the random-pattern stuck-at coverage of the final netlist in full-scan test, the spares and the clock and reset trees counted apart (about 2.5 minutes, one thread); CI runs its known-answer netlists and its bad inputs |
 | `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; about 40 minutes on one thread, run by hand |
 | `make hold-cells`, `make clock-picture` | the hold cells of the routed database by origin; a picture of the routed `pix_clk` tree (`CLOCK_PICTURE_ODB`, `CLOCK_PICTURE_PNG`) |
 
