@@ -7,13 +7,9 @@ import os
 import re
 import sys
 
-TOKEN = re.compile(r"""
-    (?P<space>\s+)
-  | (?P<escaped>\\\S+)
-  | (?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)
-  | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
-  | (?P<symbol>[()\[\]{},.;:=])
-""", re.VERBOSE)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import verilog_netlist
+
 LIBERTY = re.compile(r"""
     (?P<group>[A-Za-z_][\w.]*)\s*\((?P<arguments>[^()]*)\)\s*\{
   | (?P<complex>[A-Za-z_][\w.]*)\s*\((?P<values>[^()]*)\)\s*;
@@ -21,7 +17,6 @@ LIBERTY = re.compile(r"""
   | (?P<close>\})
   | (?P<space>\s+)
 """, re.VERBOSE)
-DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1"}
 
 # Cell classes, in the order of the printed counts
 CLASSES = ["listed", "spare", "tie", "pad", "clock", "reset", "macro", "none"]
@@ -280,185 +275,6 @@ def build_type(name, entry):
     return cell
 
 
-# Netlist reading
-
-def tokenize(path):
-    try:
-        with open(path) as source:
-            text = source.read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", "", text)
-    tokens = []
-    line = 1
-    position = 0
-    while position < len(text):
-        match = TOKEN.match(text, position)
-        if not match:
-            fail(f"{path} line {line}: unparsed line at '{text[position:position + 30].splitlines()[0]}'")
-        kind = match.lastgroup
-        value = match.group(kind)
-        if kind == "escaped":
-            value = value[1:]
-            kind = "name"
-        if kind == "space":
-            line += value.count("\n")
-        else:
-            tokens.append((kind, value, line))
-        position = match.end()
-    return tokens
-
-
-class Netlist:
-    def __init__(self):
-        self.module = None
-        self.ports = []
-        self.widths = {}
-        self.instances = []
-        self.alias = {}
-
-    def find(self, net):
-        while net in self.alias:
-            net = self.alias[net]
-        return net
-
-
-class Parser:
-    def __init__(self, tokens, netlist, path):
-        self.tokens = tokens
-        self.index = 0
-        self.netlist = netlist
-        self.path = path
-
-    def peek(self):
-        return self.tokens[self.index] if self.index < len(self.tokens) else ("end", "", -1)
-
-    def take(self, value=None):
-        token = self.peek()
-        if token[0] == "end" or (value is not None and token[1] != value):
-            fail(f"{self.path} line {token[2]}: unparsed line, expected '{value}', found '{token[1]}'")
-        self.index += 1
-        return token
-
-    def parse(self):
-        while self.peek()[0] != "end":
-            kind, value, line = self.peek()
-            if value == "module":
-                if self.netlist.module is not None:
-                    fail(f"{self.path} line {line}: a second module; the netlist must be flat")
-                self.take()
-                self.netlist.module = self.take()[1]
-                while self.take()[1] != ";":
-                    pass
-            elif value == "endmodule":
-                self.take()
-            elif value in DECLARATIONS:
-                self.declaration(value)
-            elif value == "assign":
-                self.assignment()
-            elif kind == "name":
-                self.instance()
-            else:
-                fail(f"{self.path} line {line}: unparsed line starting '{value}'")
-        if self.netlist.module is None:
-            fail(f"{self.path}: no module")
-
-    def declaration(self, keyword):
-        self.take()
-        width = None
-        if self.peek()[1] == "[":
-            self.take()
-            high = int(self.take()[1])
-            self.take(":")
-            low = int(self.take()[1])
-            self.take("]")
-            width = (high, low)
-        while True:
-            name = self.take()[1]
-            self.netlist.widths[name] = width
-            if keyword in ("input", "output", "inout"):
-                self.netlist.ports.append((keyword, name))
-            if keyword in ("supply0", "supply1"):
-                fail(f"{self.path}: supply net {name} is not modelled")
-            if self.take()[1] == ";":
-                return
-
-    def bits(self, name):
-        width = self.netlist.widths.get(name)
-        if width is None:
-            return [name]
-        high, low = width
-        step = -1 if high >= low else 1
-        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
-
-    def expression(self):
-        kind, value, line = self.peek()
-        if value == "{":
-            self.take()
-            nets = []
-            while True:
-                nets.extend(self.expression())
-                if self.take()[1] == "}":
-                    return nets
-        if kind == "number":
-            self.take()
-            if "'" not in value:
-                fail(f"{self.path} line {line}: unsized constant '{value}'")
-            width, digits = value.split("'")
-            base = digits[0].lower()
-            if base != "b":
-                fail(f"{self.path} line {line}: constant '{value}' is not binary")
-            bits = digits[1:].replace("_", "").rjust(int(width), "0")
-            if set(bits) - {"0", "1"}:
-                fail(f"{self.path} line {line}: constant '{value}' holds X or Z")
-            return [f"1'b{bit}" for bit in bits]
-        if kind != "name":
-            fail(f"{self.path} line {line}: unparsed connection '{value}'")
-        self.take()
-        if self.peek()[1] == "[":
-            self.take()
-            high = int(self.take()[1])
-            if self.peek()[1] == ":":
-                self.take()
-                low = int(self.take()[1])
-                self.take("]")
-                step = -1 if high >= low else 1
-                return [f"{value}[{bit}]" for bit in range(high, low + step, step)]
-            self.take("]")
-            return [f"{value}[{high}]"]
-        return self.bits(value)
-
-    def assignment(self):
-        line = self.take("assign")[2]
-        target = self.expression()
-        self.take("=")
-        source = self.expression()
-        self.take(";")
-        if len(target) != len(source):
-            fail(f"{self.path} line {line}: assign of {len(source)} bits to {len(target)}")
-        for left, right in zip(target, source):
-            self.netlist.instances.append(("$assign", f"$assign_{line}_{left}", {"A": [right], "Y": [left]}, line))
-
-    def instance(self):
-        _, cell, line = self.take()
-        name = self.take()[1]
-        self.take("(")
-        pins = {}
-        while self.peek()[1] != ")":
-            self.take(".")
-            pin = self.take()[1]
-            self.take("(")
-            pins[pin] = self.expression() if self.peek()[1] != ")" else []
-            self.take(")")
-            if self.peek()[1] == ",":
-                self.take()
-        self.take(")")
-        self.take(";")
-        self.netlist.instances.append((cell, name, pins, line))
-
-
 # Graph building
 
 class Graph:
@@ -519,8 +335,10 @@ def main():
 
     # Read the netlist
     print(f"fault-coverage: reading {arguments.netlist}")
-    netlist = Netlist()
-    Parser(tokenize(arguments.netlist), netlist, arguments.netlist).parse()
+    try:
+        netlist = verilog_netlist.read(arguments.netlist, assign_buffers=True)
+    except verilog_netlist.NetlistError as error:
+        fail(error)
     used = {cell for cell, _, _, _ in netlist.instances}
     print(f"fault-coverage: module {netlist.module}, {len(netlist.instances)} instances of {len(used)} cell types")
 
@@ -552,7 +370,7 @@ def main():
     graph = Graph()
     port_bits = []
     for direction, name in netlist.ports:
-        for bit in Parser([], netlist, "").bits(name):
+        for bit in netlist.bits(name):
             port_bits.append((direction, bit, graph.net(bit)))
             if direction == "inout":
                 fail(f"inout port {bit} is not modelled")

@@ -2,18 +2,14 @@
 # Scan chain trace
 
 import argparse
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import verilog_netlist
+
 CHAINS = 2
-TOKEN = re.compile(r"""
-    (?P<space>\s+)
-  | (?P<escaped>\\\S+)
-  | (?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)
-  | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
-  | (?P<symbol>[()\[\]{},.;:=])
-""", re.VERBOSE)
-DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1"}
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 LATCH = re.compile(r"sg13g2_dl[lh]\w*$")
@@ -25,23 +21,17 @@ def fail(message):
     sys.exit(1)
 
 
-class Netlist:
-    def __init__(self):
-        self.module = None
+class Connections:
+    """Instances by name and the pins on every net, assign aliases joined and constants open."""
+
+    def __init__(self, netlist):
+        self.module = netlist.module
+        self.find = netlist.find
         self.instances = {}
-        self.parent = {}
+        for cell, name, pins, _ in netlist.instances:
+            self.instances[name] = (cell, {pin: [None if verilog_netlist.is_constant(net) else net for net in nets]
+                                           for pin, nets in pins.items()})
         self.pins_on_net = {}
-
-    def find(self, net):
-        root = net
-        while self.parent.get(root, root) != root:
-            root = self.parent[root]
-        return root
-
-    def join(self, first, second):
-        self.parent[self.find(first)] = self.find(second)
-
-    def build_index(self):
         for name, (cell, pins) in self.instances.items():
             for pin, nets in pins.items():
                 for net in nets:
@@ -50,156 +40,6 @@ class Netlist:
 
     def loads(self, net):
         return self.pins_on_net.get(self.find(net), [])
-
-
-def tokenize(text):
-    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", "", text)
-    tokens = []
-    line = 1
-    position = 0
-    while position < len(text):
-        match = TOKEN.match(text, position)
-        if not match:
-            fail(f"line {line}: cannot read '{text[position:position + 30].splitlines()[0]}'")
-        kind = match.lastgroup
-        value = match.group(kind)
-        if kind == "escaped":
-            value = value[1:]
-            kind = "name"
-        if kind != "space":
-            tokens.append((kind, value, line))
-        line += value.count("\n") if kind == "space" else 0
-        position = match.end()
-    return tokens
-
-
-class Parser:
-    def __init__(self, tokens, netlist):
-        self.tokens = tokens
-        self.index = 0
-        self.netlist = netlist
-        self.widths = {}
-
-    def peek(self, offset=0):
-        position = self.index + offset
-        return self.tokens[position] if position < len(self.tokens) else ("end", "", -1)
-
-    def take(self, value=None):
-        token = self.peek()
-        if token[0] == "end" or (value is not None and token[1] != value):
-            fail(f"line {token[2]}: expected '{value}', found '{token[1]}'")
-        self.index += 1
-        return token
-
-    def parse(self):
-        while self.peek()[0] != "end":
-            kind, value, line = self.peek()
-            if value == "module":
-                if self.netlist.module is not None:
-                    fail(f"line {line}: a second module; only a flat netlist is traced")
-                self.take()
-                self.netlist.module = self.take()[1]
-                self.skip_to(";")
-            elif value == "endmodule":
-                self.take()
-            elif value in DECLARATIONS:
-                self.declaration()
-            elif value == "assign":
-                self.assignment()
-            elif kind == "name":
-                self.instance()
-            else:
-                fail(f"line {line}: unparsed statement starting '{value}'")
-        if self.netlist.module is None:
-            fail("no module in the netlist")
-
-    def skip_to(self, value):
-        while self.take()[1] != value:
-            pass
-
-    def declaration(self):
-        self.take()
-        width = None
-        if self.peek()[1] == "[":
-            self.take()
-            high = int(self.take()[1])
-            self.take(":")
-            low = int(self.take()[1])
-            self.take("]")
-            width = (high, low)
-        while True:
-            name = self.take()[1]
-            self.widths[name] = width
-            if self.take()[1] == ";":
-                return
-
-    def bits(self, name):
-        width = self.widths.get(name)
-        if width is None:
-            return [name]
-        high, low = width
-        step = -1 if high >= low else 1
-        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
-
-    def expression(self):
-        kind, value, line = self.peek()
-        if value == "{":
-            self.take()
-            nets = []
-            while True:
-                nets.extend(self.expression())
-                if self.take()[1] == "}":
-                    return nets
-        if kind == "number":
-            self.take()
-            width = value.split("'")[0] if "'" in value else "32"
-            return [None] * int(width or 32)
-        if kind != "name":
-            fail(f"line {line}: unparsed connection '{value}'")
-        self.take()
-        if self.peek()[1] == "[":
-            self.take()
-            high = self.take()[1]
-            if self.peek()[1] == ":":
-                self.take()
-                low = self.take()[1]
-                self.take("]")
-                step = -1 if int(high) >= int(low) else 1
-                return [f"{value}[{bit}]" for bit in range(int(high), int(low) + step, step)]
-            self.take("]")
-            return [f"{value}[{high}]"]
-        return self.bits(value)
-
-    def assignment(self):
-        self.take("assign")
-        target = self.expression()
-        self.take("=")
-        source = self.expression()
-        self.take(";")
-        if len(target) != len(source):
-            fail(f"assign of {len(source)} bits to {len(target)}")
-        for left, right in zip(target, source):
-            if left is not None and right is not None:
-                self.netlist.join(left, right)
-
-    def instance(self):
-        cell = self.take()[1]
-        name = self.take()[1]
-        self.take("(")
-        pins = {}
-        while self.peek()[1] != ")":
-            self.take(".")
-            pin = self.take()[1]
-            self.take("(")
-            pins[pin] = self.expression() if self.peek()[1] != ")" else []
-            self.take(")")
-            if self.peek()[1] == ",":
-                self.take()
-        self.take(")")
-        self.take(";")
-        self.netlist.instances[name] = (cell, pins)
 
 
 def single(pins, pin):
@@ -343,13 +183,9 @@ def main():
     # Read the netlist
     print(f"scan_chains: reading {arguments.netlist}")
     try:
-        with open(arguments.netlist) as source:
-            text = source.read()
-    except OSError as error:
-        fail(f"cannot read {arguments.netlist}: {error}")
-    netlist = Netlist()
-    Parser(tokenize(text), netlist).parse()
-    netlist.build_index()
+        netlist = Connections(verilog_netlist.read(arguments.netlist))
+    except verilog_netlist.NetlistError as error:
+        fail(error)
     print(f"scan_chains: module {netlist.module}, {len(netlist.instances)} instances")
 
     # Trace each chain from its input pad
