@@ -6,7 +6,7 @@ BENCH_STUBS ?=
 # Sign-off takes the twelve runs of design.json, its limit. The runs after them are made and
 # checked by make bench alone, which make ci runs.
 BENCH_RUNS ?= workload virus maze staircase dots shapes spi_lut resets rec_hold markers mbist cover \
-	long_runs short_ids short_match id_restart lost_records short_frames cut_frames line_y
+	long_runs short_ids short_match id_restart lost_records short_frames cut_frames cut_lines line_y
 
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_KIT := $(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v \

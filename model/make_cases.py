@@ -1811,6 +1811,88 @@ def cut_frames():
     return run
 
 
+def cut_lines():
+    """Line numbers after a frame marker whose own pixel the receiver drops.
+
+    The marker's line is one more line of the open frame, and the lines after it go on from
+    there, so a cloud across the cut keeps growing in y and LINE_Y goes on counting. The
+    marker is cut by a line marker on pair 2, by one on pair 1 after an idle cycle in place of
+    pair 1, by one on pair 1 right away, and by a lone smp_frame on pair 2 and on pair 1.
+    """
+    run = Run("cut_lines", seed=20)
+    pixels = threshold_setup(run)
+    clear = [pixels[0]] * 2048
+
+    def cloud_line(*spans):
+        masks = [0] * 2048
+        for first, last in spans:
+            masks[first:last + 1] = [1] * (last + 1 - first)
+        return [pixels[mask] for mask in masks]
+
+    variants = [
+        ("line marker on pair 2", 2, False, False),
+        ("line marker after pair 1 not sent", 1, True, False),
+        ("line marker on pair 1", 1, False, False),
+        ("lone smp_frame on pair 2", 2, False, True),
+        ("lone smp_frame on pair 1", 1, False, True),
+    ]
+    for number, (name, pairs, idle, lone) in enumerate(variants):
+        print("cut_lines: marker %d cut by a %s" % (5 * number + 3, name))
+
+        # frame 1 of three lines, frame 2 of four with a cloud on lines 2 and 3
+        run.line(clear, frame=True)
+        run.line(clear)
+        run.line(clear)
+        run.line(clear, frame=True)
+        run.line(clear)
+        run.line(cloud_line((100, 120)))
+        run.line(cloud_line((100, 120)))
+
+        # marker 3 cut, then lines 5 and 6 of frame 2
+        run.cut_marker(pairs)
+        if idle:
+            run.pause(1)
+        if lone:
+            run.line(pixels[:1], frame=True, no_line=True)
+        run.line(cloud_line((100, 120)))
+        run.line(cloud_line((100, 120), (1000, 1010)))
+
+        # read LINE_Y with the bus held after line 6
+        spi_wait_for_bus(run, 2000)
+        assert run.model.line.y == 6, "line after the cut numbered %d" % run.model.line.y
+        run.read(chip.LINE_Y, 6)
+        run.sync_bus_to_spi()
+
+        # frame 4 restarts at line 0, with a cloud on its line 1
+        run.line(clear, frame=True)
+        run.line(cloud_line((500, 505)))
+        run.line(clear)
+
+        # frame 5 of one clear line closes every component
+        if number + 1 < len(variants):
+            run.line(clear, frame=True)
+    pause_flush(run, pixels)
+
+    # boxes of each variant: the cloud across the cut, the one on line 6, the one of frame 4
+    boxes = []
+    for words in run.model.segments[0].records[chip.REC_CLOUD]:
+        count = ((words[1] & 0xFF) << 8) | (words[2] & 0xFF)
+        boxes.append(((words[0] >> 16) & 0xFFF, (words[1] >> 21) & 0x7FF, (words[1] >> 10) & 0x7FF,
+                      (words[2] >> 20) & 0xFFF, (words[2] >> 8) & 0xFFF, count))
+    expected = [(0, 100, 120, 2, 6, 84), (1, 1000, 1010, 6, 6, 11), (0, 500, 505, 1, 1, 6)]
+    assert boxes == expected * len(variants), "cloud boxes %s" % boxes
+
+    # each summary carries the count at its own marker, the cut markers included
+    numbers = [(words[0] >> 16) & 0xFFF for words in run.model.segments[0].records[chip.REC_SUMMARY]]
+    assert numbers == [5 * number + frame for number in range(len(variants)) for frame in (1, 2, 4, 5)], \
+        "summaries numbered %s" % numbers
+    assert run.model.frame_count == 5 * len(variants) + 1
+    assert run.model.status & chip.MARKER_ERROR
+    run.final_reads()
+    run.end()
+    return run
+
+
 def line_y():
     """LINE_Y across a soft reset, which keeps it until line 0 of the next frame is labeled."""
     run = Run("line_y", seed=15)
@@ -1846,6 +1928,7 @@ def line_y():
 
 RUNS.append(short_frames)
 RUNS.append(cut_frames)
+RUNS.append(cut_lines)
 RUNS.append(line_y)
 
 

@@ -159,19 +159,21 @@ class Component:
         self.x_min = self.y_min = 1 << 30
         self.x_max = self.y_max = -1
         self.top_temperature = 0xFFFF
+        self.last_row = -1
         self.last_x = -1
         self.close_key = None
         self.ident = None
 
-    def add(self, x, y, temperature):
+    def add(self, x, row, y, temperature):
         self.count += 1
         self.x_min = min(self.x_min, x)
         self.x_max = max(self.x_max, x)
         self.y_min = min(self.y_min, y)
-        if y > self.y_max:
-            self.y_max = y
+        self.y_max = max(self.y_max, y)
+        if row > self.last_row:
+            self.last_row = row
             self.last_x = x
-        elif y == self.y_max:
+        elif row == self.last_row:
             self.last_x = max(self.last_x, x)
         self.top_temperature = min(self.top_temperature, temperature)
 
@@ -187,7 +189,11 @@ class Component:
 
 
 def label_plane(lines, plane):
-    """8-connected components of one plane of a frame, in raster order of first pixel."""
+    """8-connected components of one plane of a frame, in raster order of first pixel.
+
+    Rows are the frame's lines in order, and a box takes its y from the receiver's line numbers,
+    which skip the line of a frame marker whose own pixel was dropped.
+    """
     parent = {}
 
     def find(node):
@@ -229,7 +235,7 @@ def label_plane(lines, plane):
                 root = find((y, x))
                 if root not in components:
                     components[root] = Component(plane)
-                components[root].add(x, y, temperature)
+                components[root].add(x, y, line.y, temperature)
     return list(components.values())
 
 
@@ -244,7 +250,7 @@ def closure_order(components, lines, frame_ended):
     closed = []
     last = len(lines) - 1
     for component in components:
-        y = component.y_max
+        y = component.last_row
         x = component.last_x
         if y == last:
             if not frame_ended:
@@ -545,13 +551,14 @@ class Chip:
     def flag_error(self):
         self.status |= MARKER_ERROR
 
-    # The receiver counts a frame marker and restarts y at the marker itself, but the frame
-    # or line begins with the marker's first complete pixel. A marker whose pixel is dropped
-    # begins nothing, and a later marker replaces it.
+    # The receiver counts a frame marker at once, but the frame or line begins with the
+    # marker's first complete pixel. A frame marker whose pixel is dropped begins nothing, so
+    # its line is numbered as the next line of the open frame, and y restarts at 0 only when
+    # the pixel is kept.
     def frame_marker(self):
         self.frame_count = (self.frame_count + 1) & 0xFFFF
         self.receiver_frames = (self.receiver_frames + 1) & 0xFFFF
-        self.restart_line(0)
+        self.restart_line(self.y + 1)
         self.opening = "frame"
 
     def line_marker(self):
@@ -569,6 +576,7 @@ class Chip:
         opening = self.opening
         self.opening = None
         if opening == "frame":
+            self.y = 0
             self.start_frame()
         elif opening == "line" and self.frame is None:
             raise ValueError("the first frame marker after a reset lost its pixel, and the interface "
@@ -628,13 +636,6 @@ class Chip:
                     raise ValueError("MIN_SIZE changes while closures at a frame marker are pending")
                 if component.count < config[MIN_SIZE_CLOUD + plane]:
                     continue
-
-                # Refuse a box on a line after a cut frame marker, whose y the receiver
-                # restarted at that marker, since the model counts lines from the frame's start.
-                for row in range(component.y_min, component.y_max + 1):
-                    if lines[row].y != row:
-                        raise ValueError("component record on line %d of a frame, which the receiver "
-                                         "numbers %d after a cut frame marker" % (row, lines[row].y))
 
                 # the scan closes a component at x+1 of the line below its last line
                 position = (index, x + 1)

@@ -51,6 +51,7 @@ module smp_rx_tb;
         logic [23:0] data;
         logic [10:0] x;
         logic [11:0] y;
+        bit          y_free;
         logic        line_start;
         logic        frame_start;
         longint      due;
@@ -60,6 +61,7 @@ module smp_rx_tb;
     longint error_due [$];
     bit     model_synced = 0;
     bit     model_dropping = 0;
+    bit     model_pending = 0;
     int     model_phase = 0;
     int     model_x = 0;
     int     model_y = 0;
@@ -68,6 +70,7 @@ module smp_rx_tb;
     function automatic void model_reset();
         model_synced = 0;
         model_dropping = 0;
+        model_pending = 0;
         model_phase = 0;
         model_x = 0;
         model_y = 0;
@@ -77,12 +80,14 @@ module smp_rx_tb;
     endfunction
 
     function automatic void model_emit(input logic [23:0] data, input bit line_start,
-                                       input bit frame_start, input longint due);
+                                       input bit frame_start, input longint due,
+                                       input bit y_free = 0);
         pair_t p;
         p.index = 2'(model_phase);
         p.data = data;
         p.x = 11'(model_x);
         p.y = 12'(model_y);
+        p.y_free = y_free;
         p.line_start = line_start;
         p.frame_start = frame_start;
         p.due = due;
@@ -100,15 +105,18 @@ module smp_rx_tb;
             end
             model_synced = 1;
             if (frame) begin
-                model_y = 0;
                 model_frames++;
-            end else begin
-                model_y = (model_y + 1) % 4096;
             end
+
+            // A frame marker's line is numbered on from the open frame until its pixel is
+            // kept, which restarts y at 0. Calibration takes y from pair 2 alone, so pairs 0
+            // and 1 of the marker's pixel are not held to a line number.
+            model_y = (model_y + 1) % 4096;
+            model_pending = frame;
             model_x = 0;
             model_phase = 0;
             model_dropping = 0;
-            model_emit(data, 1, frame, due);
+            model_emit(data, 1, frame, due, frame);
             model_phase = 1;
         end else if (!model_synced || line) begin
             return;
@@ -116,13 +124,18 @@ module smp_rx_tb;
             error_due.push_back(due);
             model_phase = 0;
             model_dropping = 1;
+            model_pending = 0;
         end else if (model_dropping) begin
             return;
         end else if (model_x == 2048) begin
             error_due.push_back(due);
             model_dropping = 1;
         end else begin
-            model_emit(data, 0, 0, due);
+            if (model_pending && model_phase == 2) begin
+                model_y = 0;
+                model_pending = 0;
+            end
+            model_emit(data, 0, 0, due, model_pending);
             if (model_phase == 2) begin
                 model_phase = 0;
                 model_x++;
@@ -136,6 +149,8 @@ module smp_rx_tb;
     int errors = 0;
     int pairs_checked = 0;
     int errors_checked = 0;
+    bit collect = 0;
+    int pixel_y [$];
 
     always @(posedge clk) begin
         pair_t p;
@@ -146,7 +161,7 @@ module smp_rx_tb;
             end else begin
                 p = expected.pop_front();
                 if (pair_index != p.index || pair_data != p.data || pair_x != p.x ||
-                    pair_y != p.y || pair_line_start != p.line_start ||
+                    (pair_y != p.y && !p.y_free) || pair_line_start != p.line_start ||
                     pair_frame_start != p.frame_start || cycle != p.due) begin
                     $display("ERROR: cycle %0d pair %0d x=%0d y=%0d ls=%b fs=%b, want %0d x=%0d y=%0d ls=%b fs=%b at %0d",
                              cycle, pair_index, pair_x, pair_y, pair_line_start,
@@ -155,6 +170,9 @@ module smp_rx_tb;
                     errors++;
                 end
                 pairs_checked++;
+            end
+            if (collect && pair_index == 2'd2) begin
+                pixel_y.push_back(int'(pair_y));
             end
         end
         if (rst_n && marker_error) begin
@@ -248,6 +266,69 @@ module smp_rx_tb;
             send_line(1, 0, 0);
         end
         $display("  4,098 lines in a frame");
+
+        // line numbers around frame markers whose pixel is dropped, two pixels a line
+        repeat (3) bus(0, 0, 0);
+        collect = 1;
+        send_line(2, 1, 0);
+        send_line(2, 0, 0);
+        send_line(2, 0, 0);
+
+        // cut by a line marker on pair 1, then on pair 2
+        bus(1, 1, 1);
+        send_line(2, 0, 0);
+        send_line(2, 0, 0);
+        bus(1, 1, 1);
+        bus(1, 0, 0);
+        send_line(2, 0, 0);
+        send_line(2, 0, 0);
+
+        // cut by a lone smp_frame on pair 1, then on pair 2
+        bus(1, 1, 1);
+        bus(1, 0, 1);
+        bus(1, 0, 0);
+        send_line(2, 0, 0);
+        bus(1, 1, 1);
+        bus(1, 0, 0);
+        bus(1, 0, 1);
+        send_line(2, 0, 0);
+
+        // pair 1 not sent, then a line marker
+        bus(1, 1, 1);
+        bus(0, 0, 0);
+        send_line(2, 0, 0);
+
+        // two frame markers cut in a row, the second by a line marker on pair 1
+        bus(1, 1, 1);
+        bus(1, 1, 1);
+        send_line(2, 0, 0);
+
+        // cut by a frame marker whose pixel is kept
+        bus(1, 1, 1);
+        send_line(2, 1, 0);
+        send_line(2, 0, 0);
+        send_line(2, 0, 0);
+        repeat (3) bus(0, 0, 0);
+        collect = 0;
+
+        // check y of every pixel, marker pixels included
+        begin
+            int want [28] = '{0, 0, 1, 1, 2, 2, 4, 4, 5, 5, 7, 7, 8, 8, 10, 10, 12, 12, 14, 14,
+                              17, 17, 0, 0, 1, 1, 2, 2};
+            if (pixel_y.size() != 28) begin
+                $display("ERROR: %0d pixels around cut frame markers, want 28", pixel_y.size());
+                errors++;
+            end else begin
+                for (int pixel = 0; pixel < 28; pixel++) begin
+                    if (pixel_y[pixel] != want[pixel]) begin
+                        $display("ERROR: pixel %0d around cut frame markers on line %0d, want %0d",
+                                 pixel, pixel_y[pixel], want[pixel]);
+                        errors++;
+                    end
+                end
+            end
+        end
+        $display("  lines after cut frame markers: %0d pixels", pixel_y.size());
 
         // reset in mid-line, then the bus is ignored until a frame marker
         send_line(3, 0, 0);
