@@ -136,7 +136,10 @@ without ``smp_line``, or when a line carries more than 2,048 pixels. A partial p
 dropped, and pixels beyond x = 2,047 are dropped. A ``smp_line`` on a cycle that is not the
 first of a pixel starts a new line, or a new frame when ``smp_frame`` is also set. A frame
 marker whose own pixel is dropped is counted (FRAME_COUNT and the frame numbers of the
-summaries) but starts no frame, so the lines after it belong to the frame before it.
+summaries) but starts no frame, so its line and the lines after it belong to the frame before
+it and go on with its line numbers. After a reset there is no frame before, so these lines
+belong to no frame: their mask bytes are sent after 0x01 markers, and they make no record and
+no summary.
 
 Calibration and tests
 ---------------------

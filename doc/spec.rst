@@ -384,8 +384,9 @@ which leaves room for the label logic in the channel and for the grid's via stac
 placed cells of run base3/eco2 fill 0.930 / (3.983 - 1.349) = 35% of it. Utilization is
 53.32% at the floorplan (base3) and 57.2% routed (base3/eco2).
 
-The flow computes the outline from the pad list and the synthesized area, so these figures
-follow the netlist. The other edges have room to spare. The west and east pad rows have
+The flow computes the width from the pad list and keeps the core at the 302 rows (1,141.56 um)
+that 53% utilization of the frozen netlist gave, so the die stays 4,240 x 1,897.56 um as the
+netlist grows, and its utilization at the floorplan is reported beside it. The other edges have room to spare. The west and east pad rows have
 1,894 - 2 x 320 = 1,254 um between the corners, against 960 um for the twelve west pads and
 800 um for the ten east pads. The rows of the floorplan stack up to 336.46 + 190 + 191.34 +
 330 = 1,047.8 um of the 1,138 um core height, which leaves 90 um for the channel and the
@@ -1263,6 +1264,12 @@ and gate-level simulation do not see them:
        reset and one more cut. Each summary carries the count of frame markers at its own
        marker (1, 2, 4, 5, 6, 7, 9 and 12, then 1, 3 and 4). FRAME_COUNT reads 16 before the
        soft reset and 21 at the end, and MARKER_ERROR is set.
+   * - ``cut_lines``
+     - A cloud across a frame marker whose own pixel is dropped, cut by a line marker on pair 1
+       or 2, with pair 1 not sent, and by a lone ``smp_frame`` on pair 1 or 2. The marker's
+       line is line 4 of the frame before, the cloud's box spans y = 2 to 6, a second cloud on
+       the next line but one is at y = 6, LINE_Y reads 6, and y restarts at 0 with the next
+       frame marker whose pixel is kept.
    * - ``line_y``
      - A soft reset after a seven-line frame, then line 0 of a new frame. LINE_Y reads 0.
 

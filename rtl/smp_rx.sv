@@ -45,6 +45,7 @@ module smp_rx (
     logic [1:0]  phase;
     logic [11:0] x_count;
     logic [11:0] y_count;
+    logic        frame_pending;
 
     // classify the registered bus cycle
     logic frame_marker;
@@ -72,8 +73,10 @@ module smp_rx (
 
     // advance the line number
     logic [11:0] y_next;
+    logic        frame_kept;
 
-    assign y_next = y_count + 12'd1;
+    assign y_next     = y_count + 12'd1;
+    assign frame_kept = pixel_end & frame_pending;
 
     // advance the alignment state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -87,10 +90,15 @@ module smp_rx (
         end else begin
             if (frame_marker) begin
                 synced      <= 1'b1;
-                y_count     <= 12'd0;
                 frame_count <= frame_count + 16'd1;
-            end else if (line_marker) begin
+            end
+
+            // Restart the line number only when the frame marker's pixel is kept. A marker
+            // whose pixel is dropped starts no frame, so its line goes on in the frame before.
+            if (accept_line) begin
                 y_count <= y_next;
+            end else if (frame_kept) begin
+                y_count <= 12'd0;
             end
 
             if (accept_line) begin
@@ -106,6 +114,17 @@ module smp_rx (
             end else if (accept_sample) begin
                 phase <= phase + 2'd1;
             end
+        end
+    end
+
+    // track the frame marker's pixel
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_pending <= 1'b0;
+        end else if (frame_marker) begin
+            frame_pending <= 1'b1;
+        end else if (accept_line | lone_frame | pixel_end) begin
+            frame_pending <= 1'b0;
         end
     end
 
@@ -143,6 +162,8 @@ module smp_rx (
             pair_y <= 12'd0;
         end else if (line_marker) begin
             pair_y <= y_next;
+        end else if (frame_pending) begin
+            pair_y <= 12'd0;
         end else begin
             pair_y <= y_count;
         end

@@ -71,9 +71,12 @@ cycle leaves one cycle later as a band pair:
 
 After reset the receiver ignores the bus until a valid cycle with both ``smp_frame`` and
 ``smp_line``. That cycle, like every accepted frame or line marker, is pair 0 of pixel 0. A
-frame marker sets ``y`` to 0 and adds one to ``frame_count``. A line marker without
-``smp_frame`` adds one to ``y``, which wraps after 4,095 without a flag. Every other valid
-cycle takes the next pair index, and pair 2 ends the pixel and advances ``x``.
+frame marker adds one to ``frame_count``, and its pixel's pairs carry ``y`` = 0. The line
+number restarts at 0 only when pair 2 of that pixel is accepted, because a frame marker whose
+pixel is dropped starts no frame and its line is numbered as the next line of the frame before.
+A line marker without ``smp_frame`` adds one to ``y``, which wraps after 4,095 without a flag.
+Every other valid cycle takes the next pair index, and pair 2 ends the pixel and advances
+``x``.
 
 The receiver flags a marker error and realigns in three cases:
 

@@ -167,8 +167,9 @@ The setup at slow is the matcher path from `core.matcher.pair_cloud` to `records
   from `scan_en` to a result bus register's SCE pin, a figure of the flow's constraints with
   `scan_en` free at the functional period, where sign-off times that pin only in shift mode.
   The round trusts sign-off's checks, so the figure changes nothing, but its printout misleads.
-- The eight runs of the function repairs (`long_runs`, `short_ids`, `short_match`,
-  `id_restart`, `lost_records`, `short_frames`, `cut_frames`, `line_y`) run in `make bench` and CI only:
+- The nine runs of the function repairs (`long_runs`, `short_ids`, `short_match`,
+  `id_restart`, `lost_records`, `short_frames`, `cut_frames`, `cut_lines`, `line_y`) run in
+  `make bench` and CI only:
   sign-off's bench takes at most twelve runs, so its coverage, mutants and gate-level
   simulation do not see them.
 - The issue's own input for the long runs (four frames right after `rst_n`) passes in the
@@ -182,11 +183,9 @@ The setup at slow is the matcher path from `core.matcher.pair_cloud` to `records
   string of lines under five pixels after a short line is not covered (known limits above).
 - The count of lost records in the shadow match is shown to stay below 128 by an argument and
   an assertion that every run checks, not by a proof.
-- After a frame marker whose pixel is dropped, the receiver's line number restarts at the
-  marker while the lines stay in the frame before it. The model does not follow that line
-  number, so it refuses a component record on such a line, and `cut_frames` keeps those lines
-  clear. It also refuses a cut first frame marker after a reset followed by lines. No run
-  covers either case.
+- The model refuses a first frame marker after a reset whose own pixel is dropped, when lines
+  follow it. The interface's section Sample bus states what the design does with those lines,
+  and no run covers the case.
 - A `mbist_en` rise within an edge's setup and hold window can take one edge more; that is
   reasoned from the synchronizer, not simulated.
 - The mutant proofs assume a start from zeros and whole-cycle resets. The control of the
