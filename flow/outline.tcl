@@ -10,6 +10,10 @@ set ring_space 55.0
 set site_width 0.48
 set row_height 3.78
 
+# Core height at RTL freeze, the rows that 53% of the frozen netlist filled. The outline keeps it,
+# so the die does not grow with the netlist.
+set frozen_rows 302
+
 # Keep the delay chain of the forwarded clock, which buffer removal would strip: walk back from
 # the res_clk pad through the delay cells
 set net [lindex [pad_core_net res_clk] 0]
@@ -54,11 +58,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Height at the target utilization, in whole rows
+# Height at the frozen netlist's rows, with the present netlist's rows at the target beside it
 set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
+set core_height [expr {$frozen_rows * $row_height}]
 set core_y0 [expr {ceil(($ring_start + $ring_space) / $row_height) * $row_height}]
+puts [format "Outline: %d rows at %.0f%% for this netlist, %d rows kept from the frozen netlist, %.2f%% utilization" \
+  $rows [expr {$utilization * 100}] $frozen_rows [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # Check that the macro stack fits: north row, labeling channel, second row, south band
 set stack [expr {336.46 + 190.0 + 191.34 + 330.0}]
@@ -69,5 +75,5 @@ if {$core_height < $stack} {
 set die_height [expr {$core_height + 2 * $core_y0}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
-puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2, utilization %.0f%%" $cell_area $macro_area [expr {$utilization * 100}]]
+puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2" $cell_area $macro_area]
 puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"

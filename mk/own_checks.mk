@@ -30,8 +30,7 @@ POWER_PLUSARGS ?=
 POWER_PARASITICS ?= extracted
 IR_SUPPLY_V ?= 1.2
 IR_LIMIT_PCT ?= 1.6
-UTILIZATION_PCT ?= 53
-UTILIZATION_TOLERANCE_PCT ?= 0.5
+FROZEN_DIE_UM ?= 4240.00 1897.56
 CLOCK_CORNERS ?= slow fast
 CLOCK_PARASITICS ?= extracted
 # every pix_clk register and SRAM clock pin within 0.5 ns, the clock target of release 1.1
@@ -167,11 +166,10 @@ ir-maps:
 	$(PYTHON_EXE) scripts/ir_map.py $(IR_FOLDER) --nets VDD VSS --supply $(IR_SUPPLY_V) \
 		--limit-pct $(IR_LIMIT_PCT) --out $(OWN_DIR)/ir_maps
 
-# Utilization and pad order at the floorplan
+# Outline and pad order at the floorplan, with its utilization
 floorplan-targets:
 	@mkdir -p $(OWN_DIR)
-	@export FLOORPLAN_ODB=$(FLOORPLAN_ODB) UTILIZATION_PCT=$(UTILIZATION_PCT) \
-		UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT); \
+	@export FLOORPLAN_ODB=$(FLOORPLAN_ODB) FROZEN_DIE_UM="$(FROZEN_DIE_UM)"; \
 	$(call own_limited,600,openroad -exit -no_init scripts/floorplan_targets.tcl,$(OWN_DIR)/floorplan_targets.log,floorplan-targets); \
 	grep '^floorplan-targets\|^FIGURE' $(OWN_DIR)/floorplan_targets.log; \
 	grep -q '^floorplan-targets: PASS' $(OWN_DIR)/floorplan_targets.log

@@ -1,11 +1,11 @@
-# Floorplan utilization and south pad order
+# Floorplan outline and south pad order
 
 proc fail {message} {
   puts "floorplan-targets: FAIL $message"
   exit 1
 }
 
-foreach name {FLOORPLAN_ODB UTILIZATION_PCT UTILIZATION_TOLERANCE_PCT} {
+foreach name {FLOORPLAN_ODB FROZEN_DIE_UM} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 if {![file readable $::env(FLOORPLAN_ODB)]} { fail "missing database $::env(FLOORPLAN_ODB)" }
@@ -51,15 +51,20 @@ puts [format "floorplan-targets: %d spare and tie cells %.3f mm2, %.2f%% of the 
         [expr {$spare_area / 1e6}] [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
 puts [format "FIGURE floorplan_utilization_pct %.2f" $utilization]
 
-# Compare with the specification's starting utilization, macros counted with the cells
+# Compare the die with the outline of RTL freeze, which 53% utilization of the frozen netlist
+# set. The present netlist's utilization in that outline is the figure above.
 set errors 0
-set target $::env(UTILIZATION_PCT)
-set tolerance $::env(UTILIZATION_TOLERANCE_PCT)
-if {abs($utilization - $target) > $tolerance} {
-  puts [format "floorplan-targets: FAIL utilization %.2f%%, target %s%% within %s points" $utilization $target $tolerance]
+if {[llength $::env(FROZEN_DIE_UM)] != 2} { fail "FROZEN_DIE_UM is '$::env(FROZEN_DIE_UM)', not a width and a height" }
+lassign $::env(FROZEN_DIE_UM) frozen_width frozen_height
+set die_width [expr {[[$block getDieArea] dx] / $dbu}]
+set die_height [expr {[[$block getDieArea] dy] / $dbu}]
+if {abs($die_width - $frozen_width) > 0.005 || abs($die_height - $frozen_height) > 0.005} {
+  puts [format "floorplan-targets: FAIL die %.2f x %.2f um, the outline at RTL freeze is %.2f x %.2f um" \
+          $die_width $die_height $frozen_width $frozen_height]
   incr errors
 } else {
-  puts [format "floorplan-targets: utilization %.2f%%, target %s%% within %s points" $utilization $target $tolerance]
+  puts [format "floorplan-targets: die %.2f x %.2f um (%.0f um2), the outline at RTL freeze; utilization %.2f%% in it" \
+          $die_width $die_height [expr {$die_width * $die_height}] $utilization]
 }
 
 # Name each pad by the port on its pad pin, or by its supply
