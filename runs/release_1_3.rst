@@ -750,3 +750,189 @@ With that record and those views (commit 8db99bd), in a second clone on the same
    PASS  rebuilt      7 of 7 items passed, 0 s
    PASS  exceptions   3 of 3 items passed, 579 s
    PASS  record       4 of 4 items passed, 0 s
+
+
+Line numbers after a cut frame marker, the frozen outline and clean run rel13d
+------------------------------------------------------------------------------
+
+After rel13c one more fault of the same cause was found in the receiver. ``smp_rx`` set its
+line number to 0 with pair 0 of every frame marker that it accepted, while a frame starts on
+the mask stream only with the marker's pixel. When that pixel is dropped, the labeler and the
+shadow match go on with the frame before, but its lines were numbered from 1 again, so boxes
+and LINE_Y after the cut were wrong (the issue's cloud came out at y 1 to 3 in place of 2 to
+6). The receiver now restarts the line number only when pair 2 of the marker's pixel is
+accepted (``frame_pending``, one flip-flop), and a marker whose pixel is dropped numbers its
+line as the next line of the frame before (commit 03574f3). The model numbers those lines the
+same way and no longer refuses their boxes.
+
+The top-level run ``cut_lines`` (``make bench`` and CI) cuts the marker by a line marker on
+pair 1 and 2, with pair 1 not sent, and by a lone ``smp_frame`` on pair 1 and 2, and the
+``smp_rx`` unit bench checks ``pair_y`` of every pixel around such cuts (commit 0d749fe). On
+the receiver of rel13c both fail::
+
+   BENCH FAIL 585627000 ns: register 08 reads 0002, expected 0006 under mask ffff
+   BENCH FAIL 589865000 ns: segment 0: record 100003d4 0c81e000 00100354, expected 100003d4 0c81e000 00200654
+   ERROR: cycle 41537 pair 0 x=0 y=1 ls=1 fs=0, want 0 x=0 y=4 ls=1 fs=0 at 41537
+
+and after the mend all 21 runs of ``make bench`` and the unit bench pass.
+
+rel13c missed the die area goal because flow/outline.tcl sized the core from the present
+netlist. It now keeps the core at the 302 rows that the frozen netlist filled at 53% and
+prints the present netlist's rows beside them, and floorplan-targets checks the die against
+that outline (4,240 x 1,897.56 um) with the utilization as its figure. On rel13c's floorplan
+it fails::
+
+   floorplan-targets: FAIL die 4240.00 x 1901.34 um, the outline at RTL freeze is 4240.00 x 1897.56 um
+
+Commit 648f69d ran ``make signoff FLOW_CORES=12`` in a fresh clone, /work/clean13d, with
+``build/`` a link to the new, empty folder /var/cache/satuna-rel13d, from 00:59:29 on
+2026-12-26, with sign-off 1.6d and sign-off on its default 11 threads. CI ran beside it on
+the same commit from 00:59:37 to 01:34:34 (``CI rc 0``). The floorplan::
+
+   Outline: 303 rows at 53% for this netlist, 302 rows kept from the frozen netlist, 53.02% utilization
+   Outline: die 0 0 4240.00 1897.56, core 375.36 378.00 3864.48 1519.56
+
+Global route had no overflow (Metal2 22.82%, Metal3 25.49%), and detailed route took 43.7
+minutes on 12 threads and ended with 0 violations, with one antenna repair pass. Sign-off's
+timing of the routed database read +0.161 ns of setup and two hold misses at the fast
+corner, with the SPI clock's root at a fanout of 16::
+
+   hold/func/fast_1p32V_m40C -0.00792 ns (at least 0), core.registers.lut_wdata[9]$_DFFE_PN0P_/Q to core.calibration.bt_lut.macro/A_DIN[9]; 1 of 12660 endpoints miss, by 0.00792 ns in all
+   hold/shift/fast_1p32V_m40C -0.018137 ns (at least 0), scan_en to core.labels.cloud_features.write_record[61]$_DFFE_PN0P_/SCE; 15 of 18604 endpoints miss, by 0.1204 ns in all
+
+The ECO rounds, each judged by sign-off's timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Moves
+     - Sign-off after the round: setup / hold (ns), checks failing
+   * - 1
+     - 80 delay cells and 27 hold buffers (mostly ``scan_en`` into SCE pins), 4 buffers and
+       1 resize for slew, 4 cells resized for setup, a private clock buffer, the SPI clock's
+       root split
+     - +0.269 / +0.030, electrical (7 slew pins behind two new fanout buffers, 442.6 fF on a
+       hold buffer in shift mode)
+   * - 2
+     - 2 buffers and 2 resizes for slew, 3 resized for setup, 2 hold buffers, 2 delay cells
+     - +0.269 / +0.052, electrical (363.8 fF on the new slew buffer in shift mode)
+   * - 3
+     - 1 buffer and 1 resize for slew, 1 resized for setup
+     - +0.269 / +0.052, none
+   * - 4
+     - nothing to do
+     - --
+
+so the views come from ``base_eco3``. The GDS and views were written by 04:05.
+
+The own checks ran beside sign-off, and the strict antenna probe and the layout picture ran
+beside both. ``make signoff`` ended at 05:56:22 with status 2 on sign-off's verdict::
+
+   FAIL  rebuilt      3 of 7 items passed
+   FAIL  goals        2 of 3 items passed
+           fail pending/die_area_um2: nothing fails under the pending row satuna:goals:die_area_um2: remove the row
+   FAIL  record       19 of 20 items passed
+           fail excepted_endpoints: 8432, recorded as 8414 (within 0.02)
+   SIGNOFF FAIL satuna (not signed off): 27 passed; failed: rebuilt, goals, record; open: routing; not applicable: frozen, levels, faults
+
+The die area is 8,045,654 um2 (4,240 x 1,897.56 um), within the goal, so the goals check
+failed only on the pending row that rel13c had left. Rebuilt compared rel13c's committed
+views (the LEF, which equals rel13b's again, and the three Liberty models) and the record
+rel13c's excepted endpoints. Every other check passed: timing 60 of 60, electrical 28 of 28,
+clocks 21 of 21, crossings 15 of 15, equiv 6 of 6 (5,900 registers), gatesim 24 of 24, bench
+16 of 16, mutants 29 of 30 and 19 of 20, power, IR, antenna, drc 3 of 3 and lvs 30 of 30.
+Routing stays open under its 'tool:' row (54 bond-pad ports on TopMetal2).
+
+Two of the project's own checks failed::
+
+   clock-targets: registers  5826 pins, insertion 2.164 to 2.713 ns, mean 2.308 ns, spread 0.548 ns
+   clock-targets:   earliest core.transmitter.res_data[3]$_DFF_N_/CLK, latest core.matcher.cloud_hold_word[35]$_DFFE_PP_/CLK
+   clock-targets: FAIL registers and SRAM clock pins arrive over 0.548 ns, more than 0.5 ns
+
+   antenna-strict: ratio 224.3, 8 markers (Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2) at 2 gates (2966.09 957.87, 2966.09 955.85), inside core.matcher.proj_table.macro, nearest input A_ADDR[1] (net net3184)
+   antenna-strict: ratio 200.4, 10 markers (...) at 2 gates (2613.66 787.00, 2613.66 788.58), at cell wire12109 (sg13g2_buf_1), inputs {A net11996}
+   antenna-strict: FAIL 1 nets with 2 gates inside the SRAMs
+
+The latest clock pin is the register that ECO round 1 gave a clock buffer of its own
+(``eco: core.matcher.cloud_hold_word[35]$_DFFE_PP_/CLK buffered, 238 um from its clock
+buffer``), so that buffer's delay opened the window by about 0.05 ns past the target. The
+fast corner passed (0.260 ns). The antenna miss is at ``proj_table``'s A_ADDR[1]: its diode
+``sram_diode_1134`` lies 6.6 um from the pin, and the route joins it only through a higher
+metal, which the strict deck does not credit. rel13c's GDS had no marker. The probe ran from
+04:05:52 to 05:20:00 (4,448 s, 3.9 GB, one thread). Neither miss was mended in this
+session: each needs a change to the ECO stage (the clock buffer held to the window, a diode
+joined on a low metal) and sign-off again.
+
+The other own checks passed: scan-shift (chains of 2,946 and 2,947 flops, 3,459 shifts),
+xcheck, power-compare (imaging 49.63 mW, virus 59.21 mW of core power, 1.19 times),
+floorplan-targets::
+
+   floorplan-targets: die 4240.00 x 1897.56 um (8045654 um2), the outline at RTL freeze; utilization 53.53% in it
+
+review-timing, signal-layers, hold-cells (621 delay cells), fault-coverage (89.36%, 87.69%
+with the spares' pins counted as undetected), ir-maps (VDD 5.50 mV, VSS 5.27 mV) and
+check-views. ``check_spares: passed`` on the final database.
+
+The record and the views were renewed from rel13d's build, in a second clone of 648f69d
+(/work/renew13d, ``build/`` the same folder), beside sign-off::
+
+   make views-commit
+   signoff run signoff/satuna.toml --only exceptions,record --record --out build/signoff/satuna-record -j 4
+   N/A   record       3 figures were written to runs/signoff.csv, not compared
+
+and then, with those views and that record::
+
+   signoff run signoff/satuna.toml --only rebuilt,exceptions,record --out build/signoff/satuna-renewed -j 4
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  exceptions   3 of 3 items passed, 550 s
+   PASS  record       4 of 4 items passed, 0 s
+
+and, with the die area's pending row taken out::
+
+   signoff run signoff/satuna.toml --only goals,placement,bench --out build/signoff/satuna-goals -j 4
+   PASS  goals        2 of 2 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - rel13c
+     - rel13d
+   * - setup, func and mbist, slow / typical / fast (ns)
+     - +0.219 / +0.686 / +0.396
+     - +0.269 / +0.566 / +0.320
+   * - hold, every mode, slow / typical / fast (ns)
+     - +0.088 / +0.116 / +0.059
+     - +0.175 / +0.098 / +0.052
+   * - result bus at the pins, setup / hold (ns, check-views)
+     - 1.245 / 0.686 / 0.396, 0.302 / 1.473 / 2.131
+     - 1.035 / 0.566 / 0.320, 0.473 / 1.582 / 2.216
+   * - clock window, slow / fast (ns, clock-targets)
+     - 0.325 / 0.167
+     - 0.548 / 0.260
+   * - power, clock power (mW)
+     - 76.85, 17.06
+     - 77.59, 17.90
+   * - IR drop VDD / VSS (mV)
+     - 5.43 / 5.78
+     - 5.50 / 5.27
+   * - logic cells, placed cells, cell area (um2)
+     - 49,137, 65,672, 939,618
+     - 48,968, 65,484, 937,878
+   * - die (um), area (um2)
+     - 4,240 x 1,901.34, 8,061,700
+     - 4,240 x 1,897.56, 8,045,654
+   * - utilization at the floorplan, routed
+     - 53.41%, 57.28%
+     - 53.53%, 57.42%
+   * - wire (um), vias
+     - 3,722,380, 462,379
+     - 3,692,863, 461,748
+   * - strict antenna probe
+     - 0 markers at 0 gates
+     - 18 markers at 4 gates, one net at an SRAM input (FAIL)
+
+runs/stage_times_rel13d.txt gives 291.4 minutes of serial steps: detailed route 43.7 on 12
+threads, ECO rounds of 15 to 19 minutes, sign-off 108.3 (drc 108.1, lvs 83.0) and the own
+checks 94.6 beside it.
