@@ -21,10 +21,12 @@ release 1.1's layout (doc/img/satuna_layout.png, run rel11); the ECO's own cells
 section Release 1.2.
 
 **The design is not signed off.** This checkout holds release 1.3: ECO 1 in the RTL, spare
-cells for metal-only ECOs, new tests, and eight repairs of its function that were found after
-its first clean run `rel13` (section Release 1.3). Its clean run `rel13c` gave SIGNOFF FAIL,
-and the die area goal stays failed: the repairs' flip-flops took the outline one row higher.
-The kit's extra rules in full have not yet run on its GDS, so release
+cells for metal-only ECOs, new tests, and nine repairs of its function that were found after
+its first clean run `rel13` (section Release 1.3). Its clean run `rel13d` meets the die area
+goal and every sign-off check but routing's 'tool:' row once its views and record were
+renewed, but two of the project's own checks failed on it (the clock window at the slow
+corner and the strict antenna probe at one SRAM input), and the kit's extra rules in full
+have not yet run on its GDS, so release
 1.2 stays the released design: release 1.1 (commit cd5bc60)
 with ECO 1, the frame's cloud cover, on its routed database (commit 01428d9), built from an
 empty build folder by one `make signoff` (run `rel12`). Sign-off's verdict on both of its
@@ -53,120 +55,127 @@ Each release is built from its own commit, in a fresh clone with `build/` empty:
 Release 1.3 is a full-layer base built from RTL that holds ECO 1 (`rtl/res_tx.sv`, with the
 model, testbench and cases of the ECO's patches, equal to the copy that release 1.2's `make
 eco1-src` built), with 56 islands of spare cells for later metal-only ECOs (doc/spec.rst,
-section Spare cells) and with release 1.1's outline, pads, SRAM placement, straps, clock
-structure, constraints, `NUM_UNITS` and targets. After its first clean run `rel13`, eight
-faults of its function were mended in the RTL, each with a test that fails before the mend:
-a run of 2,039 pixels or more lost its record, closures went to the wrong frame after short
-lines, ids did not restart after a gap of a multiple of four frames, records lost in the
-shadow match were not all counted, the summary of a frame of one to four pixels carried the
-next frame's number, LINE_Y kept its old value through line 0 after a soft reset,
-`mbist_en` reached the BIST controller unsynchronized and untimed (it now passes a
-`wrap_sync2` and is constrained as `rec_hold` is), and, found after the clean run `rel13b`,
-each frame marker whose own pixel the receiver drops lowered the number of every later
-summary by one (the number now travels with the marker pixel). The design with all eight
-repairs was laid out in the clean run `rel13c`, which this section describes, with `rel13b`'s
-figures beside it. runs/release_1_3.rst records the placement probe `r13pre`, the trial
-`r13a`, the clean runs `rel13` and `rel13b`, the repairs and the clean run `rel13c`.
+section Spare cells) and with release 1.1's pads, SRAM placement, straps, clock structure,
+constraints, `NUM_UNITS` and targets. The outline is held at the 302 core rows that the
+frozen netlist filled at 53% (flow/outline.tcl), so the die stays 4,240 x 1,897.56 um as the
+netlist grows. After its first clean run `rel13`, nine faults of its function were mended in
+the RTL, each with a test that fails before the mend: a run of 2,039 pixels or more lost its
+record, closures went to the wrong frame after short lines, ids did not restart after a gap
+of a multiple of four frames, records lost in the shadow match were not all counted, the
+summary of a frame of one to four pixels carried the next frame's number, LINE_Y kept its
+old value through line 0 after a soft reset, `mbist_en` reached the BIST controller
+unsynchronized and untimed (it now passes a `wrap_sync2` and is constrained as `rec_hold`
+is), each frame marker whose own pixel the receiver drops lowered the number of every later
+summary by one (the number now travels with the marker pixel), and, found after the clean run
+`rel13c`, such a marker restarted the line numbers of the frame before it (the receiver now
+restarts them only with a kept marker pixel). The design with all nine repairs was laid out
+in the clean run `rel13d`, which this section describes, with `rel13c`'s figures beside it.
+runs/release_1_3.rst records the placement probe `r13pre`, the trial `r13a`, the clean runs
+`rel13`, `rel13b` and `rel13c`, the repairs and the clean run `rel13d`.
 
-**Release 1.3 is not signed off.** Its clean run `rel13c` gave `SIGNOFF FAIL satuna (not
-signed off): 27 passed; failed: rebuilt, goals, record; open: routing`. The die area goal
-failed: the repair's 60 flip-flops took the outline's height one row up, to 8,061,700 um2
-against at most 8,050,000 um2 (section Open in release 1.3). The record failed on 8,414
-excepted endpoints against 8,382, since the new registers joined the asynchronous bound, and
-rebuilt compared `rel13b`'s committed views. Both were renewed from `rel13c` (runs/signoff.csv
-by `--record` on the exceptions check, views/ by `make views-commit`), and sign-off's
-rebuilt, exceptions and record checks then passed on its build (rebuilt 7 of 7, exceptions 3 of 3, record 4 of 4). Routing
-stands under its 'tool:' row. The kit's extra rules in full have not run on its GDS, so
-release 1.2 stays the released design.
+**Release 1.3 is not signed off.** Its clean run `rel13d`, one `make signoff` in a fresh
+clone of 648f69d with an empty build folder, gave `SIGNOFF FAIL satuna (not signed off): 27
+passed; failed: rebuilt, goals, record; open: routing`. The die area, 8,045,654 um2, meets
+its goal, and goals failed only on the pending row that `rel13c` had left, which is now
+taken out (`PASS goals 2 of 2` on `rel13d`'s build). Rebuilt and record compared `rel13c`'s
+views and its 8,414 excepted endpoints (8,432 in `rel13d`). Both were renewed from `rel13d`
+(views/ by `make views-commit`, runs/signoff.csv by `--record` on the exceptions check), and
+sign-off's rebuilt, exceptions and record checks then passed on its build. Routing stands
+under its 'tool:' row, so sign-off on that build would read OPEN, but no `make signoff` has
+run at a commit that holds the renewed files. Two own checks failed: clock-targets (0.548 ns
+at the slow corner against 0.5 ns, behind a clock buffer that ECO round 1 gave one
+register) and the strict antenna probe (one net at `proj_table`'s A_ADDR[1]). The kit's
+extra rules in full have not run on its GDS, so release 1.2 stays the released design.
 
-![Layout of release 1.3, run rel13c](doc/img/satuna_layout_rel13c.png)
+![Layout of release 1.3, run rel13d](doc/img/satuna_layout_rel13d.png)
 
-The picture is `rel13c`'s final GDS (`make layout-picture`), drawn by scripts/layout_png.py.
+The picture is `rel13d`'s final GDS (`make layout-picture`), drawn by scripts/layout_png.py.
 doc/img/spare_cells.png draws the 56 spare cell islands on `rel13b`'s GDS (`make spare-cells`),
 and doc/img/spare_islands.png names them on a plan of the die.
 
 | item | value |
 |---|---|
-| design files | commit af6e6d8: release 1.3 with all eight function repairs (the labeler's resolvers, the shadow match's open lines, id restart and lost-record count, the summary's frame number for short frames and after a dropped frame marker, LINE_Y, the BIST start); later commits add the top-level run `cut_frames`, the ECO rounds' sizing-only repair, `rel13c`'s views, records and pictures |
-| clean run `rel13c` | `make signoff SIGNOFF_CORES=8` in a fresh clone of af6e6d8 with `build/` a link to the new, empty folder /var/cache/satuna-rel13c, from 17:15:19 on 2026-12-25, sign-off 1.6d; stopped at 19:51:23 in ECO round 3, whose repair did not converge, and continued in the same clone and build by `make signoff ECO_FIRST_ROUND=3 SIGNOFF_CORES=8` at commit e67e101 from about 20:07 (an attempt at bdb3d2a from 19:54:26 stopped on RSZ-0074); CI beside it on 227b0c5 and e67e101, and the strict antenna probe |
-| its verdict | `SIGNOFF FAIL satuna (not signed off): 27 passed; failed: rebuilt, goals, record; open: routing; not applicable: frozen, levels, faults`; goals 1 of 2 (`die_area_um2: 8.0617e+06 (at most 8.05e+06)`), record 19 of 20 (`excepted_endpoints: 8414, recorded as 8382`), rebuilt 3 of 7 (the LEF and the three Liberty models of `rel13b` in views/) |
-| renewal | runs/signoff.csv by `signoff run signoff/satuna.toml --only exceptions,record --record` and views/ by `make views-commit`, both from `rel13c`'s build; then `--only rebuilt,exceptions,record` on the same build in a clone of commit 8db99bd, which holds them: `PASS  rebuilt      7 of 7`, `PASS  exceptions   3 of 3`, `PASS  record       4 of 4` |
-| own checks of `rel13c` | scan-shift, xcheck, power-compare, floorplan-targets, clock-targets, review-timing, signal-layers, hold-cells, fault-coverage, ir-maps and check-views passed in the run (`own-checks: pass` for each); power-compare ran its two cases side by side for the first time |
-| test coverage without the spares | `make fault-coverage` on `rel13c`'s netlist gives a random-pattern stuck-at coverage of 89.49% (333,648 of 372,838 faults), 87.83% with the spares' pins counted as undetected; no test pattern generation is run, so this is a lower bound |
-| ECO rounds | routed database -0.112 ns of setup and -0.107 ns of hold in sign-off's timing; round 1: 57 delay cells, 3 macro pin buffers, a private clock buffer for `port_data[0]`, the SPI clock's root split, setup repair with pin swaps (-0.136 ns after it); round 2: pin swaps, 1 delay cell (-0.080 ns); round 3 with sizing alone: 10 cells resized, +0.219 / +0.059 ns; round 4: sign-off's timing found nothing, so the views come from `base_eco3` (runs/release_1_3.rst) |
-| strict antenna probe | `make antenna-strict` on `rel13c`'s GDS, 20:49:34 to 22:22:27 (5,565 s, 3.9 GB, one thread): `antenna-strict: 0 markers at 0 gates`, `antenna-strict: PASS no marker at an SRAM input` |
-| the kit's extra rules in full | not run on `rel13`, `rel13b` or `rel13c` (about six hours alone) |
+| design files | commit 648f69d: release 1.3 with all nine function repairs and the outline held at the frozen height; later commits add `rel13d`'s views, record, pictures and run records |
+| clean run `rel13d` | `make signoff FLOW_CORES=12` in a fresh clone of 648f69d with `build/` a link to the new, empty folder /var/cache/satuna-rel13d, from 00:59:29 to 05:56:22 on 2026-12-26, sign-off 1.6d on 11 threads; CI beside it on 648f69d (`CI rc 0`), the strict antenna probe and the record's renewal beside sign-off |
+| its verdict | `SIGNOFF FAIL satuna (not signed off): 27 passed; failed: rebuilt, goals, record; open: routing; not applicable: frozen, levels, faults`; goals 2 of 3 (the stale pending row), record 19 of 20 (`excepted_endpoints: 8432, recorded as 8414`), rebuilt 3 of 7 (`rel13c`'s LEF and Liberty models in views/) |
+| renewal | views/ by `make views-commit` and runs/signoff.csv by `signoff run signoff/satuna.toml --only exceptions,record --record`, both from `rel13d`'s build; then `--only rebuilt,exceptions,record`: `PASS  rebuilt      7 of 7`, `PASS  exceptions   3 of 3`, `PASS  record       4 of 4`; and without the pending row, `--only goals,placement,bench`: `PASS  goals        2 of 2` |
+| own checks of `rel13d` | scan-shift, xcheck, power-compare, floorplan-targets, review-timing, signal-layers, hold-cells, fault-coverage, ir-maps and check-views passed; **clock-targets failed** at the slow corner (0.548 ns) |
+| test coverage without the spares | `make fault-coverage` on `rel13d`'s netlist gives a random-pattern stuck-at coverage of 89.36% (332,408 of 372,004 faults), 87.69% with the spares' pins counted as undetected; no test pattern generation is run, so this is a lower bound |
+| ECO rounds | routed database +0.161 ns of setup and -0.018 ns of hold in sign-off's timing; round 1: 80 delay cells, 27 hold buffers, slew buffers, a private clock buffer for `cloud_hold_word[35]`, the SPI clock's root split (+0.269 / +0.030 ns, 7 slew pins and one capacitance over); round 2: 2 slew buffers, 3 resized, 2 hold buffers, 2 delay cells (+0.269 / +0.052 ns, one capacitance over in shift mode); round 3: 1 buffer, 1 resized (+0.269 / +0.052 ns, every timing check passed); round 4 found nothing, so the views come from `base_eco3` (runs/release_1_3.rst) |
+| strict antenna probe | `make antenna-strict` on `rel13d`'s GDS, 04:05:52 to 05:20:00 (4,448 s, 3.9 GB, one thread): **FAIL**, `ratio 224.3 ... inside core.matcher.proj_table.macro, nearest input A_ADDR[1] (net net3184)`, and one net at 200.4 outside the SRAMs |
+| the kit's extra rules in full | not run on `rel13`, `rel13b`, `rel13c` or `rel13d` (about six hours alone) |
 | spare cells | the same 56 islands of 18 spare and 5 tie cells as `rel13b` (1,008 spares and 280 ties); `check_spares: passed` on the final database, so none was moved, resized or removed |
-| mutants and coverage | sign-off's mutants 29 of 30 (96.667%) and 19 of 20 (95.0%), lines 98.780%, branches 98.188% (`rel13c`); `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design |
-| testbench | sign-off's twelve runs (bench 16 of 16, gatesim 24 of 24 on `rel13c`), and the eight runs of the repairs in `make bench` and CI |
+| mutants and coverage | sign-off's mutants 29 of 30 (96.667%) and 19 of 20 (95.0%), lines 98.788%, branches 98.204% (`rel13d`); `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design |
+| testbench | sign-off's twelve runs (bench 16 of 16, gatesim 24 of 24 on `rel13d`), and the nine runs of the repairs in `make bench` and CI |
 | cover at the top level | `make bench-cover` (run `cover_bits`, about 90 s, in CI) reaches cover bits 15:10 and the saturation; `make unit-cover` stays in CI |
 
-Large views of `rel13c` (build/chip and build/views, not committed;
-runs/release_1_3c_views.sha1 holds their sums):
+Large views of `rel13d` (build/chip and build/views, not committed;
+runs/release_1_3d_views.sha1 holds their sums):
 
 | view | bytes | SHA-1 |
 |---|---|---|
-| `satuna_chip.gds` | 163546526 | `871e8dc1ab90c14c1fa662ef88fbec971d069e77` |
-| `satuna_chip.odb` | 190018582 | `c3d386b63407c3c2b740129810e50d6aed37a7a4` |
-| `satuna_chip.v` | 7897543 | `8795cc7cc165a05351bf01b4f87b9cb2453798b5` |
-| `satuna_chip_synth.v` | 11696815 | `61eef64b8c14f1091e26fca97be4c4997df046ea` |
-| `satuna_chip.pg.v` | 9977684 | `e0630bf035ead8700da53f3a3663ea2dd599e847` |
-| `satuna_chip_slow_1p08V_125C.spef` | 74084250 | `016d61772c4e2aa2a28762dc786ca4919c9704b9` |
-| `satuna_chip_typ_1p20V_25C.spef` | 74084247 | `2a5091159bc9ca7e0bb3a8f9f628c1346b1bdfec` |
-| `satuna_chip_fast_1p32V_m40C.spef` | 74084250 | `055ef4fa175580a5d00f29965df5a9c5f4413a7d` |
+| `satuna_chip.gds` | 162967286 | `6e0d0a10fdf9e7598d492b328e81103a50691bdd` |
+| `satuna_chip.odb` | 189091957 | `3f863bbcbd32db00814cea03975385658fe2541d` |
+| `satuna_chip.v` | 7897004 | `1bb2c181003852618ea21f479e62e3314d1416ff` |
+| `satuna_chip_synth.v` | 11670437 | `cb7edc6b7068a58088fa937f42dda2c4d4326fe4` |
+| `satuna_chip.pg.v` | 9970548 | `cf5d94c16cda43d15a6580d77f61ed7d6b883d77` |
+| `satuna_chip_slow_1p08V_125C.spef` | 73843585 | `37f27a7fbf404debfc1a8851c503c444b39414f2` |
+| `satuna_chip_typ_1p20V_25C.spef` | 73843582 | `e402e18f094fd105206f25f7a1ef054a31713382` |
+| `satuna_chip_fast_1p32V_m40C.spef` | 73843585 | `580fac53eef423b5d1e6ae3df753c0ceffd83e32` |
 
-The small views (Liberty per corner, LEF, SDC per mode) are `rel13c`'s in views/ (`make
-views-commit`). `rel13`'s and `rel13b`'s views are listed in runs/release_1_3_views.sha1 and
-runs/release_1_3b_views.sha1.
+The small views (Liberty per corner, LEF, SDC per mode) are `rel13d`'s in views/ (`make
+views-commit`). The views of `rel13`, `rel13b` and `rel13c` are listed in
+runs/release_1_3_views.sha1, runs/release_1_3b_views.sha1 and runs/release_1_3c_views.sha1.
 
-| target of release 1.1 | release 1.2 (`rel12`) | `rel13b` | release 1.3 (`rel13c`) |
+| target of release 1.1 | release 1.2 (`rel12`) | `rel13c` | release 1.3 (`rel13d`) |
 |---|---|---|---|
-| setup WNS func and mbist, slow, at least +0.170 ns; TNS 0 | +0.226 ns (typical +0.592, fast +0.347), TNS 0 | +0.243 ns (typical +0.607, fast +0.354), TNS 0; shift +3.615 / +6.149 / +7.597 ns | +0.219 ns (typical +0.686, fast +0.396), TNS 0, slack 60 of 60; shift +1.683 / +4.963 / +6.865 ns |
-| hold at least +0.020 ns in every mode and corner | +0.193 / +0.116 / +0.050 ns in every mode | +0.184 / +0.108 / +0.050 ns in every mode | +0.088 / +0.116 / +0.059 ns in every mode (slow / typical / fast) |
-| result bus: smallest slack at the pins at least 0.287 ns | 0.347 ns (setup, fast); setup 1.069 / 0.592 / 0.347, hold 0.397 / 1.531 / 2.170 ns | 0.354 ns (setup, fast, `res_valid`); setup 1.094 / 0.607 / 0.354 ns, hold 0.364 / 1.512 / 2.162 ns (`res_data[3]`) | 0.302 ns (hold, slow, `res_data[3]`); setup 1.245 / 0.686 / 0.396 ns (`res_data[0]` at the typical and fast corners), hold 0.302 / 1.473 / 2.131 ns (check-views) |
-| every `pix_clk` register and SRAM clock pin within 0.5 ns, slow (clock-targets) | 0.311 ns; fast 0.162 ns | 0.370 ns (SRAM pins 2.233 to 2.461 ns); fast 0.164 ns | 0.325 ns (5,825 register pins 2.237 to 2.561 ns, SRAM pins 2.315 to 2.522 ns); fast 0.167 ns |
-| static IR within 1.6% per rail at 1.25 times virus power | VDD 5.43 mV (0.45%), VSS 5.24 mV (0.44%) | VDD 5.36 mV (0.447%), VSS 5.37 mV (0.447%) | VDD 5.43 mV (0.453%), VSS 5.78 mV (0.482%) |
-| virus above imaging power, both reported | imaging 48.70 mW core, virus 58.15 mW core (1.19 times) | imaging 49.23 mW, virus 58.96 mW core (1.20 times); with pads 63.98 and 77.88 mW | imaging 48.91 mW, virus 58.47 mW core (1.20 times); with pads 63.67 and 77.66 mW |
-| total and clock power against release 1.2; the spares' leakage | 76.28 mW, clock 17.15 mW | 77.06 mW, clock 17.57 mW, leakage 0.016 mW | 76.85 mW (+0.7%), clock 17.06 mW (-0.5%), leakage 0.016 mW |
-| at most 6,144 table cycles a line | 5,512 at most (`virus`) | 5,512 at most (`virus`), 4,099 least (`cover`) | 5,512 at most (`virus`) |
-| DRC 0 counted | 0 (drc 3 of 3), the kit's extra rules 0 | 0 counted (drc 3 of 3; 811 Pad.fR markers inside the kit's pad cells not counted); the extra rules not run | 0 counted (drc 3 of 3: gds/wires, gds/cells, the main deck's 591 rules and density); the extra rules not run |
+| setup WNS func and mbist, slow, at least +0.170 ns; TNS 0 | +0.226 ns (typical +0.592, fast +0.347), TNS 0 | +0.219 ns (typical +0.686, fast +0.396), TNS 0; shift +1.683 / +4.963 / +6.865 ns | +0.269 ns (typical +0.566, fast +0.320), TNS 0, slack 60 of 60; shift +2.341 / +5.435 / +7.220 ns |
+| hold at least +0.020 ns in every mode and corner | +0.193 / +0.116 / +0.050 ns in every mode | +0.088 / +0.116 / +0.059 ns in every mode | +0.175 / +0.098 / +0.052 ns in every mode (slow / typical / fast) |
+| result bus: smallest slack at the pins at least 0.287 ns | 0.347 ns (setup, fast); setup 1.069 / 0.592 / 0.347, hold 0.397 / 1.531 / 2.170 ns | 0.302 ns (hold, slow, `res_data[3]`); setup 1.245 / 0.686 / 0.396 ns, hold 0.302 / 1.473 / 2.131 ns | 0.320 ns (setup, fast); setup 1.035 / 0.566 / 0.320 ns, hold 0.473 / 1.582 / 2.216 ns (check-views) |
+| every `pix_clk` register and SRAM clock pin within 0.5 ns, slow (clock-targets) | 0.311 ns; fast 0.162 ns | 0.325 ns; fast 0.167 ns | **0.548 ns, missed** (5,826 register pins 2.164 to 2.713 ns, the latest behind ECO round 1's clock buffer; SRAM pins 2.237 to 2.408 ns); fast 0.260 ns |
+| static IR within 1.6% per rail at 1.25 times virus power | VDD 5.43 mV (0.45%), VSS 5.24 mV (0.44%) | VDD 5.43 mV (0.453%), VSS 5.78 mV (0.482%) | VDD 5.50 mV (0.46%), VSS 5.27 mV (0.44%) |
+| virus above imaging power, both reported | imaging 48.70 mW core, virus 58.15 mW core (1.19 times) | imaging 48.91 mW, virus 58.47 mW core (1.20 times) | imaging 49.63 mW, virus 59.21 mW core (1.19 times) |
+| total and clock power against release 1.2; the spares' leakage | 76.28 mW, clock 17.15 mW | 76.85 mW, clock 17.06 mW, leakage 0.016 mW | 77.59 mW (+1.7%), clock 17.90 mW (+4.4%), leakage 0.016 mW |
+| at most 6,144 table cycles a line | 5,512 at most (`virus`) | 5,512 at most (`virus`) | 5,512 at most (`virus`) |
+| DRC 0 counted | 0 (drc 3 of 3), the kit's extra rules 0 | 0 counted (drc 3 of 3); the extra rules not run | 0 counted (drc 3 of 3); the extra rules not run |
 | LVS | 30 of 30 | 30 of 30 | 30 of 30 |
-| strict antenna probe 0 markers | 0 markers at 0 gates | 0 markers at 0 gates | 0 markers at 0 gates |
-| scan-shift through both chains | 2,888 and 2,942 flops | 2,916 and 2,917 flops | 2,945 and 2,947 flops, scan-shift passed |
-| xcheck, equiv | pass, 6 of 6 | xcheck pass, equiv 6 of 6, crossings 15 of 15 | xcheck pass, equiv 6 of 6 (5,900 registers), crossings 15 of 15 |
-| cells within the ceiling; die area within the goal | 48,726 logic, 64,111 placed, 56.79% | 48,682 logic, 65,021 placed, 57.31%, cell area 933,460 um2; wire 3,696,596 um, 458,008 vias | 49,137 logic (size 2 of 2), 65,672 placed, 57.28%, cell area 939,618 um2; die 4,240 x 1,901.34 um, 8.0617 mm2, over the goal of 8.05 mm2 (goals 1 of 2); wire 3,722,380 um, 462,379 vias |
+| strict antenna probe 0 markers | 0 markers at 0 gates | 0 markers at 0 gates | **missed**: 18 markers at 4 gates, one net at an SRAM input (ratio 224.3) |
+| scan-shift through both chains | 2,888 and 2,942 flops | 2,945 and 2,947 flops | 2,946 and 2,947 flops, scan-shift passed |
+| xcheck, equiv | pass, 6 of 6 | xcheck pass, equiv 6 of 6 (5,900 registers), crossings 15 of 15 | xcheck pass, equiv 6 of 6 (5,900 registers), crossings 15 of 15 |
+| cells within the ceiling; die area within the goal | 48,726 logic, 64,111 placed, 56.79% | 49,137 logic, 65,672 placed, 57.28%; die 4,240 x 1,901.34 um, 8.0617 mm2, over the goal | 48,968 logic (size 2 of 2), 65,484 placed, 57.42% routed (53.53% at the floorplan), cell area 937,878 um2; die 4,240 x 1,897.56 um, 8,045,654 um2 (goals 2 of 2); wire 3,692,863 um, 461,748 vias |
 
-The setup at slow is the matcher path from `core.matcher.pair_cloud` to `records.match_ids_q`, which the ECO rounds sized; the slow-corner hold of the result pins is `res_data[3]`, which the clock window's earliest register launches on the falling edge. The interface gives the released layout's `pix_clk` high time bound.
+The setup at slow is the labeler path from `core.labels.parent_shadow.rdata[6]` to
+`shadow_labels.entry_continued[4]`; the fast-corner hold is `cloud_hold_word[47]` into
+`proj_table`'s A_DIN[47]. The interface gives the released layout's `pix_clk` high time
+bound.
 
 ### Open in release 1.3
 
-- The die area goal is missed. flow/outline.tcl sizes the core's height from the netlist at
-  53% utilization in whole rows, and the 60 flip-flops of the frame-number repair (6,158 um2
-  more cell area) took it one row (3.78 um) higher than the frozen netlist's, to 4,240 x
-  1,901.34 um (8,061,700 um2 against at most 8,050,000 um2). The outline must be held at the
-  frozen height of 1,897.56 um and the chip laid out again; until then the miss stands in
-  signoff/pending under `satuna:goals:die_area_um2`.
-- The kit's extra rules in full have not run on the GDS of `rel13`, `rel13b` or `rel13c`
-  (about six hours alone on the machine). They were deferred when the function repairs came first.
-  Release 1.3 becomes the released design only when they end with no counted marker on the
-  GDS of its last clean run.
+- The strict antenna probe fails on `rel13d`'s GDS: `antenna-strict: ratio 224.3, 8 markers
+  ... inside core.matcher.proj_table.macro, nearest input A_ADDR[1] (net net3184)`. That
+  net's diode (`sram_diode_1134`, 6.6 um from the pin) is joined only through a higher metal,
+  for which the strict deck gives no credit. One more net, at a ratio of 200.4, ends at a
+  buffer that ECO round 2 added (`wire12109`) and is listed only. The fix is a scripted ECO
+  on the routed database that joins a diode to the pin on a low metal, then sign-off again;
+  it has not been written or run. Release 1.3 cannot be released before the probe passes.
+- The kit's extra rules in full have not run on the GDS of `rel13`, `rel13b`, `rel13c` or
+  `rel13d` (about six hours alone on the machine). Release 1.3 becomes the released design
+  only when they end with no counted marker on the GDS of its last clean run.
 - The routing check's 'tool:' row stands for `satuna` (signoff 1.6d, tried again in
-  `rel13b`); `make signal-layers` stands in.
-- The routed database misses before the ECO rounds: `rel13c`'s starts at -0.112 ns of setup
-  (a 9.4 ns matcher path with a run of six wire buffers) and -0.107 ns of hold (`scan_en` into
-  the first test unit's SCE pins in shift mode) in sign-off's timing (`rel13b`'s at +0.006
-  and +0.010 ns). The rounds bring it to +0.219 and +0.059 ns, but only after the repair was
-  changed to sizing alone.
-- `rel13c` is not one `make signoff` from an empty folder: its ECO rounds did not converge
-  with pin swaps, so the run was stopped in round 3 and went on in the same build from its
-  round 2 database with `make signoff ECO_FIRST_ROUND=3` at commit e67e101, after a second
-  attempt at bdb3d2a had stopped on RSZ-0074 (runs/release_1_3.rst). The design files and the
-  flow up to the routed database are those of af6e6d8. A fresh `make signoff` of this
-  checkout sizes alone from round 1, so its rounds will differ from `rel13c`'s; none has run.
-- The ECO round's own timing prints a setup miss (-0.746 ns in `rel13c`'s rounds 2 and 3) on a path
-  from `scan_en` to a result bus register's SCE pin, a figure of the flow's constraints with
-  `scan_en` free at the functional period, where sign-off times that pin only in shift mode.
-  The round trusts sign-off's checks, so the figure changes nothing, but its printout misleads.
+  `rel13d`); `make signal-layers` stands in.
+- `rel13d`'s own verdict failed on rebuilt and record, because the checkout held `rel13c`'s
+  views and excepted endpoints. Both were renewed from `rel13d`'s build and then passed on
+  it, but no `make signoff` has run at a commit that holds them.
+- The routed database misses before the ECO rounds: `rel13d`'s starts at +0.161 ns of setup
+  and -0.018 ns of hold (`scan_en` into SCE pins in shift mode) in sign-off's timing. The
+  rounds bring it to +0.269 and +0.052 ns, but the buffers of rounds 1 and 2 each broke a
+  slew or capacitance limit that the next round mended (7 slew pins after round 1, one
+  capacitance in shift mode after each), so three rounds were needed.
+- The ECO round's own timing prints setup misses that sign-off does not see (-3.253, -1.112
+  and -1.019 ns at the start of `rel13d`'s rounds 2 to 4). They come from the flow's
+  constraints with `scan_en` free at the functional period, and the repair's worst
+  endpoints are result bus registers' SCE pins, which sign-off times only in shift mode. The
+  round trusts sign-off's checks, so the figures change nothing, but the printout misleads.
 - The nine runs of the function repairs (`long_runs`, `short_ids`, `short_match`,
   `id_restart`, `lost_records`, `short_frames`, `cut_frames`, `cut_lines`, `line_y`) run in
   `make bench` and CI only:
@@ -186,6 +195,11 @@ The setup at slow is the matcher path from `core.matcher.pair_cloud` to `records
 - The model refuses a first frame marker after a reset whose own pixel is dropped, when lines
   follow it. The interface's section Sample bus states what the design does with those lines,
   and no run covers the case.
+- The `smp_rx` unit bench's random faults never cut a frame marker's own pixel with its
+  default seed, so only its directed section checks the line numbers around such cuts.
+- Where the line number wraps within one frame (over 4,096 lines), the model takes a box's y
+  from the smallest and largest line numbers. The specification does not say what the box
+  holds there, and no run has such a frame.
 - A `mbist_en` rise within an edge's setup and hold window can take one edge more; that is
   reasoned from the synchronizer, not simulated.
 - The mutant proofs assume a start from zeros and whole-cycle resets. The control of the
@@ -514,22 +528,22 @@ of this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (run by .ci/run): the model's cases are current, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan and constraint checks, the kit's decks on the supply pad straps (`make strap-drc`), `signoff run --early` on the placed database, the unit runs of the frame summary's cover, the top-level run `cover_bits`, the mutant proofs, the fault simulator's known answers and bad inputs, the nineteen runs of `make bench`, `make unit-mbist` and `make sync-inputs` |
-| `make bench` | the nineteen runs of the testbench under Verilator, about 40 s: the twelve of sign-off's bench (design.json, its limit) and seven more run by CI alone |
+| `make ci` | the test command (run by .ci/run): the model's cases are current, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan and constraint checks, the kit's decks on the supply pad straps (`make strap-drc`), `signoff run --early` on the placed database, the unit runs of the frame summary's cover, the top-level run `cover_bits`, the mutant proofs, the fault simulator's known answers and bad inputs, the twenty-one runs of `make bench`, `make unit-mbist` and `make sync-inputs` |
+| `make bench` | the twenty-one runs of the testbench under Verilator, about 50 s: the twelve of sign-off's bench (design.json, its limit) and nine more run by CI alone |
 | `make unit-cover` | the nine unit runs of the frame summary's cloud cover (saturation and the runs around it), run by CI |
 | `make unit-labeler`, `make unit-match-tx`, `make unit-front-control` | unit benches |
 | `make unit-mbist` | the memory BIST controller's unit run: every operation held to March C-, a second run without `rst_n`, an SRAM fault that must flag `mbist_fail`, and `mbist_en` high at the reset release (run by CI) |
 | `make sync-inputs` | the asynchronous inputs `rec_hold` and `mbist_en` each reach exactly one flip-flop in the RTL, the first stage of a `wrap_sync2` (run by CI) |
 | `make place`, `make cts`, `make route`, `make finish`, `make gds` | flow stages, each saving its database under `build/flow/` |
 | `make strap-drc` | the kit's main back-end and extra rules on the twelve supply pad regions of the floorplan |
-| `make chip` | every stage to the routed database, up to three timing ECO rounds (each timed by `signoff run --only timing` first, and each writing a database only where sign-off still finds a miss or a hold check below 0.05 ns), and the GDS with seal ring, the kit's TopMetal fill, Metal1 to Metal5 fill as arrays of fill cells (scripts/metal_fill.py) and Activ and GatPoly fill (scripts/layer_fill.py), copied to `build/chip/` |
+| `make chip` | every stage to the routed database, up to five timing ECO rounds (`ECO_ROUNDS`; `ECO_FIRST_ROUND` goes on from a verified round) (each timed by `signoff run --only timing` first, and each writing a database only where sign-off still finds a miss or a hold check below 0.05 ns), and the GDS with seal ring, the kit's TopMetal fill, Metal1 to Metal5 fill as arrays of fill cells (scripts/metal_fill.py) and Activ and GatPoly fill (scripts/layer_fill.py), copied to `build/chip/` |
 | `make views` | the hand-off views of `build/chip/` in `build/views/`: GDS, netlist with and without supply pins, LEF abstract, Liberty model and SPEF per corner, SDC per mode; `make views-commit` copies the small ones into views/, and `make check-views` holds them to sign-off's timing |
 | `make signoff` | `make chip`, `make views`, then `signoff run signoff/satuna.toml` on 11 cores beside the project's own checks on 4 (scan shift through both chains, four-state reset check, imaging against virus power, floorplan and clock targets, review timing, signal layers, hold cells, fault coverage), then the IR maps, the views check and the time of every stage (build/stage_times.txt); `make signoff-views` does the same on views already built |
 | `make spare-check`, `make spare-cells` | the spare cells of a database held to the floorplan's island list (`SPARE_ODB`); the hand-off view views/spare_cells.csv, the islands drawn on the final GDS and on a plan, the count by kind and their leakage |
 | `make mutant-proofs` | the equivalence proofs of two mutants and their controls (about 5 minutes, run by CI) |
 | `make bench-cover` | the top-level run `cover_bits`: cover bits 15:10 and the saturation (about 90 s, run by CI) |
 | `make fault-coverage` | the random-pattern stuck-at coverage of the final netlist in full-scan test, the spares and the clock and reset trees counted apart (about 2.5 minutes, one thread); CI runs its known-answer netlists and its bad inputs |
-| `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; about 40 minutes on one thread, run by hand |
+| `make antenna-strict` | the kit's antenna deck made strict at run time (no credit for a driver that only a higher metal joins) on the final GDS, failing on a marker inside an SRAM; 74 to 93 minutes on one thread in release 1.3, run by hand |
 | `make hold-cells`, `make clock-picture` | the hold cells of the routed database by origin; a picture of the routed `pix_clk` tree (`CLOCK_PICTURE_ODB`, `CLOCK_PICTURE_PNG`) |
 
 The kit's extra rules are left out of the whole run, as sign-off does at a release of over
