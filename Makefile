@@ -159,7 +159,12 @@ eco:
 	  -j $(FLOW_CORES) > $(ECO_LOGS)/input_timing.log 2>&1 || true
 	grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF' $(ECO_LOGS)/input_timing.log
 	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	$(call timed,$(ECO_VARIANT) eco_sram_antenna) env ANT_IN=$(ECO_FROM)/6_final.odb ANT_OUT=$(ECO_REPORTS)/sram_antenna.tsv \
+	  openroad -python -exit flow/sram_antenna.py > $(ECO_LOGS)/sram_antenna.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/sram_antenna.log; exit 1; }
+	grep '^sram-antenna:' $(ECO_LOGS)/sram_antenna.log
 	$(call timed,$(ECO_VARIANT) eco_repair) env ECO_IN=$(ECO_FROM)/6_final.odb ECO_SDC=$(ECO_FROM)/6_1_fill.sdc \
+	  ECO_ANTENNA=$(ECO_REPORTS)/sram_antenna.tsv \
 	  ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_TIMING=$(ECO_SIGNOFF)/timing ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \

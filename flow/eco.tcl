@@ -86,7 +86,21 @@ if {[info exists ::env(ECO_TIMING)] && [file isdirectory $::env(ECO_TIMING)] && 
   }
 }
 
-# Stop here unless a violation or a hold check below the margin remains
+# SRAM inputs that flow/sram_antenna.py flags on this database: metal that reaches the pin with
+# no driver or diode joined on the steps below it
+if {![info exists ::env(ECO_ANTENNA)] || ![file exists $::env(ECO_ANTENNA)]} { utl::error FLW 955 "no SRAM antenna table (ECO_ANTENNA)" }
+set antenna_pins {}
+set file [open $::env(ECO_ANTENNA)]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string match "instance\t*" $line]} continue
+  set fields [split $line "\t"]
+  if {[llength $fields] != 7} { utl::error FLW 956 "unread line in $::env(ECO_ANTENNA): $line" }
+  if {[lindex $fields 6] eq "yes"} { lappend antenna_pins [lrange $fields 0 5] }
+}
+close $file
+puts "eco: [llength $antenna_pins] SRAM inputs flagged by flow/sram_antenna.py"
+
+# Stop here unless a violation, a hold check below the margin or a flagged SRAM input remains
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
@@ -112,7 +126,7 @@ if {$extracted && [info exists ::env(ECO_TIMING)]} {
   puts "eco: sign-off's timing checks that fail: [expr {[llength $failing] ? $failing : "none"}]"
   set judged 1
 }
-if {[dict size $other_mode_pins] == 0 && (($judged && [llength $failing] == 0) ||
+if {[dict size $other_mode_pins] == 0 && [llength $antenna_pins] == 0 && (($judged && [llength $failing] == 0) ||
     (!$judged && $setup >= 0 && $hold >= 0 && $electrical == 0))} {
   puts "eco: no violation, nothing to do"
   exit 0
@@ -273,6 +287,52 @@ foreach line [split $text "\n"] {
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   puts "eco: $name buffered beside the macro"
   incr buffered
+}
+
+# Give each flagged SRAM input a buffer beside its pin, outside the macro on the pin's side, with
+# the pin's diodes on its output: the net from the buffer to the pin is a few micrometres long,
+# and the long wire ends at the buffer's input, a standard cell that the flow's and sign-off's
+# antenna checks read. A clock pin is left as it is, and listed.
+set antenna_buffered 0
+foreach entry $antenna_pins {
+  lassign $entry inst_name pin_name net_name estimate
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { utl::error FLW 957 "no instance $inst_name" }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne $net_name} { utl::error FLW 958 "$inst_name/$pin_name is not on net $net_name" }
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco: $inst_name/$pin_name left unbuffered, a clock pin, estimate $estimate"
+    continue
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set sides [list \
+    [list [expr {$y - [$box yMin]}] south] [list [expr {[$box yMax] - $y}] north] \
+    [list [expr {$x - [$box xMin]}] west] [list [expr {[$box xMax] - $x}] east]]
+  set step [expr {5.0 * $dbu}]
+  switch [lindex [lsort -integer -index 0 $sides] 0 1] {
+    south { set y [expr {[$box yMin] - $step}] }
+    north { set y [expr {[$box yMax] + $step}] }
+    west { set x [expr {[$box xMin] - $step}] }
+    east { set x [expr {[$box xMax] + $step}] }
+  }
+  set loads [list $inst_name/$pin_name]
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+    set near [[$load getInst] getBBox]
+    if {abs(([$near xMin] + [$near xMax]) / 2 - $x) + abs(([$near yMin] + [$near yMax]) / 2 - $y) < 30 * $dbu} {
+      lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_pins $inst_name/$pin_name]] \
+    -load_pins [get_pins $loads] -buffer_name eco_sram_antenna_$antenna_buffered \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts "eco: $inst_name/$pin_name buffered beside its pin with [expr {[llength $loads] - 1}] diodes, estimate $estimate"
+  incr antenna_buffered
 }
 
 # Split clock nets over the fanout limit of 8 under buffers of their own, so that every load

@@ -1,10 +1,12 @@
 # Antenna diodes at the SRAM inputs
 
-# Every macro input gets a diode, because the macro abstracts carry no antenna values, so the
-# flow's antenna repair and sign-off's check never see the gates behind these pins. Tied inputs
-# get one too: their tie cells sit 10 to 50 um away, and a diode on a constant costs no timing.
-# The gates that a macro drives are standard cells, whose gate areas those checks read, and a
-# diode there would load the read path, so they get none.
+# Every macro input gets a diode. The macro abstracts give each input's gate area, but the
+# SRAM's own wire behind the pin takes up to 82.4 of the limit of 200 (ANTENNAMAXAREACAR), which
+# the flow's antenna repair and sign-off's check do not add. Tied inputs get one too: their tie
+# cells sit 10 to 50 um away, and a diode on a constant costs no timing. Each gate that a macro
+# drives gets one beside it as well. A diode counts only from the metal at which the route joins
+# it, which the router does not choose for it, so the ECO stage reads each SRAM input's route
+# (flow/sram_antenna.py) and gives a pin whose metal still reaches the flag a buffer beside it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -272,6 +274,30 @@ foreach net $clock_nets {
     [[$iterm getMTerm] getName] [$net getName] [$sibling getName] [expr {$distance / double($dbu)}]]
 }
 
+# A diode beside each gate that an SRAM output drives, on the load's own spot, for the legalizer
+# to set beside it: the SRAM's output wire and the route to the gate make one antenna, and a new
+# route can leave that gate's part of the net with no driver joined below its top metal
+set load_diodes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isOutputSignal] || [[$load getInst] getMaster] eq $diode_master} continue
+      if {[[[$load getInst] getMaster] isBlock]} continue
+      set cell [[$load getInst] getBBox]
+      set pin [$load getBBox]
+      set diode [odb::dbInst_create $block $diode_master sram_load_diode_[llength $load_diodes]]
+      $diode setOrient [[$load getInst] getOrient]
+      $diode setLocation [expr {min(max([$pin xMin] - $diode_width / 2, [$cell xMin]), [$cell xMax] - $diode_width)}] [$cell yMin]
+      $diode setPlacementStatus PLACED
+      odb::dbITerm_connect [$diode findITerm $diode_mterm] [$output getNet]
+      lappend load_diodes [list $diode $load]
+    }
+  }
+}
+puts "Diodes: [llength $load_diodes] beside the gates that the SRAMs drive"
+
 # Tie the diodes to the supplies and legalize. The diodes stay firm, so that this and every
 # later legalization moves other cells, such as hold buffers at the macro pins, and not them.
 global_connect
@@ -299,3 +325,20 @@ dict for {macro number} $per_macro {
     [expr {[dict get $farthest $macro] / double($dbu)}]]
 }
 puts "Diodes: $count placed"
+set farthest 0
+set beyond 0
+foreach entry $load_diodes {
+  lassign $entry diode load
+  set box [$diode getBBox]
+  set pin [$load getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) +
+    abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $limit} {
+    incr beyond
+    puts [format "Diodes: %s of %s/%s is %.1f um from its pin" [$diode getName] [[$load getInst] getName] \
+      [[$load getMTerm] getName] [expr {$distance / double($dbu)}]]
+  }
+}
+puts [format "Diodes: %d beside the gates that the SRAMs drive, the farthest %.1f um from its pin, %d over %.0f um" \
+  [llength $load_diodes] [expr {$farthest / double($dbu)}] $beyond [expr {$limit / $dbu}]]
