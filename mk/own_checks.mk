@@ -227,8 +227,9 @@ signal-layers:
 # Antennas at the SRAM inputs in the GDS, with the kit's antenna deck made strict at run time,
 # so that a diode counts only from the metal step at which it joins the gate's net. The kit's
 # deck credits a driver that only a higher metal joins, and sign-off's check reads the SRAM
-# abstracts, which carry no antenna values, so neither flags the gates inside the macros. The
-# deck takes about 50 minutes on one thread, so this check is run by hand on the final GDS.
+# abstracts' gate areas without the SRAM's own wire behind each pin, so neither flags these
+# gates. The deck takes about an hour on one thread, so this check is run by hand on the final
+# GDS.
 KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= $(CHIP_DIR)/satuna_chip.gds
 ANTENNA_ODB ?= $(CHIP_DIR)/satuna_chip.odb

@@ -4,9 +4,13 @@ SRAM input diodes
 The kit's antenna rules, counted without the credit for a driver that only a higher metal
 joins, found 78 Ant.b markers on 18 gate fingers of 9 inputs inside the SRAM macros of
 release 1.0 (runs/release_1_0.rst, cumulative ratios of 214.9 to 264.0 against 200). The
-flow cannot see these gates, because the macro abstracts carry no antenna values, so neither
-its antenna repair nor sign-off's antenna check counts them. Release 1.1 puts an antenna
-diode (``sg13g2_antennanp``) beside every SRAM input before global routing.
+macro abstracts give each input's gate area (``ANTENNAGATEAREA``, 0.20085 um2 on
+``A_BIST_ADDR[0]``), but not the SRAM's own wire behind the pin as metal that the flow's
+antenna repair or sign-off's antenna check adds: the abstracts give it as a ratio
+(``ANTENNAMAXAREACAR``, up to 82.4 of the limit of 200). Release 1.1 puts an antenna diode
+(``sg13g2_antennanp``) beside every SRAM input before global routing; release 1.3 adds one
+beside each gate that an SRAM output drives, and an ECO step that reads each SRAM input's
+route (section Release 1.3 below).
 
 The flow change
 ---------------
@@ -17,9 +21,10 @@ global route stage on the built tree, and the Makefile's stale check restarts th
 signal net, places one diode on the nearest free sites outside the macro on the side that the
 pin faces, connects it to the pin's net, runs ``global_connect`` and ``detailed_placement``,
 and fails (FLW-0961, FLW-0962) where a diode is more than 20 um from its pin. Tied inputs get
-a diode as well, since their tie cells sit 10 to 50 um from the pins. The gates that the
-macros drive are standard cells, whose antenna data the flow and sign-off read, so they get
-none, and a diode there would load the read path.
+a diode as well, since their tie cells sit 10 to 50 um from the pins. Since release 1.3 each
+gate that a macro drives gets a diode too, set on the gate's own spot for the legalizer to
+place beside it; the script lists each such diode that ends more than 20 um from its gate's
+pin, and does not fail on it.
 
 Three things were needed to keep the diodes on their pins through the repairs of the global
 route stage. Each was found on a global route of base's ``4_cts.odb`` from release 1.0.
@@ -182,3 +187,61 @@ The diodes went through detailed route and sign-off in runs c2 and c3 (runs/cloc
 1,734 diodes, each within 20 um of its pin, 0 overflow at global route, DRC and LVS (30 of 30)
 passing. ``make antenna-strict`` gave 0 markers on the GDS of c2 (2,508 s, 3.8 GB) and of c3
 (2,468 s, 3.9 GB), with the same strict deck that fails release 1.0's GDS with 78 markers.
+
+Release 1.3: the gates that the SRAMs drive, and the ECO step
+-------------------------------------------------------------
+
+A diode beside a pin counts in the strict reading of the kit's rules only from the metal step
+at which the route joins it, and the router does not choose that step for it. Two steps of
+the flow see to the pins and gates of the SRAMs beyond the diodes of release 1.1.
+
+* flow/sram_diodes.tcl sets a diode on the spot of each standard cell gate that an SRAM output
+  drives (368 outputs, each with one load), for the legalizer to place beside it, and lists
+  each one that ends more than 20 um from its gate's pin.
+* Each ECO round first runs flow/sram_antenna.py on its input database (``openroad
+  -python``). For each SRAM input it decodes the net's routed wire into metal boxes, joins
+  boxes that touch on one layer and the layers of each via, and walks the metal steps from
+  Metal1 to TopMetal2 as the strict reading does: at each step, the metal of that layer in
+  the pin's part of the net, over the pin's gate area from the abstract, counts only while no
+  driver output or diode is in that part. The sum over the steps plus the SRAM's own share
+  (``ANTENNAMAXAREACAR``) is the pin's estimate. A pin at or over 150 is flagged, and
+  flow/eco.tcl gives it a ``sg13g2_buf_2`` 5 um outside the macro on the pin's side, with the
+  pin's diodes on the buffer's output; a round runs where only such a pin is flagged. The
+  table goes to the round's reports (``sram_antenna.tsv``). A clock pin is never buffered; it
+  would be listed in the round's log.
+
+The estimate is the flow's own reading of the database, with the abstract's gate area, and
+not a check: ``make antenna-strict`` reads the GDS with the gates inside the SRAMs. On the
+gcd design's route (the flow scripts' example) the same walk gives 45.7 at Metal2 for
+``output74/A`` where ``check_antennas -verbose`` gives 43.98, both with the driver joined on
+Metal3.
+
+In clean run rel13e (runs/release_1_3.rst) the first ECO round flagged one pin of 1,734, and
+the second none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed database
+     - after ECO round 1
+   * - first step at which a driver or diode joins: Metal2 / Metal3 / Metal4 / Metal5
+     - 1,000 / 656 / 66 / 12
+     - 997 / 660 / 66 / 11
+   * - highest estimate
+     - 223.5, ``proj_table`` ``A_BIST_ADDR[0]`` (net ``net8638``), joined on Metal5
+     - 87.6, ``feat_cloud`` ``A_ADDR[9]``, joined on Metal3
+   * - ``proj_table`` ``A_BIST_ADDR[0]``
+     - 223.5
+     - 54.9, behind ``eco_sram_antenna_012099`` with its diode, joined on Metal3
+   * - pins at or over 150
+     - 1
+     - 0
+
+``make antenna-strict`` on rel13e's GDS found no marker inside an SRAM (3,752 s, 3.9 GB).
+The two nets that it lists, at ratios of 202.4 and 200.5, end at a delay cell and an
+``a21oi_1``, outside the SRAMs. Two of the 368 diodes at the gates that the SRAMs drive ended
+21.8 and 23.1 um from their gates' pins (``rec_fifo`` read registers ``rdata[16]`` and
+``rdata[21]``). The flag of 150 is not tied to a measured margin between the estimate and
+the strict deck, since no strict probe ran on the routed database before the ECO. The highest
+estimate below it was 87.6, and the one pin over it read 223.5.
