@@ -104,9 +104,11 @@ $(FLOW_RESULTS)/satuna_chip.gds: $(FLOW_RESULTS)/6_final.gds
 # sign-off and repairs what that run found, with its parasitics, in a variant of its own; the
 # GDS is streamed from the last round that changed the database
 CHIP_DIR = build/chip
-# A round only runs where sign-off still finds a miss after the one before: in run c2 the
-# second round's hold buffers were not timed by sign-off before the views were written, and in
-# run rel13c three rounds left a setup miss
+# A round only runs where sign-off still finds a miss or a setup goal below its bound after the
+# one before: in run c2 the second round's hold buffers were not timed by sign-off before the
+# views were written, and in run rel13c three rounds left a setup miss. Each round after the
+# first reads the round before's timing, and stops once the setup goal alone is missed and
+# gained less than 5 ps
 ECO_ROUNDS ?= 5
 RESULTS_OF = $(FLOW_WORK)/results/ihp-sg13g2/satuna/$(1)
 
@@ -119,7 +121,8 @@ chip: finish
 	if [ $(ECO_FIRST_ROUND) -gt 1 ]; then from=$(FLOW_VARIANT)_eco$$(($(ECO_FIRST_ROUND) - 1)); \
 	  test -e $(call RESULTS_OF,$$from)/6_final.odb || { echo "chip: no round $$(($(ECO_FIRST_ROUND) - 1)) to go on from"; exit 1; }; fi; \
 	for round in $$(seq $(ECO_FIRST_ROUND) $(ECO_ROUNDS)); do \
-	  $(MAKE) --no-print-directory eco ECO_FROM_VARIANT=$$from ECO_VARIANT=$(FLOW_VARIANT)_eco$$round || exit 1; \
+	  previous=; if [ $$round -gt 1 ]; then previous=build/signoff/$(FLOW_VARIANT)_eco$$(($$round - 1))-input/report.json; fi; \
+	  $(MAKE) --no-print-directory eco ECO_FROM_VARIANT=$$from ECO_VARIANT=$(FLOW_VARIANT)_eco$$round ECO_PREVIOUS_REPORT=$$previous || exit 1; \
 	  if [ -e $(call RESULTS_OF,$(FLOW_VARIANT)_eco$$round)/6_final.odb ]; then from=$(FLOW_VARIANT)_eco$$round; else break; fi; \
 	done; \
 	echo "chip: final database from variant $$from"; \
@@ -142,6 +145,7 @@ chip-views:
 # violation remains
 ECO_FROM_VARIANT ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco1
+ECO_PREVIOUS_REPORT ?=
 ECO_FROM = $(call RESULTS_OF,$(ECO_FROM_VARIANT))
 ECO_RESULTS = $(call RESULTS_OF,$(ECO_VARIANT))
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/satuna/$(ECO_VARIANT)
@@ -164,7 +168,7 @@ eco:
 	  || { tail -20 $(ECO_LOGS)/sram_antenna.log; exit 1; }
 	grep '^sram-antenna:' $(ECO_LOGS)/sram_antenna.log
 	$(call timed,$(ECO_VARIANT) eco_repair) env ECO_IN=$(ECO_FROM)/6_final.odb ECO_SDC=$(ECO_FROM)/6_1_fill.sdc \
-	  ECO_ANTENNA=$(ECO_REPORTS)/sram_antenna.tsv \
+	  ECO_ANTENNA=$(ECO_REPORTS)/sram_antenna.tsv ECO_PREVIOUS_REPORT=$(ECO_PREVIOUS_REPORT) \
 	  ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_TIMING=$(ECO_SIGNOFF)/timing ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \

@@ -67,8 +67,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # on Metal5, at half their capacitance, so that two ECO rounds had to mend 1.2 ns after routing
 export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 
-# Repair margins: pins over their capacitance limit had passed repair in an earlier run
-export SETUP_SLACK_MARGIN = 0.1
+# Repair margins: pins over their capacitance limit had passed repair in an earlier run. The
+# setup margin lies above release 1.1's target of +0.170 ns at sign-off, since the routed
+# database reads about what the flow's repair reached: +0.100 ns on a margin of 0.1 in run rel13e
+export SETUP_SLACK_MARGIN = 0.25
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

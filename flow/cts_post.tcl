@@ -5,10 +5,14 @@ source [file join [file dirname [info script]] scan_cells.tcl]
 set block [ord::get_db_block]
 set max_fanout 8
 
+# Loads of a net against the fanout limit. A macro input counts twice, since flow/sram_diodes.tcl
+# puts an antenna diode on its net after the tree is built, and a leaf must keep room for it.
 proc load_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { incr count }
+    if {[$iterm isOutputSignal]} continue
+    incr count
+    if {[[[$iterm getInst] getMaster] isBlock]} { incr count }
   }
   return $count
 }
@@ -46,9 +50,15 @@ foreach net [$block getNets] {
   lappend leaves $net
 }
 
-# Hang each SRAM clock pin on the leaf that clocks the macro's read register, or else on the
-# nearest leaf of the same root, below the fanout limit
+# Hang each SRAM clock pin on a leaf that clocks the macro's read registers, where that leaf has
+# room for the pin and its diode. Where none has, the pin gets a leaf of its own: a new buffer on
+# the parent net of the read register leaf nearest the pin, beside that leaf's buffer, so that the
+# macro keeps its read registers' arrival and no register leaves the leaf that the tree gave it.
+# In run rel13e the pins filled their leaves to the limit, and the diodes then moved 16 registers
+# to other leaves, one of them 238 um away. A pin whose macro drives no register goes on the
+# nearest leaf of its root with room.
 set hung 0
+set own_leaves {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   set inst [$iterm getInst]
@@ -63,22 +73,49 @@ foreach entry $::sram_clock_pins {
     }
   }
   set best ""
-  foreach net $leaves {
-    if {[load_count $net] >= $max_fanout || [clock_root $net] ne $root} continue
-    set rank [list [expr {![dict exists $preferred [$net getName]]}] [distance_um $iterm $net]]
-    if {$best eq "" || [lindex $rank 0] < [lindex $best 0] ||
-        ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
-      set best [list {*}$rank $net]
+  set nearest_read ""
+  foreach net [concat $leaves [dict keys $own_leaves]] {
+    if {[clock_root $net] ne $root} continue
+    set read [expr {[dict exists $preferred [$net getName]] ||
+      ([dict exists $own_leaves $net] && [dict get $own_leaves $net] eq $inst)}]
+    set distance [distance_um $iterm $net]
+    if {$read && ![dict exists $own_leaves $net] && ($nearest_read eq "" || $distance < [lindex $nearest_read 0])} {
+      set nearest_read [list $distance $net]
     }
+    if {[load_count $net] > $max_fanout - 2} continue
+    if {[dict size $preferred] && !$read} continue
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
-  if {$best eq ""} { utl::error FLW 941 "no leaf of $root_name with room for [$inst getName]/[[$iterm getMTerm] getName]" }
-  set leaf [lindex $best 2]
+  if {$best ne ""} {
+    set leaf [lindex $best 1]
+    set how [expr {[dict exists $own_leaves $leaf] ? "its macro's own leaf" :
+      [dict size $preferred] ? "read register leaf" : "nearest leaf"}]
+  } elseif {$nearest_read ne ""} {
+    set sibling [lindex $nearest_read 1]
+    set driver [[$sibling getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    if {[load_count $parent] >= $max_fanout} {
+      utl::error FLW 943 "no room on [$parent getName] for a leaf of [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set index [dict size $own_leaves]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$index]
+    set leaf [odb::dbNet_create $block clknet_sram_$index]
+    $leaf setSigType CLOCK
+    odb::dbITerm_connect [$buffer findITerm A] $parent
+    odb::dbITerm_connect [$buffer findITerm X] $leaf
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set own_leaves $leaf $inst
+    set how "leaf of its own beside [$driver getName]"
+  } else {
+    utl::error FLW 941 "no leaf of $root_name with room for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
   odb::dbITerm_connect $iterm $leaf
   puts [format "Clock: %s/%s on %s (%s, %.0f um from its buffer)" [$inst getName] [[$iterm getMTerm] getName] \
-    [$leaf getName] [expr {[lindex $best 0] ? "nearest leaf" : "read register leaf"}] [lindex $best 1]]
+    [$leaf getName] $how [distance_um $iterm $leaf]]
   incr hung
 }
-puts "Clock: $hung SRAM clock pins hung on the register tree"
+puts "Clock: $hung SRAM clock pins hung on the register tree, [dict size $own_leaves] on leaves of their own"
 
 # Size each leaf buffer of the tree to its load. The tree builder uses sg13g2_buf_16 at every
 # level, and a leaf drives seven flip-flops within 50 um, about 30 fF, which a buffer of a

@@ -111,6 +111,7 @@ puts "eco: [dict size $other_mode_pins] hold checks of sign-off below [format %.
 # Take sign-off's verdicts where its run is given: the pads' board loads, which sign-off
 # holds to their tables' range, always count here
 set judged 0
+set short {}
 if {$extracted && [info exists ::env(ECO_TIMING)]} {
   set report_path [file join [file dirname $::env(ECO_TIMING)] report.json]
   if {![file exists $report_path]} { utl::error FLW 953 "no $report_path" }
@@ -125,8 +126,45 @@ if {$extracted && [info exists ::env(ECO_TIMING)]} {
   }
   puts "eco: sign-off's timing checks that fail: [expr {[llength $failing] ? $failing : "none"}]"
   set judged 1
+
+  # Sign-off's setup goals (signoff/satuna.toml), release 1.1's target at the slow corner: a
+  # round also runs while a goal's figure lies below its bound, since the slack check passes at 0
+  # (run rel13e stopped at +0.165 ns against +0.170 ns)
+  set file [open signoff/satuna.toml]
+  set text [read $file]
+  close $file
+  set goals [regexp -all -inline {\[\[goal\]\]\s*figure\s*=\s*"(setup_slack_[^"]+)"\s*min\s*=\s*([-+0-9.]+)} $text]
+  if {[llength $goals] == 0} { utl::error FLW 959 "no setup goal in signoff/satuna.toml" }
+  set short {}
+  set lowest ""
+  foreach {- figure bound} $goals {
+    if {![dict exists $report figures $figure]} { utl::error FLW 964 "no figure $figure in $report_path" }
+    set value [dict get $report figures $figure]
+    if {$lowest eq "" || $value < $lowest} { set lowest $value }
+    if {$value < $bound} { lappend short [format "%s %.3f ns, at least %.3f ns" $figure $value $bound] }
+  }
+  puts "eco: sign-off's setup goals missed: [expr {[llength $short] ? [join $short {; }] : "none"}]"
+
+  # Where a missed goal is all that is left, and the round before gained less than 5 ps on it, a
+  # further round of sizing would do no better: the rounds stop, and sign-off reports the miss
+  if {[llength $short] && [llength $failing] == 0 && [dict size $other_mode_pins] == 0 && [llength $antenna_pins] == 0 &&
+      [info exists ::env(ECO_PREVIOUS_REPORT)] && $::env(ECO_PREVIOUS_REPORT) ne ""} {
+    set file [open $::env(ECO_PREVIOUS_REPORT)]
+    set previous [json::json2dict [read $file]]
+    close $file
+    set before ""
+    foreach {- figure bound} $goals {
+      if {![dict exists $previous figures $figure]} { utl::error FLW 965 "no figure $figure in $::env(ECO_PREVIOUS_REPORT)" }
+      set value [dict get $previous figures $figure]
+      if {$before eq "" || $value < $before} { set before $value }
+    }
+    if {$lowest - $before < 0.005} {
+      puts [format "eco: setup goal missed at %.3f ns, %+.3f ns over the round before: the rounds stop" $lowest [expr {$lowest - $before}]]
+      exit 0
+    }
+  }
 }
-if {[dict size $other_mode_pins] == 0 && [llength $antenna_pins] == 0 && (($judged && [llength $failing] == 0) ||
+if {[dict size $other_mode_pins] == 0 && [llength $antenna_pins] == 0 && (($judged && [llength $failing] == 0 && [llength $short] == 0) ||
     (!$judged && $setup >= 0 && $hold >= 0 && $electrical == 0))} {
   puts "eco: no violation, nothing to do"
   exit 0

@@ -103,7 +103,8 @@ foreach row [$block getRows] {
 }
 
 # Mark the sites that cells and hard blockages take in those rows. Fixed cells, such as the spare
-# cells, count as blockages, since the legalizer cannot move them aside for a diode.
+# cells, and the clock tree's cells, which stay in place below, count as blockages, since the
+# legalizer cannot move them aside for a diode.
 set taken {}
 set obstacles {}
 foreach blockage [$block getBlockages] {
@@ -125,6 +126,9 @@ foreach inst [$block getInsts] {
   set cell [$inst getBBox]
   if {![dict exists $rows_at [$cell yMin]]} continue
   set kind [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER} ? "fixed" : "cell"}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set kind fixed }
+  }
   foreach row [dict get $rows_at [$cell yMin]] {
     set box [$row getBBox]
     if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
@@ -199,79 +203,19 @@ foreach entry [lsort -integer -index 0 $pins] {
 }
 puts "Diodes: $crowded of $count placed over cells, for the legalizer to clear"
 
-# Keep the clock leaves within the Liberty's fanout limit of 8. A leaf that carries a macro's
-# clock pin is full already, so its diode would make 9: move one of its registers, a read
-# register of a macro only where the leaf has no other, to the nearest leaf with room among its
-# siblings, or failing that its cousins, which lie as deep in the tree.
-set read_registers {}
-foreach entry $pins {
-  foreach output [[[lindex $entry 3] getInst] getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] { dict set read_registers [$load getInst] 1 }
-  }
-}
-set clock_nets {}
+# The clock leaves stay within the Liberty's fanout limit of 8 with the diodes: flow/cts_post.tcl
+# leaves room for a diode beside each SRAM clock pin that it hangs on the tree. No register is
+# moved to another leaf here, since a register far from its new leaf's buffer arrives late.
 foreach entry $placed {
   set net [[lindex $entry 1] getNet]
-  if {[$net getSigType] eq "CLOCK" && $net ni $clock_nets} { lappend clock_nets $net }
-}
-foreach net $clock_nets {
-  set loads {}
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    if {![$iterm isOutputSignal]} { incr loads }
   }
-  if {[llength $loads] <= $max_fanout} continue
-  set best ""
-  set ancestor $net
-  for {set level 1} {$level <= 3 && $best eq ""} {incr level} {
-    set driver [[$ancestor getFirstOutput] getInst]
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set ancestor [$input getNet] }
-    }
-    set leaves [list $ancestor]
-    for {set depth 0} {$depth < $level} {incr depth} {
-      set below {}
-      foreach leaf $leaves {
-        foreach branch [$leaf getITerms] {
-          if {[$branch isOutputSignal]} continue
-          foreach output [[$branch getInst] getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            if {[[$output getNet] getSigType] eq "CLOCK"} { lappend below $output }
-          }
-        }
-      }
-      set leaves [lmap output $below {$output getNet}]
-    }
-    foreach output $below {
-      set sibling [$output getNet]
-      if {$sibling eq $net} continue
-      set room $max_fanout
-      foreach iterm [$sibling getITerms] {
-        if {![$iterm isOutputSignal]} { incr room -1 }
-      }
-      if {$room <= 0} continue
-      set target [[$output getInst] getBBox]
-      foreach iterm $loads {
-        set inst [$iterm getInst]
-        if {[$inst findITerm Q] eq "NULL"} continue
-        set box [$inst getBBox]
-        set distance [expr {abs([$box xMin] - [$target xMin]) + abs([$box yMin] - [$target yMin])}]
-        set rank [list [dict exists $read_registers $inst] $distance]
-        if {$best eq "" || [lindex $rank 0] < [lindex $best 0] ||
-            ([lindex $rank 0] == [lindex $best 0] && $distance < [lindex $best 1])} {
-          set best [list {*}$rank $iterm $sibling]
-        }
-      }
-    }
+  if {$loads > $max_fanout} {
+    utl::error FLW 963 "clock net [$net getName] has $loads loads with its diodes, over the fanout limit of $max_fanout"
   }
-  if {$best eq ""} {
-    utl::error FLW 963 "no leaf with room for a register of [$net getName]"
-  }
-  lassign $best read distance iterm sibling
-  $iterm disconnect
-  odb::dbITerm_connect $iterm $sibling
-  puts [format "Diodes: %s/%s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$net getName] [$sibling getName] [expr {$distance / double($dbu)}]]
 }
 
 # A diode beside each gate that an SRAM output drives, on the load's own spot, for the legalizer
@@ -300,8 +244,40 @@ puts "Diodes: [llength $load_diodes] beside the gates that the SRAMs drive"
 
 # Tie the diodes to the supplies and legalize. The diodes stay firm, so that this and every
 # later legalization moves other cells, such as hold buffers at the macro pins, and not them.
+# The clock tree's cells (buffers, inverters and gates that drive a clock net) are held in place
+# while the legalizer clears the diodes' sites, and set free again after: in run rel13e this step
+# moved one tree buffer by 18 um. Registers may move aside on their leaves, since the diodes
+# need the sites beside the SRAM pins where the read registers lie; the largest move is printed.
 global_connect
+set held {}
+set clocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[$iterm isOutputSignal]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    } else {
+      dict set clocked $inst [$inst getLocation]
+    }
+    break
+  }
+}
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+set moved 0
+set farthest 0
+dict for {inst place} $clocked {
+  lassign $place x y
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {(abs($x1 - $x) + abs($y1 - $y)) / double($dbu)}]
+  if {$distance > 0} { incr moved }
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "Diodes: %d clock tree cells held in place during legalization; %d of %d clocked cells moved, the farthest %.1f um" \
+  [llength $held] $moved [dict size $clocked] $farthest]
 
 # Check the distance of each diode from its pin after legalization
 set farthest {}

@@ -9,3 +9,14 @@ patience = 6
 # run in full on the final GDS in a drc run of their own (signoff/satuna_extra_rules.toml)
 [decks]
 extra_rules = false
+
+# Release 1.1's setup target (README, Targets): at least +0.170 ns at the slow corner in the
+# functional and MBIST modes. flow/eco.tcl reads these bounds, and its rounds go on while a figure
+# lies below them.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.170
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min = 0.170
