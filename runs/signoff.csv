@@ -7,7 +7,7 @@ satuna,bench_records_dropped,173
 satuna,cell_area_um2,933222
 satuna,core_area_um2,3.98304e+06
 satuna,die_area_um2,8.04565e+06
-satuna,excepted_endpoints,8434
+satuna,excepted_endpoints,8452
 satuna,exceptions,14
 satuna,hold_slack_ns,0.051326
 satuna,max_delays_ns,10
