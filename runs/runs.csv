@@ -57,3 +57,4 @@ rel13b,final,65021,57.31,0.243,0.00,0.050,0,0,933460,release_1_3.rst
 rel13c,final,65672,57.28,0.219,0.00,0.059,0,0,939618,release_1_3.rst
 rel13d,final,65484,57.42,0.269,0.00,0.052,0,0,937878,release_1_3.rst
 rel13e,final,65820,57.46,0.165,0.00,0.053,0,0,939375,release_1_3.rst
+rel13f,final,65999,57.53,0.277,0.00,0.051,0,0,942024,release_1_3.rst

@@ -22,12 +22,12 @@ section Release 1.2.
 
 **The design is not signed off.** This checkout holds release 1.3: ECO 1 in the RTL, spare
 cells for metal-only ECOs, new tests, and nine repairs of its function that were found after
-its first clean run `rel13` (section Release 1.3). Its clean run `rel13e` meets the die area
-goal and every sign-off check but routing's 'tool:' row once its views and record were
-renewed, and the strict antenna probe finds no marker at an SRAM input. One own check failed
-on it (the clock window at the slow corner), its setup slack at the slow corner (+0.165 ns)
-misses release 1.1's target of +0.170 ns, and the kit's extra rules in full have not yet run
-on its GDS, so release 1.2 stays the released design: release 1.1 (commit cd5bc60)
+its first clean run `rel13` (section Release 1.3). Its clean run `rel13f` meets every target
+of release 1.1 but the strict antenna probe's 0 markers (one standard cell net at a ratio of
+200.4, none at an SRAM input) and passes every own check, and sign-off failed on it only where
+the checkout held `rel13e`'s views and record and the pending rows of the two setup goals that
+it met. A `make signoff` at the commit that renewed them was running when this was written. The kit's extra rules in full have not
+ended on its GDS, so release 1.2 stays the released design: release 1.1 (commit cd5bc60)
 with ECO 1, the frame's cloud cover, on its routed database (commit 01428d9), built from an
 empty build folder by one `make signoff` (run `rel12`). Sign-off's verdict on both of its
 levels, `satuna_eco1` and `satuna`, is SIGNOFF OPEN, with every check passed but routing, and
@@ -69,122 +69,116 @@ is), each frame marker whose own pixel the receiver drops lowered the number of 
 summary by one (the number now travels with the marker pixel), and, found after the clean run
 `rel13c`, such a marker restarted the line numbers of the frame before it (the receiver now
 restarts them only with a kept marker pixel). The design with all nine repairs was laid out
-in the clean run `rel13d`. The clean run `rel13e`, which this section describes with
-`rel13d`'s figures beside it, adds two flow steps at the SRAMs: a diode beside each gate that
-an SRAM output drives, and an ECO step that reads each SRAM input's routed net and buffers a
-pin beside it where no driver or diode joins the net low enough (runs/sram_diodes.rst).
-runs/release_1_3.rst records the placement probe `r13pre`, the trial `r13a`, the clean runs
-`rel13`, `rel13b`, `rel13c` and `rel13d`, the repairs and the clean run `rel13e`.
+in the clean run `rel13d`. The clean run `rel13f`, which this section describes with
+`rel13e`'s figures beside it, lays it out with a diode beside each SRAM input and each gate
+that an SRAM output drives, an ECO step that buffers an SRAM input whose routed net no driver
+or diode joins low enough (runs/sram_diodes.rst), each SRAM clock pin on a leaf with room for
+its diode, and ECO rounds that go on until sign-off's setup goals (release 1.1's setup target)
+are met. runs/release_1_3.rst records the placement probe `r13pre`, the trial `r13a`, the clean
+runs `rel13` to `rel13f` and the repairs between them.
 
-**Release 1.3 is not signed off.** Its clean run `rel13e`, `make cts` at f0a2b59 and then
-`make signoff` at 7ccf64c in one fresh clone with an empty build folder, gave `SIGNOFF FAIL
-satuna (not signed off): 28 passed; failed: rebuilt, record; open: routing`. Rebuilt and
-record compared `rel13d`'s Liberty models and its 8,432 excepted endpoints (8,434 in
-`rel13e`). Both were renewed from `rel13e` (views/ by `make views-commit`, runs/signoff.csv
-by `--record` on the exceptions check), and sign-off's rebuilt, exceptions and record checks
-then passed on its build. Routing stands under its 'tool:' row, so sign-off on that build
-would read OPEN, but no `make signoff` has run at a commit that holds the renewed files. The
-strict antenna probe passed (no marker at an SRAM input). The clock-targets check failed
-(0.541 ns at the slow corner against 0.5 ns, behind a clock buffer that ECO round 1 gave one
-register), and the setup slack at the slow corner, +0.165 ns, misses release 1.1's target of
-+0.170 ns. The kit's extra rules in full have not run on its GDS, so release 1.2 stays the
+**Release 1.3 is not signed off.** Its clean run `rel13f`, `make signoff` at 9d7367e in a
+fresh clone with an empty build folder, gave `SIGNOFF FAIL satuna (not signed off): 27 passed;
+failed: rebuilt, goals, record; open: routing`. Rebuilt and record compared `rel13e`'s Liberty
+models and excepted endpoints (8,434; 8,452 in `rel13f`), and goals failed the pending rows of
+the two setup goals, which `rel13f` met. Commit bc96a0a renewed the views and the record from
+its build and took those rows out. `make signoff
+FLOW_CORES=12 ECO_FIRST_ROUND=3` at bc96a0a on the same build, which takes the ECO rounds as
+they stand, started at 05:34:02 and had not ended when this was written; its GDS differs from
+the clean run's in the date fields of its records alone (scripts/gds_dates.py). Every own check passed on `rel13f`, clock-targets
+included, and the strict antenna probe found no marker at an SRAM input. The kit's extra rules
+in full started on its GDS and had not ended when this was written, so release 1.2 stays the
 released design.
 
-![Layout of release 1.3, run rel13e](doc/img/satuna_layout_rel13e.png)
+![Layout of release 1.3, run rel13f](doc/img/satuna_layout_rel13f.png)
 
-The picture is `rel13e`'s final GDS (`make layout-picture`), drawn by scripts/layout_png.py.
+The picture is `rel13f`'s final GDS (`make layout-picture`), drawn by scripts/layout_png.py.
 doc/img/spare_cells.png draws the 56 spare cell islands on `rel13b`'s GDS (`make spare-cells`),
 and doc/img/spare_islands.png names them on a plan of the die.
 
 | item | value |
 |---|---|
-| design files | commit 7ccf64c: release 1.3 with all nine function repairs, the outline held at the frozen height, the diodes at the gates that the SRAMs drive and the SRAM antenna step of the ECO rounds; later commits add `rel13e`'s views, record, picture and run records |
-| clean run `rel13e` | in a fresh clone with `build/` a link to the new, empty folder /var/cache/satuna-rel13e: `make cts FLOW_CORES=12` at f0a2b59 from 20:44:42 to 20:58:13 on 2026-12-26, then `make signoff FLOW_CORES=12` at 7ccf64c (which changes no input of the stages up to the tree) from 20:58:17 to 23:41:32, sign-off 1.6d on 11 threads; the strict antenna probe and the layout picture beside sign-off |
-| its verdict | `SIGNOFF FAIL satuna (not signed off): 28 passed; failed: rebuilt, record; open: routing; not applicable: frozen, levels, faults`; record 19 of 20 (`excepted_endpoints: 8434, recorded as 8432`), rebuilt 4 of 7 (`rel13d`'s Liberty models in views/) |
-| renewal | views/ by `make views-commit` and runs/signoff.csv by `signoff run signoff/satuna.toml --only exceptions,record --record`, both from `rel13e`'s build; then `--only rebuilt,exceptions,record`: `PASS  rebuilt      7 of 7`, `PASS  exceptions   3 of 3`, `PASS  record       4 of 4` |
-| own checks of `rel13e` | scan-shift, xcheck, power-compare, floorplan-targets, review-timing, signal-layers, hold-cells, fault-coverage, ir-maps and check-views passed; **clock-targets failed** at the slow corner (0.541 ns) |
-| test coverage without the spares | `make fault-coverage` on `rel13e`'s netlist gives a random-pattern stuck-at coverage of 89.38% (332,352 of 371,856 faults), 87.71% with the spares' pins counted as undetected; no test pattern generation is run, so this is a lower bound |
-| ECO rounds | routed database +0.100 ns of setup and -0.096 ns of hold in sign-off's timing, one SRAM input flagged (`proj_table` A_BIST_ADDR[0], estimate 223.5); round 1: the buffer beside that pin, 53 delay cells, 2 hold buffers, 2 buffers and 2 resizes for slew and fanout, 6 resized for setup, a private clock buffer for `cloud_hold_word[35]`, the SPI clock's root split (+0.165 / +0.053 ns, every timing check passed); round 2 found no SRAM input flagged and nothing to do, so the views come from `base_eco1` (runs/release_1_3.rst) |
-| strict antenna probe | `make antenna-strict` on `rel13e`'s GDS, 22:07:35 to 23:10:06 (3,752 s, 3.9 GB, one thread): `antenna-strict: PASS no marker at an SRAM input`; two nets outside the SRAMs listed, at 202.4 (a delay cell on `core.bist_addr[9]`) and 200.5 (an `a21oi_1`) |
-| the kit's extra rules in full | not run on `rel13`, `rel13b`, `rel13c`, `rel13d` or `rel13e` (about six hours alone) |
+| design files | commit 9d7367e: release 1.3 with all nine function repairs, the outline held at the frozen height, the diodes at the SRAM inputs and at the gates that the SRAMs drive, the SRAM antenna step of the ECO rounds, SRAM clock pins on leaves with room for their diodes, a setup repair margin of 0.25 ns and the setup goals in sign-off and the ECO rounds; commit bc96a0a adds `rel13f`'s views and record, and later commits its run records and picture |
+| clean run `rel13f` | `make signoff FLOW_CORES=12` at 9d7367e in a fresh clone with `build/` a link to the new, empty folder /var/cache/satuna-rel13f, from 01:55:33 to 05:31:18 on 2026-12-27, sign-off 1.6d on 11 threads; the strict antenna probe, the kit's extra rules and a CI run beside sign-off |
+| its verdict | `SIGNOFF FAIL satuna (not signed off): 27 passed; failed: rebuilt, goals, record; open: routing; not applicable: frozen, levels, faults`; rebuilt 4 of 7 (`rel13e`'s Liberty models in views/), record 19 of 20 (`excepted_endpoints: 8452, recorded as 8434`), goals 4 of 6 (`nothing fails under the pending row` of each setup goal) |
+| renewal | commit bc96a0a: views/ by `make views-commit` and runs/signoff.csv by `signoff run signoff/satuna.toml --only exceptions,record --record` (exceptions 3 of 3), both from `rel13f`'s build; the rows of the two setup goals and of clock-targets out of signoff/pending |
+| own checks of `rel13f` | scan-shift (2,946 and 2,947 flops), xcheck, power-compare, floorplan-targets, clock-targets (0.333 ns slow, 0.187 ns fast), review-timing, signal-layers, hold-cells, fault-coverage, ir-maps and check-views passed |
+| test coverage without the spares | `make fault-coverage` on `rel13f`'s netlist gives a random-pattern stuck-at coverage of 89.36% (332,834 of 372,472 faults), 87.70% with the spares' pins counted as undetected; no test pattern generation is run, so this is a lower bound |
+| ECO rounds | routed database +0.186 ns of setup and -0.075 ns of hold in sign-off's timing, one SRAM input flagged (`proj_table` A_BIST_ADDR[0], estimate 222.2); round 1: the buffer beside that pin, 150 delay cells on sign-off's hold checks, 19 hold buffers, the SPI clock's root split (+0.278 / +0.039 ns, one capacitance miss); round 2: 4 delay cells, 1 buffer and 4 resizes (+0.277 / +0.051 ns, every timing check passed and the setup goals met); round 3 had nothing to do, so the views come from `base_eco2` (runs/release_1_3.rst); no register has a clock buffer of its own |
+| strict antenna probe | `make antenna-strict` on `rel13f`'s GDS, 03:43:59 to 04:54:52 (4,241 s, 3.9 GB, one thread): `antenna-strict: PASS no marker at an SRAM input`; one net outside the SRAMs listed, at 200.4 (a scan flip-flop in `count_records`) |
+| the kit's extra rules in full | `signoff run signoff/satuna_extra_rules.toml --only drc --out build/signoff/satuna-extra-rules -j 4` on `rel13f`'s GDS, started at 03:43:58 beside sign-off; not ended when this was written (about six hours alone) |
 | spare cells | the same 56 islands of 18 spare and 5 tie cells as `rel13b` (1,008 spares and 280 ties); `check_spares: passed` on the final database, so none was moved, resized or removed |
-| mutants and coverage | sign-off's mutants 29 of 30 (96.667%) and 19 of 20 (95.0%), lines 98.788%, branches 98.204% (`rel13e`); `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design |
-| testbench | sign-off's twelve runs (bench 16 of 16, gatesim 24 of 24 on `rel13e`), and the nine runs of the repairs in `make bench` and CI |
+| mutants and coverage | sign-off's mutants 29 of 30 (96.667%) and 19 of 20 (95.0%), coverage 3 of 3 (`rel13f`); `make mutant-proofs` proves the write address bit 2 and `op_retire` mutants equal to the design |
+| testbench | sign-off's twelve runs (bench 16 of 16, gatesim 24 of 24 on `rel13f`), and the nine runs of the repairs in `make bench` and CI |
 | cover at the top level | `make bench-cover` (run `cover_bits`, about 90 s, in CI) reaches cover bits 15:10 and the saturation; `make unit-cover` stays in CI |
 
-Large views of `rel13e` (build/chip and build/views, not committed;
-runs/release_1_3e_views.sha1 holds their sums):
+Large views of `rel13f` (build/chip and build/views, not committed;
+runs/release_1_3f_views.sha1 holds their sums):
 
 | view | bytes | SHA-1 |
 |---|---|---|
-| `satuna_chip.gds` | 163164166 | `c2163b93a232cc86513103ebe9e70406c1f2a3b2` |
-| `satuna_chip.odb` | 189190474 | `f6a523659fde6a400d95b15419ade09ff9df5552` |
-| `satuna_chip.v` | 7893720 | `2dc4c556a924daa4bc3fcf6ca6519379dc5b036f` |
+| `satuna_chip.gds` | 163223406 | `6b734dc7453893953325b8bf0383d9c25f2301fa` |
+| `satuna_chip.odb` | 189187221 | `4c9b43aa8211e5565dd407767cfbadad128342ff` |
+| `satuna_chip.v` | 7908123 | `a3921efc743d022dbdf5a814133756fbb036c14f` |
 | `satuna_chip_synth.v` | 11670437 | `cb7edc6b7068a58088fa937f42dda2c4d4326fe4` |
-| `satuna_chip.pg.v` | 10006170 | `6eb7291b6a44d56a8a569001227b02c685abb0f4` |
-| `satuna_chip_slow_1p08V_125C.spef` | 73993837 | `b49b5e9b3b3d38f7a812364af19b78c88f4f3b8d` |
-| `satuna_chip_typ_1p20V_25C.spef` | 73993834 | `3787b8534cdfa412edf1aa4607866d6ce3103654` |
-| `satuna_chip_fast_1p32V_m40C.spef` | 73993837 | `ee6b69a50abeaa3ed1947b844141212deece1849` |
+| `satuna_chip.pg.v` | 10026355 | `043e6e854b74a12585fd442dbe27e80232917313` |
+| `satuna_chip_slow_1p08V_125C.spef` | 74099419 | `d0024b7a7ae7b617326b460312700de034f34f75` |
+| `satuna_chip_typ_1p20V_25C.spef` | 74099416 | `b51c7a5474068c24c41e12575c033f7298115bd6` |
+| `satuna_chip_fast_1p32V_m40C.spef` | 74099419 | `d66ec085555035260efe516e43dd53bf5ea96e45` |
 
-The small views (Liberty per corner, LEF, SDC per mode) are `rel13e`'s in views/ (`make
-views-commit`); its LEF and constraint files equal `rel13d`'s. The views of `rel13`, `rel13b`,
-`rel13c` and `rel13d` are listed in runs/release_1_3_views.sha1, runs/release_1_3b_views.sha1,
-runs/release_1_3c_views.sha1 and runs/release_1_3d_views.sha1.
+The small views (Liberty per corner, LEF, SDC per mode) are `rel13f`'s in views/ (`make
+views-commit`); its LEF and constraint files equal `rel13e`'s. The views of `rel13` to `rel13e`
+are listed in runs/release_1_3_views.sha1 and runs/release_1_3b_views.sha1 to
+runs/release_1_3e_views.sha1.
 
-| target of release 1.1 | release 1.2 (`rel12`) | `rel13d` | release 1.3 (`rel13e`) |
+| target of release 1.1 | release 1.2 (`rel12`) | `rel13e` | release 1.3 (`rel13f`) |
 |---|---|---|---|
-| setup WNS func and mbist, slow, at least +0.170 ns; TNS 0 | +0.226 ns (typical +0.592, fast +0.347), TNS 0 | +0.269 ns (typical +0.566, fast +0.320), TNS 0, slack 60 of 60; shift +2.341 / +5.435 / +7.220 ns | **+0.165 ns, missed by 5 ps** (typical +0.576, fast +0.326), TNS 0, slack 60 of 60; shift +1.997 / +5.235 / +7.104 ns |
-| hold at least +0.020 ns in every mode and corner | +0.193 / +0.116 / +0.050 ns in every mode | +0.175 / +0.098 / +0.052 ns in every mode (slow / typical / fast) | +0.179 / +0.109 / +0.053 ns in every mode (slow / typical / fast) |
-| result bus: smallest slack at the pins at least 0.287 ns | 0.347 ns (setup, fast); setup 1.069 / 0.592 / 0.347, hold 0.397 / 1.531 / 2.170 ns | 0.320 ns (setup, fast); setup 1.035 / 0.566 / 0.320 ns, hold 0.473 / 1.582 / 2.216 ns (check-views) | 0.326 ns (setup, fast); setup 1.053 / 0.576 / 0.326 ns, hold 0.473 / 1.580 / 2.209 ns |
-| every `pix_clk` register and SRAM clock pin within 0.5 ns, slow (clock-targets) | 0.311 ns; fast 0.162 ns | **0.548 ns, missed** (5,826 register pins 2.164 to 2.713 ns, the latest behind ECO round 1's clock buffer; SRAM pins 2.237 to 2.408 ns); fast 0.260 ns | **0.541 ns, missed** (5,826 register pins 2.153 to 2.695 ns, the latest behind ECO round 1's clock buffer; SRAM pins 2.237 to 2.413 ns); fast 0.252 ns |
-| static IR within 1.6% per rail at 1.25 times virus power | VDD 5.43 mV (0.45%), VSS 5.24 mV (0.44%) | VDD 5.50 mV (0.46%), VSS 5.27 mV (0.44%) | VDD 5.49 mV (0.46%), VSS 5.27 mV (0.44%) |
-| virus above imaging power, both reported | imaging 48.70 mW core, virus 58.15 mW core (1.19 times) | imaging 49.63 mW, virus 59.21 mW core (1.19 times) | imaging 49.61 mW, virus 59.18 mW core (1.19 times) |
-| total and clock power against release 1.2; the spares' leakage | 76.28 mW, clock 17.15 mW | 77.59 mW (+1.7%), clock 17.90 mW (+4.4%), leakage 0.016 mW | 77.56 mW (+1.7%), clock 17.89 mW (+4.3%), leakage 0.016 mW |
+| setup WNS func and mbist, slow, at least +0.170 ns; TNS 0 | +0.226 ns (typical +0.592, fast +0.347), TNS 0 | +0.165 ns, missed by 5 ps (typical +0.576, fast +0.326), TNS 0, slack 60 of 60; shift +1.997 / +5.235 / +7.104 ns | +0.277 ns, met (typical +0.581, fast +0.329), TNS 0, slack 60 of 60, goals met; shift +2.171 / +5.274 / +7.063 ns |
+| hold at least +0.020 ns in every mode and corner | +0.193 / +0.116 / +0.050 ns in every mode | +0.179 / +0.109 / +0.053 ns in every mode (slow / typical / fast) | +0.189 / +0.111 / +0.051 ns in every mode (slow / typical / fast) |
+| result bus: smallest slack at the pins at least 0.287 ns | 0.347 ns (setup, fast); setup 1.069 / 0.592 / 0.347, hold 0.397 / 1.531 / 2.170 ns | 0.326 ns (setup, fast); setup 1.053 / 0.576 / 0.326 ns, hold 0.473 / 1.580 / 2.209 ns | 0.329 ns (setup, fast); setup 1.057 / 0.581 / 0.329 ns, hold 0.462 / 1.567 / 2.200 ns |
+| every `pix_clk` register and SRAM clock pin within 0.5 ns, slow (clock-targets) | 0.311 ns; fast 0.162 ns | 0.541 ns, missed (5,826 register pins 2.153 to 2.695 ns, the latest behind ECO round 1's clock buffer; SRAM pins 2.237 to 2.413 ns); fast 0.252 ns | 0.333 ns, met (5,826 register pins 2.139 to 2.472 ns; SRAM pins 2.214 to 2.446 ns); fast 0.187 ns |
+| static IR within 1.6% per rail at 1.25 times virus power | VDD 5.43 mV (0.45%), VSS 5.24 mV (0.44%) | VDD 5.49 mV (0.46%), VSS 5.27 mV (0.44%) | VDD 5.50 mV (0.46%), VSS 5.27 mV (0.44%) |
+| virus above imaging power, both reported | imaging 48.70 mW core, virus 58.15 mW core (1.19 times) | imaging 49.61 mW, virus 59.18 mW core (1.19 times) | imaging 49.60 mW, virus 59.18 mW core (1.19 times) |
+| total and clock power against release 1.2; the spares' leakage | 76.28 mW, clock 17.15 mW | 77.56 mW (+1.7%), clock 17.89 mW (+4.3%), leakage 0.016 mW | 77.56 mW (+1.7%), clock 17.87 mW (+4.2%), leakage 0.016 mW |
 | at most 6,144 table cycles a line | 5,512 at most (`virus`) | 5,512 at most (`virus`) | 5,512 at most (`virus`) |
-| DRC 0 counted | 0 (drc 3 of 3), the kit's extra rules 0 | 0 counted (drc 3 of 3); the extra rules not run | 0 counted (drc 3 of 3); the extra rules not run |
+| DRC 0 counted | 0 (drc 3 of 3), the kit's extra rules 0 | 0 counted (drc 3 of 3); the extra rules not run | 0 counted (drc 3 of 3); the extra rules not ended (see above) |
 | LVS | 30 of 30 | 30 of 30 | 30 of 30 |
-| strict antenna probe 0 markers | 0 markers at 0 gates | **missed**: 18 markers at 4 gates, one net at an SRAM input (ratio 224.3) | 18 markers at 4 gates, none at an SRAM input (PASS); two standard cell nets at 202.4 and 200.5 listed |
-| scan-shift through both chains | 2,888 and 2,942 flops | 2,946 and 2,947 flops, scan-shift passed | 2,947 and 2,947 flops, scan-shift passed |
-| xcheck, equiv | pass, 6 of 6 | xcheck pass, equiv 6 of 6 (5,900 registers), crossings 15 of 15 | xcheck pass, equiv 6 of 6 (5,900 registers), crossings 15 of 15 |
-| cells within the ceiling; die area within the goal | 48,726 logic, 64,111 placed, 56.79% | 48,968 logic (size 2 of 2), 65,484 placed, 57.42% routed (53.53% at the floorplan), cell area 937,878 um2; die 4,240 x 1,897.56 um, 8,045,654 um2 (goals 2 of 2); wire 3,692,863 um, 461,748 vias | 48,968 logic (size 2 of 2), 65,820 placed, 57.46% routed (53.53% at the floorplan), cell area 939,375 um2; die 4,240 x 1,897.56 um, 8,045,654 um2 (goals 2 of 2); wire 3,689,393 um, 462,734 vias |
+| strict antenna probe 0 markers | 0 markers at 0 gates | **missed**: 18 markers at 4 gates, none at an SRAM input; two standard cell nets at 202.4 and 200.5 | **missed**: 8 markers at 2 gates, none at an SRAM input; one standard cell net at ratio 200.4, within the 220 that may stand |
+| scan-shift through both chains | 2,888 and 2,942 flops | 2,947 and 2,947 flops, scan-shift passed | 2,946 and 2,947 flops, scan-shift passed |
+| xcheck, equiv | pass, 6 of 6 | xcheck pass, equiv 6 of 6 (5,900 registers), crossings 15 of 15 | xcheck pass, equiv 6 of 6, crossings 15 of 15 |
+| cells within the ceiling; die area within the goal | 48,726 logic, 64,111 placed, 56.79% | 48,968 logic (size 2 of 2), 65,820 placed, 57.46% routed (53.53% at the floorplan), cell area 939,375 um2; die 4,240 x 1,897.56 um, 8,045,654 um2 (goals 2 of 2); wire 3,689,393 um, 462,734 vias | 48,968 logic (size 2 of 2), 65,999 placed, 57.53% routed (53.53% at the floorplan), cell area 942,024 um2; die 4,240 x 1,897.56 um, 8,045,654 um2; wire 3,692,664 um, 463,664 vias |
 
-In `rel13e` the setup at slow is the matcher path from `core.matcher.slot[1]` to
-`queue_x[2][4]`, and the fast-corner hold is `cloud_hold_word[43]` into `proj_table`'s
-A_DIN[43]. The interface gives the released layout's `pix_clk` high time
+In `rel13f` the setup at slow is the path from `core.matcher.records.word[1]` to
+`core.transmitter.drops[0]`, and the fast-corner hold is `cloud_labels.resolve_b_root[2]` into
+`parent_cloud`'s A_DIN[2]. The interface gives the released layout's `pix_clk` high time
 bound.
 
 ### Open in release 1.3
 
-- The setup slack at the slow corner of `rel13e`, +0.165 ns (`core.matcher.slot[1]` to
-  `queue_x[2][4]`), misses release 1.1's target of +0.170 ns by 5 ps. Round 1's sizing
-  reached 0.186 ns in the ECO's view against its aim of 0.22 ns, and the rounds stop on
-  sign-off's verdict, which passes at 0, not on the target. No further round was run.
-- clock-targets fails on `rel13e` (0.541 ns at the slow corner against 0.5 ns), as on
-  `rel13d`: the diode script moves `cloud_hold_word[35]` to a leaf 238 um away, and ECO round
-  1 gives it a clock buffer of its own, which opens the window.
-- The strict antenna probe passes on `rel13e`'s GDS, but lists two nets outside the SRAMs at
-  ratios of 202.4 and 200.5 (a delay cell on `core.bist_addr[9]` and an `a21oi_1`). Sign-off's
-  antenna check passes them, and no step of the flow adds a diode there. The ECO step's
-  estimate (flow/sram_antenna.py) flags at 150, a figure that is not tied to a measured margin
-  against the strict deck, and it reads SRAM inputs only.
-- Two of the 368 diodes at the gates that the SRAMs drive lie 21.8 and 23.1 um from their
-  gates' pins after legalization; the diode script lists them and does not fail.
-- The kit's extra rules in full have not run on the GDS of `rel13`, `rel13b`, `rel13c`,
-  `rel13d` or `rel13e` (about six hours alone on the machine). Release 1.3 becomes the
-  released design only when they end with no counted marker on the GDS of its last clean run.
-- The routing check's 'tool:' row stands for `satuna` (signoff 1.6d, tried again in
-  `rel13e`); `make signal-layers` stands in.
-- `rel13e`'s own verdict failed on rebuilt and record, because the checkout held `rel13d`'s
-  Liberty models and excepted endpoints. Both were renewed from `rel13e`'s build and then
-  passed on it, but no `make signoff` has run at a commit that holds them.
-- The routed database misses before the ECO rounds: `rel13e`'s starts at +0.100 ns of setup
-  and -0.096 ns of hold (`scan_en` into SCE pins in shift mode) in sign-off's timing, and one
-  ECO round brings it to +0.165 and +0.053 ns.
-- The ECO round's own timing prints setup misses that sign-off does not see (-3.253, -1.112
-  and -1.019 ns at the start of `rel13d`'s rounds 2 to 4). They come from the flow's
-  constraints with `scan_en` free at the functional period, and the repair's worst
-  endpoints are result bus registers' SCE pins, which sign-off times only in shift mode. The
-  round trusts sign-off's checks, so the figures change nothing, but the printout misleads.
+- The strict antenna probe passes on `rel13f`'s GDS (no marker at an SRAM input), but misses
+  its target of 0 markers: it lists one net outside the SRAMs at a ratio of 200.4 (a scan
+  flip-flop in `count_records`). Sign-off's antenna check passes it, and no step of the flow
+  adds a diode there. The ECO step's estimate (flow/sram_antenna.py) flags at 150, a figure that
+  is not tied to a measured margin against the strict deck, and it reads SRAM inputs only.
+- Three of the 368 diodes at the gates that the SRAMs drive lie 21.5, 22.3 and 23.1 um from
+  their gates' pins after legalization; the diode script lists them and does not fail.
+- The diode step lets registers beside the SRAM pins move aside on their leaves while the tree's
+  cells stay in place: 15 of 6,196 clocked cells moved in `rel13f`, the farthest 18.5 um.
+- The kit's extra rules in full have not ended on the GDS of `rel13f` (about six hours alone on
+  the machine). Release 1.3 becomes the released design only when they end with no counted
+  marker on the GDS of its last clean run.
+- The routing check's 'tool:' row stands for `satuna` (signoff 1.6d, tried again in `rel13f`);
+  `make signal-layers` stands in.
+- No `make signoff` has ended at a commit that holds `rel13f`'s renewed views and record; the
+  run at bc96a0a was going on when this was written.
+- The routed database misses before the ECO rounds: `rel13f`'s starts at +0.186 ns of setup
+  and -0.075 ns of hold (`scan_en` into SCE pins in shift mode) in sign-off's timing, and two
+  ECO rounds bring it to +0.277 and +0.051 ns.
+- The ECO round's own timing prints setup misses that sign-off does not see (-0.621 ns at the
+  start of `rel13f`'s round 2). They come from the flow's constraints with `scan_en` free at
+  the functional period, and the repair's worst endpoints are result bus registers' SCE pins,
+  which sign-off times only in shift mode. The round trusts sign-off's checks, so the figures
+  change nothing, but the printout misleads.
 - The nine runs of the function repairs (`long_runs`, `short_ids`, `short_match`,
   `id_restart`, `lost_records`, `short_frames`, `cut_frames`, `cut_lines`, `line_y`) run in
   `make bench` and CI only:
