@@ -89,9 +89,8 @@ FLOW_CORES=12 ECO_FIRST_ROUND=3` at bc96a0a on the same build, which takes the E
 they stand, started at 05:34:02, and sign-off printed `SIGNOFF OPEN satuna (not signed off): 30
 passed; open: routing; not applicable: frozen, levels, faults` at 07:14:56 (rebuilt 7 of 7,
 goals 4 of 4, record 20 of 20, every figure equal to the clean run's). Its GDS differs from the
-clean run's in the date fields of its records alone (scripts/gds_dates.py). Its own checks
-were still running when this was written. Every own check passed on `rel13f`, clock-targets
-included, and the strict antenna probe found no marker at an SRAM input. The kit's extra rules
+clean run's in the date fields of its records alone (scripts/gds_dates.py). The run ended at
+07:35:47 with status 0, every own check passed, clock-targets included, and the strict antenna probe found no marker at an SRAM input. The kit's extra rules
 in full started on its GDS and had not ended when this was written, so release 1.2 stays the
 released design.
 
@@ -107,7 +106,7 @@ and doc/img/spare_islands.png names them on a plan of the die.
 | clean run `rel13f` | `make signoff FLOW_CORES=12` at 9d7367e in a fresh clone with `build/` a link to the new, empty folder /var/cache/satuna-rel13f, from 01:55:33 to 05:31:18 on 2026-12-27, sign-off 1.6d on 11 threads; the strict antenna probe, the kit's extra rules and a CI run beside sign-off |
 | its verdict | `SIGNOFF FAIL satuna (not signed off): 27 passed; failed: rebuilt, goals, record; open: routing; not applicable: frozen, levels, faults`; rebuilt 4 of 7 (`rel13e`'s Liberty models in views/), record 19 of 20 (`excepted_endpoints: 8452, recorded as 8434`), goals 4 of 6 (`nothing fails under the pending row` of each setup goal) |
 | renewal | commit bc96a0a: views/ by `make views-commit` and runs/signoff.csv by `signoff run signoff/satuna.toml --only exceptions,record --record` (exceptions 3 of 3), both from `rel13f`'s build; the rows of the two setup goals and of clock-targets out of signoff/pending |
-| `make signoff` at bc96a0a | `make signoff FLOW_CORES=12 ECO_FIRST_ROUND=3` on `rel13f`'s build, from 05:34:02: round 3 had nothing to do, and sign-off printed `SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults` at 07:14:56 (5,161 s; rebuilt 7 of 7, goals 4 of 4, record 20 of 20); its own checks had not ended when this was written |
+| `make signoff` at bc96a0a | `make signoff FLOW_CORES=12 ECO_FIRST_ROUND=3` on `rel13f`'s build, from 05:34:02: round 3 had nothing to do, and sign-off printed `SIGNOFF OPEN satuna (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults` at 07:14:56 (5,161 s; rebuilt 7 of 7, goals 4 of 4, record 20 of 20); every own check passed, and make ended at 07:35:47 with status 0 |
 | own checks of `rel13f` | scan-shift (2,946 and 2,947 flops), xcheck, power-compare, floorplan-targets, clock-targets (0.333 ns slow, 0.187 ns fast), review-timing, signal-layers, hold-cells, fault-coverage, ir-maps and check-views passed |
 | test coverage without the spares | `make fault-coverage` on `rel13f`'s netlist gives a random-pattern stuck-at coverage of 89.36% (332,834 of 372,472 faults), 87.70% with the spares' pins counted as undetected; no test pattern generation is run, so this is a lower bound |
 | ECO rounds | routed database +0.186 ns of setup and -0.075 ns of hold in sign-off's timing, one SRAM input flagged (`proj_table` A_BIST_ADDR[0], estimate 222.2); round 1: the buffer beside that pin, 150 delay cells on sign-off's hold checks, 19 hold buffers, the SPI clock's root split (+0.278 / +0.039 ns, one capacitance miss); round 2: 4 delay cells, 1 buffer and 4 resizes (+0.277 / +0.051 ns, every timing check passed and the setup goals met); round 3 had nothing to do, so the views come from `base_eco2` (runs/release_1_3.rst); no register has a clock buffer of its own |
@@ -175,8 +174,6 @@ bound.
   marker on the GDS of its last clean run.
 - The routing check's 'tool:' row stands for `satuna` (signoff 1.6d, tried again in `rel13f`);
   `make signal-layers` stands in.
-- The own checks of the `make signoff` at bc96a0a had not ended when this was written; sign-off's
-  verdict there is OPEN on routing alone, and every own check passed in the clean run before it.
 - The routed database misses before the ECO rounds: `rel13f`'s starts at +0.186 ns of setup
   and -0.075 ns of hold (`scan_en` into SCE pins in shift mode) in sign-off's timing, and two
   ECO rounds bring it to +0.277 and +0.051 ns.
